@@ -1,0 +1,329 @@
+=====================================
+Valparaiso-DFSE detector specification
+=====================================
+
+1 Design
+========
+
+Valparaiso-DFSE (top module ``dfse``) is the M-algorithm decision-feedback sequence
+detector of an octal long-reach 1000BASE-T PHY. One detector serves all eight ports.
+It takes equalized samples from the equalizer on its west side, one port per clock
+cycle, and delivers final 4D decisions to the PCS on its east side. The newest
+decision of the best survivor returns west as a tentative decision for the
+equalizer's tail canceller. A 32-bit APB3 port on the south side carries mode and
+status.
+
+The block is closed flat in ASAP7 at 1.0 GHz. It holds about 48,000 placed cells
+(an estimate) and ten SRAM macros: eight ``fakeram_256x64`` history macros in four
+bank pairs and two ``fakeram7_256x32`` reorder macros.
+
+Throughput is one 4D symbol per cycle, which is 125 Mbaud on each of the eight ports.
+Every final decision leaves the block exactly 896 cycles after its sample was
+captured, on every port. The tentative decision leaves 10 cycles after capture.
+
+Survivors are kept by best-M selection on accumulated metrics, with M fixed by the
+parameter ``M`` (8). The threshold rules of the trellis-structured QRM-MLD paper
+(Choi, Heo and Ko, section IV) are not used, because they vary the survivor count.
+
+The ports, registers and every event at them are specified in the interface
+specification. The mapping of history and reorder storage to macro instances is in
+the bank map.
+
+2 Function
+==========
+
+All arithmetic below is on integers and is bit-exact. The reference model and the RTL
+implement it identically.
+
+2.1 Samples, coefficients and decisions
+---------------------------------------
+
+A sample holds one 8-bit two's complement value ``z[p]`` for each pair ``p`` (A to
+D, numbered 0 to 3). The ideal sample of PAM5 level ``a`` (-2 to +2) is ``32 a``,
+and the equalizer leaves three post-cursors. Each port has three taps ``c1`` to
+``c3`` for each pair, 8-bit two's complement, in sample units.
+
+A 4D decision holds one level per pair as 3-bit two's complement, pair A in bits 2:0
+and pair D in bits 11:9. The code 3'b100 (-4) never stands for a level. It marks the
+history entries of a slot that held no processed sample.
+
+2.2 Trellis code
+----------------
+
+The code is the 8-state 4D trellis code of 1000BASE-T. Each 1D level belongs to
+subset A (-2, 0, +2) or subset B (-1, +1). Each 4D subset ``Dk`` is the union of two
+patterns of 1D subsets, one pattern and its complement, as the following table gives
+for pairs A, B, C and D in that order.
+
+=======  =========  ==========
+Subset   Pattern    Complement
+=======  =========  ==========
+D0       A A A A    B B B B
+D1       A A A B    B B B A
+D2       A A B B    B B A A
+D3       A A B A    B B A B
+D4       A B B A    B A A B
+D5       A B B B    B A A A
+D6       A B A B    B A B A
+D7       A B A A    B A B B
+=======  =========  ==========
+
+Each trellis state has four branches ``b`` (0 to 3). Branch ``b`` of state ``s``
+carries the subset that the next table gives, and leads to state
+``4 (s mod 2) + b``.
+
+=====  ==========  ==========  ==========  ==========
+State  Branch 0    Branch 1    Branch 2    Branch 3
+=====  ==========  ==========  ==========  ==========
+0      D0          D2          D4          D6
+1      D1          D3          D5          D7
+2      D2          D0          D6          D4
+3      D3          D1          D7          D5
+4      D4          D6          D0          D2
+5      D5          D7          D1          D3
+6      D6          D4          D2          D0
+7      D7          D5          D3          D1
+=====  ==========  ==========  ==========  ==========
+
+2.3 Survivors
+-------------
+
+Each port keeps ``M`` survivors, numbered 0 to M-1 in order of rising metric.
+Survivor ``i`` holds a trellis state ``s_i`` (3 bits), a path metric ``m_i`` (12
+bits, unsigned) and its three newest decisions ``h1_i``, ``h2_i`` and ``h3_i`` (the
+newest first, 12 bits each). Survivor 0 has metric 0 after every processed sample.
+
+2.4 Path extension
+------------------
+
+For a processed sample ``z`` with taps ``c1`` to ``c3``, survivor ``i`` and pair
+``p`` compute the feedback-corrected sample
+
+    y = z[p] - (c1[p] h1_i[p] + c2[p] h2_i[p] + c3[p] h3_i[p])
+
+which lies in -896 to 895. The slicer gives the nearest level of each subset. Level
+``aA`` is -2 for y < -32, 0 for -32 <= y < 32 and +2 for y >= 32. Level ``aB`` is -1
+for y < 0 and +1 for y >= 0. For each subset X the error ``eX = y - 32 aX`` is
+clipped to -63 to +63, and the squared error is ``qX = (eX * eX) >> 4`` (0 to 248).
+
+For branch ``b`` of survivor ``i``, with subset ``Dk`` of state ``s_i``, the pattern
+sum ``S1`` adds the four pairs' squared errors in the subsets of the pattern, and
+``S2`` those of the complement. The branch metric is ``S1`` if S1 <= S2, and the
+branch decision takes each pair's level from the pattern. Otherwise the branch metric
+is ``S2`` and the levels come from the complement.
+
+Candidate ``c = 4 i + b`` has the metric ``min(m_i + branch metric, 4095)``, the
+branch decision, the parent ``i`` and the next state of branch ``b`` from ``s_i``.
+
+2.5 Survivor selection
+----------------------
+
+The ``M`` candidates of lowest metric are kept, in order of rising metric. Of two
+candidates with equal metric the one with the lower index ``c`` comes first. Because
+indices are unique this order is total, and the selection does not depend on how the
+network is built. New survivor ``j`` is the ``j``-th candidate of that order. It takes
+
+- state: the candidate's next state,
+- metric: the candidate's metric less the metric of new survivor 0,
+- ``h1``: the candidate's branch decision, ``h2``: the parent's ``h1``, ``h3``: the
+  parent's ``h2``.
+
+The tentative decision of the sample is the branch decision of new survivor 0.
+
+2.6 Start state, idle slots and restart
+---------------------------------------
+
+In the start state survivor ``i`` has state ``i mod 8``, metric 0 for i < 8 and 4095
+for i >= 8, and all decisions zero. Survivors 8 and above therefore lose every
+comparison of the first sample and cannot become twins of survivors 0 to 7.
+
+A port takes the start state at its first processed sample after the core reset,
+after it is enabled and after a restart request. That sample is extended from the
+start state instead of the held survivors.
+
+A slot without a processed sample (no valid sample, a tag error, or a disabled port)
+holds its port's survivors unchanged.
+
+2.7 History and traceback
+-------------------------
+
+Every slot of the running schedule writes one history row of its port. Entry ``j`` of
+the row holds new survivor ``j``'s parent and branch decision. A slot without a
+processed sample writes parent ``j`` and decision code 3'b100 on every pair for every
+entry ``j``. At M = 8 the row has 8 x (12 + 3) = 120 bits.
+
+Rows are grouped in blocks of 32 symbols of each port. Block ``k`` of port ``s`` holds
+positions ``p`` = 0 to 31, where position ``p`` is the slot captured at cycle
+``S + 256 k + 8 p + s`` and ``S`` is the start of the schedule. The decisions of block
+``k`` are found in two passes:
+
+- merge: from survivor 0 at position 31 of block ``k+1``, follow the parents down to
+  position 0 of block ``k+1``. The last parent read is survivor ``r`` at position 31
+  of block ``k``.
+- decode: from survivor ``r`` at position 31 of block ``k``, read each entry's
+  decision and follow its parent, down to position 0.
+
+The final decision of a slot is the decision that the decode pass reads at its
+position. It is valid unless it holds the code 3'b100. The traceback depth is
+therefore 32 to 63 symbols.
+
+3 Pipeline
+==========
+
+The recursion of one port closes in exactly eight register stages, so the eight
+ports fill the pipeline and each stage holds one port. The path state of a port lives
+in the pipeline registers alone. A sample captured at edge ``t`` is registered by the
+ingress at ``t+1``, leaves stage ``k`` at ``t+1+k`` and reaches the history row and
+the tentative decision at ``t+9``. The same port's next sample, captured at ``t+8``,
+enters stage 1 as the survivors arrive.
+
+A stage gets about 800 ps of logic and wire at SS. That is 1000 ps less 30 ps setup
+uncertainty, about 90 ps clock to output, 25 ps scan flop setup and the 5% derate.
+One compare-exchange level on a 12-bit metric with its 5-bit index costs about 250 ps
+in LVT, so a stage holds at most three levels. Best 8 of 32 needs 14 levels, which
+fixes the cut in the next table.
+
+======  ==============================================================================
+Stage   Work
+======  ==============================================================================
+1       feedback filter for each survivor and pair, A and B slicing, errors
+2       squared errors, 4D pattern sums with the path metric in carry-save form
+3       carry-propagate, branch metric as the lesser of two sums, compare level 1
+4       compare levels 2 to 4
+5       compare levels 5 to 7
+6       compare levels 8 to 10
+7       compare levels 11 to 13
+8       compare level 14, gather of the parent state, next trellis state,
+        subtraction of survivor 0's metric, history row
+======  ==============================================================================
+
+The first six levels sort four groups of eight candidates, and each of the two
+merge rounds that follow (32 to 16, 16 to 8) takes four levels. The metric is 12
+bits, the least width at which the model keeps the relative order of the best
+survivors over the test workloads, and it saturates at 4095.
+
+4 History schedule
+==================
+
+Each bank pair holds 32 symbols of every port, at row ``32 s + p``. The lo macro holds
+entries 0 to 3 and the hi macro entries 4 to 7, and both take one address and one
+enable. Period ``j`` is the 256 cycles in which block ``j`` is written. In period
+``j`` the banks take the roles that the next table gives.
+
+=============  ===============================================================
+Bank           Role in period j
+=============  ===============================================================
+j mod 4        written, one row a cycle
+(j-1) mod 4    merge reads, port by port, 32 rows each, from position 31 down
+(j-2) mod 4    decode reads from cycle Dd, emitting decisions from position 31 down
+(j-3) mod 4    decode reads until cycle Dd, finishing the previous burst
+=============  ===============================================================
+
+Each traceback step reads one row and selects the parent of the current survivor in
+the same cycle. The pointer select sits beside each bank pair, so that only the
+selected entry travels to the engines.
+
+The reorder buffer holds one decision and its valid bit a row, at row ``32 s + p``.
+Macro 0 takes even blocks and macro 1 odd blocks. With single-port macros the only
+schedule is back to back, in which a macro is written for 256 cycles and then read
+for 256. The delays therefore satisfy
+
+    W + Dd + r + a + b = 128
+
+where ``W`` is capture to history write, ``r`` the traceback read, ``a`` decode to
+reorder write and ``b`` reorder read to output. The next table gives block ``k``'s
+schedule relative to the capture of its first sample, for port ``s`` and position
+``p``.
+
+===============================  ======================================
+Event                            Cycle
+===============================  ======================================
+capture                          8p + s
+history write                    8p + s + W
+merge read of block k            256 + W + 32s + 31 - p
+decode read of block k           512 + W + Dd + 32s + 31 - p
+reorder macro k mod 2 written    640 - b to 895 - b
+reorder macro k mod 2 read       896 - b to 1151 - b
+final decision at the ports      8p + s + 896
+===============================  ======================================
+
+The worst entry (s = 7, p = 0) is written 8 cycles before it is read. Outputs stay
+invalid for the first 896 cycles of the schedule, because no block was written before
+it started.
+
+5 Clocks, resets and modes
+==========================
+
+The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at 100 MHz. The two
+are asynchronous. Mode ``func`` holds ``scan_en`` low, and mode ``shift`` holds it
+high with both clocks at 10 ns.
+
+Each domain has its own reset, ``rst_n`` for the core and ``presetn`` for the APB
+side, each behind a synchronizer with asynchronous assertion and synchronous release.
+A second synchronizer takes ``presetn`` into the clk domain and resets the core's copy
+of the configuration, so that both copies always agree. All other registers use a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+
+Configuration crosses from pclk to clk through a request and acknowledge handshake on
+every write to CTRL or RESTART. Status events cross from clk to pclk through a second
+handshake, and the sticky bits live in the pclk domain.
+
+6 Floorplan
+===========
+
+The outline is a rectangle of 1.6:1, long side east-west, sized at 50% utilization of
+cells and macros in the core. Data flows west to east. The west region holds the
+ingress, the coefficient file and the path extension, the center holds the select
+network and the path state, and the east region holds the macro rows with the
+traceback, reorder and output logic between them.
+
+The macro rows sit flush with the north and south core edges. The next table gives
+their order.
+
+=====  =========================================================
+Row    West to east
+=====  =========================================================
+North  bank 0 pair, bank 1 pair, reorder macro 0
+South  bank 2 pair, bank 3 pair, reorder macro 1
+=====  =========================================================
+
+The fakeram pins all lie on M4 along the macro's west edge, and M4 runs horizontally,
+so macros are never turned by 90 degrees. The two macros of a bank face each other
+across a shared channel of at least 10 um that holds the bank's registers and pointer
+select. Control pins face the middle band.
+
+7 Power, clock and test
+=======================
+
+M1 and M2 carry the follow-pins and M5 and M6 the standard straps. M8 straps run at
+20 um or less per rail and join M5 and M6 at every crossing through M7. M9 straps run
+at the chip's bump pitch, each rail every 50 um with the rails staggered by 25 um,
+and are fed over the area of each 16 um bump. Signals route on M2 to M7. Each
+256x64 macro draws 1.5 mW and each 256x32 macro 1.0 mW, and the static drop is at
+most 3% per rail.
+
+The clock tree root is the south-edge ``clk`` pin. The SRAM clock pins are taken off
+before the tree is built and hung afterwards on leaf buffers of their own, because
+each pin loads 25 fF against the 60 ps clock slew limit. LVT is the main flavour, and
+SLVT is at most 32% of cells.
+
+Flops are swapped to scan flops after the floorplan and stitched by location after
+the first global placement. Chains 0 to 7 cover clk and chain 8 covers pclk. No chain
+ends on a synchronizer's first stage, and the reset synchronizers stay out. Clock
+gates take ``scan_en`` at their test input.
+
+8 Verification
+==============
+
+A bit-exact reference model, parameterized in M, implements section 2 and serves the
+testbench as its scoreboard. The self-checking testbench drives the ports as the
+interface specification states and prints the figures that the next table gives.
+
+=========================  ==========================================================
+FIGURE                     Meaning
+=========================  ==========================================================
+symbols_per_kcycle         final decisions per 1000 cycles, steady state, all slots valid
+final_latency_min          least capture to final decision over all ports and symbols
+final_latency_max          greatest capture to final decision
+tentative_latency_max      greatest capture to tentative decision
+=========================  ==========================================================

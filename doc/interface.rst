@@ -1,0 +1,205 @@
+==================================
+Valparaiso-DFSE interface
+==================================
+
+1 Ports
+=======
+
+Every port is registered at the block edge. The next table lists them.
+
+================  =====  ===  =====  =====  ===================================================
+Port              Width  Dir  Edge   Clock  Function
+================  =====  ===  =====  =====  ===================================================
+clk               1      in   south         core clock, 1.0 GHz
+rst_n             1      in   south  async  core reset, active low
+pclk              1      in   south         APB clock, 100 MHz
+presetn           1      in   south  async  APB reset, active low
+smp_valid         1      in   west   clk    sample present
+smp_port          3      in   west   clk    port tag of the sample
+smp_data          32     in   west   clk    sample, pair A in bits 7:0 to pair D in bits 31:24
+coef_valid        1      in   west   clk    coefficient update present
+coef_port         3      in   west   clk    port of the update
+coef_tap          2      in   west   clk    tap 1 to 3 (0 is ignored)
+coef_data         32     in   west   clk    tap value, pair A in bits 7:0 to pair D in bits 31:24
+tdec_valid        1      out  west   clk    tentative decision present
+tdec_port         3      out  west   clk    port of the tentative decision
+tdec_data         12     out  west   clk    tentative 4D decision
+dec_valid         1      out  east   clk    final decision present
+dec_port          3      out  east   clk    port of the final decision
+dec_data          12     out  east   clk    final 4D decision
+paddr             12     in   south  pclk   APB address (bits 1:0 are ignored)
+psel              1      in   south  pclk   APB select
+penable           1      in   south  pclk   APB enable
+pwrite            1      in   south  pclk   APB write
+pwdata            32     in   south  pclk   APB write data
+prdata            32     out  south  pclk   APB read data
+pready            1      out  south  pclk   APB ready
+pslverr           1      out  south  pclk   APB error
+scan_en           1      in   south  both   scan shift enable, low in function
+scan_in           9      in   south  both   chain inputs (chains 0 to 7 on clk, 8 on pclk)
+scan_out          9      out  south  both   chain outputs, low until chains are stitched
+================  =====  ===  =====  =====  ===================================================
+
+Samples, taps and decisions are in two's complement. A decision holds 3 bits per
+pair, pair A in bits 2:0, with levels -2 to +2. Every data output (``*_port``,
+``*_data``) reads zero while its valid is low.
+
+2 Timing convention
+===================
+
+Edges are the rising edges of the port's clock. An input is *captured* at the edge
+at which the block's edge register takes it. An output is *driven from* edge ``n``
+when the register behind it is updated at edge ``n``, so a receiver takes it at edge
+``n+1``.
+
+3 Sample port
+=============
+
+3.1 Slots and alignment
+-----------------------
+
+The block serves the ports in turn, one slot per cycle, in the order 0, 1, ..., 7,
+0, ... A slot counter ``sigma(t)`` gives the port that owns the slot captured at
+edge ``t``. It is aligned to the tags on ``smp_port`` after each core reset as
+follows.
+
+1. Search: the first sample with ``smp_valid`` high sets ``sigma(t)`` to its tag.
+2. Confirm: at the next valid sample, a tag equal to ``sigma(t)`` confirms the
+   alignment. A different tag realigns ``sigma(t)`` to that tag, and the next valid
+   sample is awaited again.
+3. Wait: samples are ignored until the next slot of port 0.
+4. Run: the schedule starts at that slot, at edge ``S``. From ``S`` on every slot is
+   accepted.
+
+Samples taken in steps 1 to 3 only align the counter and are not processed.
+``S`` lies 1 to 8 cycles after the confirming sample.
+
+3.2 Running
+-----------
+
+From edge ``S``, the slot captured at edge ``t`` belongs to port ``s = sigma(t)``.
+
+================================================  ====================================
+Slot                                              Outcome
+================================================  ====================================
+valid, tag equals s, port s enabled               processed
+valid, tag differs from s                         idle, tag error event for slot s
+valid, tag equals s, port s disabled              idle
+not valid                                         idle
+================================================  ====================================
+
+A processed sample extends port ``s``'s survivors. An idle slot holds them, and both
+write one history row. A tag error event sets STATUS.TAG_ERR[s].
+
+A port takes the start state at its first processed sample after the schedule
+starts, after it is enabled (CTRL.PORT_EN[s] from 0 to 1) and after a write of 1 to
+RESTART[s]. An enable or restart that reaches the clk domain between two samples of
+the port applies to the later one. Software avoids the race by keeping the port's
+slots idle until the APB write has completed.
+
+4 Coefficient port
+==================
+
+An update with ``coef_valid`` high and ``coef_tap`` 1 to 3 writes tap ``coef_tap``
+of port ``coef_port`` for all four pairs. An update with ``coef_tap`` 0 is ignored.
+The three taps of a port are read together, once for each slot of the port, whether
+the slot is valid or not.
+
+A sample captured at edge ``t`` uses every update captured at edge ``t-1`` or
+earlier. An update captured at the same edge as the port's sample, or later, applies
+from the port's next sample. An update captured while the port's slots are idle is
+used by its next processed sample. Of two updates to one tap, the later one holds.
+
+The coefficient file resets to zero on the core reset, and no coefficient survives
+it.
+
+5 Decision outputs
+==================
+
+The tentative decision of a processed sample captured at edge ``t`` is driven on
+``tdec_*`` from edge ``t+10``, with ``tdec_valid`` high for one cycle. Slots without
+a processed sample drive ``tdec_valid`` low.
+
+The final decision of the slot captured at edge ``t >= S`` is driven on ``dec_*``
+from edge ``t+896``, for one cycle. ``dec_valid`` is high when the decision is valid,
+which is the case for a processed sample, and low for an idle slot. Since each slot
+gives one output cycle, ``dec_port`` follows the slot order while ``dec_valid`` is
+high. Before ``S + 896`` the outputs stay invalid.
+
+6 Registers
+===========
+
+The APB3 slave decodes ``paddr[11:2]``. Reads and writes complete without wait
+states, except writes to CTRL and RESTART, which hold ``pready`` low until the clk
+domain has taken the value (at most 12 pclk cycles while clk runs). An address
+outside the map reads zero and completes with ``pslverr`` high, and so does a write
+to ID.
+
+The next table gives the register map.
+
+=======  =======  ======  ===========  ===================================================
+Offset   Name     Access  Reset        Fields
+=======  =======  ======  ===========  ===================================================
+0x000    ID       RO      0xDF5E0801   [31:16] 0xDF5E, [15:8] M, [7:0] revision 1
+0x004    CTRL     RW      0x000000FF   [7:0] PORT_EN, one bit per port
+0x008    RESTART  WO      0x00000000   [7:0] write 1 to restart a port, reads zero
+0x00C    STATUS   RW1C    0x00000000   [7:0] TAG_ERR, sticky tag error of each slot
+=======  =======  ======  ===========  ===================================================
+
+Unused bits read zero and ignore writes. A tag error event reaches STATUS within 12
+pclk cycles. When an event and a write of 1 meet on one STATUS bit in the same pclk
+cycle, the bit stays set.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+While ``rst_n`` is low, and until its synchronized release, the core pipeline, the
+coefficient file, the slot counter, the history schedule and the outputs are held in
+reset, and samples and coefficient updates are ignored. The configuration and the
+status registers stay as they are. Let ``e`` be the first clk edge at which ``rst_n``
+is high. The first edge at which ``smp_*`` and ``coef_*`` are accepted is ``e+2``.
+Alignment then starts again as section 3.1 gives, every port takes the start state,
+and the outputs stay invalid until ``S + 896``.
+
+7.2 APB reset
+-------------
+
+While ``presetn`` is low, the APB registers and the core's copy of the configuration
+take their reset values together, and ``pready`` is low. Traffic continues, with all
+ports enabled. A port that was disabled is therefore enabled and takes the start
+state at its next sample. Let ``f`` be the first pclk edge at which ``presetn`` is
+high. The first edge at which a transfer completes is ``f+2``. A transfer whose
+setup phase is at edge ``f+1`` completes at ``f+2`` without a wait state, and one
+whose setup phase is at ``f`` completes at ``f+2`` after one wait state.
+
+8 Requests that meet
+====================
+
+The next table gives the outcome wherever two requests meet on one address or
+resource.
+
+=============================================================  ================================================
+Requests                                                       Outcome
+=============================================================  ================================================
+coefficient update and the same port's sample at one edge      the sample uses the old value
+coefficient update during the port's idle slots                the next processed sample uses it
+two updates to one tap                                         the later one holds
+tag error event and a STATUS write of 1, one pclk cycle        the bit stays set
+CTRL or RESTART write and the port's sample                    applies to the port's next sample after the
+                                                               write reaches clk, order free within the write
+first valid sample at edge ``e+2`` after the core reset        taken by the search step
+APB transfer completing at ``f+2`` after the APB reset         completes normally
+history write and traceback reads                              different banks, no conflict
+reorder write and read                                         different macros, no conflict
+=============================================================  ================================================
+
+9 Scan
+======
+
+Nine chains are stitched after placement: chains 0 to 7 over the clk flops and chain
+8 over the pclk flops, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high
+shifts every chain and opens the coefficient file's clock gates. The reset
+synchronizers are not on any chain. In the RTL ``scan_out`` is tied low.
