@@ -1,6 +1,6 @@
-=====================================
+======================================
 Valparaiso-DFSE detector specification
-=====================================
+======================================
 
 1 Design
 ========
@@ -231,7 +231,20 @@ for 256. The delays therefore satisfy
     W + Dd + r + a + b = 128
 
 where ``W`` is capture to history write, ``r`` the traceback read, ``a`` decode to
-reorder write and ``b`` reorder read to output. The next table gives block ``k``'s
+reorder write and ``b`` reorder read to output. The implementation takes the
+values that the next table gives.
+
+=====  ======  ==========================================================================
+Delay  Cycles  Path
+=====  ======  ==========================================================================
+W      11      capture to the history write (row at t+9, row register t+10, write t+11)
+Dd     112     start of the decode reads, from the period's first history write
+r      1       traceback read to the selected entry in the bank's entry register
+a      3       entry register to the reorder write (order register, macro pin register)
+b      1       reorder read to the dec_* output register
+=====  ======  ==========================================================================
+
+The next table gives block ``k``'s
 schedule relative to the capture of its first sample, for port ``s`` and position
 ``p``.
 

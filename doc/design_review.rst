@@ -1,0 +1,119 @@
+==============================
+Valparaiso-DFSE design review
+==============================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and the plan
+was fixed before the RTL was written. The table gives each finding, its severity, the
+fix and the test or run that covers it. Serious findings are marked S and minor ones
+m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 30
+
+   * - Finding
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four compare-exchange levels a stage take about 1,100 ps and the old stage 3
+       about 1,200 ps at SS, against about 800 ps of logic.
+     - S
+     - At most three levels a stage, front end split over stages 1 to 3 with
+       carry-save sums, 12-bit metric, SLVT first to the select network
+       (specification, section 3).
+     - Synthesis and placed timing at SS with the worst path of each recursion
+       stage (runs record of the first placement).
+   * - DR-2
+     - M8 only at the 50 um bump pitch leaves the current in the thin M5 straps, for
+       3.2 to 3.6% of static drop at 1.8 W/mm2.
+     - S
+     - M8 at 20 um or less per rail joined to M5 and M6 at every crossing, M9 at the
+       bump pitch fed over each bump's area (specification, section 7).
+     - The ir check of the first routed layout, with feed points at the bumps.
+   * - DR-3
+     - A first count of 42,800 cells or less at M = 8 makes M = 9 nearest 48,000,
+       which needs three macros a bank and a longer north row than the core.
+     - S
+     - Any M other than 8 is an architecture change, derived and reviewed again
+       before RTL freeze.
+     - Runs record of the first synthesis count and the M decision.
+   * - DR-4
+     - A reset of one domain alone leaves the core's configuration copy and the
+       sticky status out of step with the APB registers.
+     - S
+     - The core's configuration copy is reset by ``presetn`` through its own
+       synchronizer, sticky bits live in the pclk domain and are set by event
+       pulses, a set wins over a clear (interface, sections 6 and 7).
+     - Bench runs resetting each domain alone in mid-traffic after two
+       configuration writes and a status event.
+   * - DR-5
+     - At M = 12 survivors 8 to 11 start equal to survivors 0 to 3 and the list
+       settles into twin pairs for good.
+     - S
+     - Survivors 8 to M-1 start at the saturated metric (specification, section
+       2.6).
+     - Reference model test at M = 6, 8 and 12: survivors distinct after the first
+       symbol.
+   * - DR-6
+     - A write in the first pclk cycle after ``presetn`` completes while the
+       registers are still in reset, and early samples after ``rst_n`` are dropped.
+     - m
+     - ``pready`` low until the synchronized release, first accepted edges stated
+       (interface, section 7).
+     - Bench accesses at the first accepted edge and one cycle before.
+   * - DR-7
+     - The coefficient file's clock gates open only on a write, so its synchronous
+       reset never acts.
+     - m
+     - The reset forces the gates open and clears the file (interface, section 4).
+     - Four-state reset simulation and a bench run after ``rst_n`` with no
+       coefficient write.
+   * - DR-8
+     - Taps read at different stages made an update reach them at different
+       samples, and an update during idle slots was missed.
+     - m
+     - The three taps are read together once per pass, and the first sample that
+       uses an update is stated (interface, section 4).
+     - Bench run with updates meeting the port's sample and its idle slots.
+   * - DR-9
+     - A bad tag on the first valid sample aligns the slot counter wrongly and
+       silences every port until ``rst_n``.
+     - m
+     - The next valid sample confirms the alignment, and a mismatch realigns
+       (interface, section 3.1).
+     - Bench run with a bad first tag.
+   * - DR-10
+     - A port disabled and enabled again resumes from stale survivors.
+     - m
+     - The start state is loaded at the port's next processed sample after enable
+       or restart (specification, section 2.6).
+     - Bench run that disables, enables and restarts a port in mid-traffic.
+   * - DR-11
+     - Stitching by location can end chain 8 on a synchronizer's first stage.
+     - m
+     - The stitch keeps first stages off chain ends.
+     - The floorplan and scan check in CI and the crossings check.
+   * - DR-12
+     - The cell estimate left out SRAM-input hold buffers and scan and repair
+       growth.
+     - m
+     - Carried in the estimate.
+     - Synthesized and placed counts in the runs table.
+   * - DR-13
+     - A fixed east boundary at 0.45 of the width left the north row 0 to 3 um of
+       margin.
+     - m
+     - The floorplan script places the rows from their computed length.
+     - The floorplan check in CI.
+   * - DR-14
+     - A 25 fF SRAM clock pin on a shared leaf buffer raises the clock slew at TT
+       to 85 to 90 ps, against 60 ps.
+     - m
+     - Each SRAM gets its own leaf buffer.
+     - The clocks check after the first clock tree.
