@@ -1,0 +1,154 @@
+// =============================================================================
+// dfse_reorder.sv
+// Ping-pong reorder buffer and final decision port
+// =============================================================================
+
+module dfse_reorder (
+  input  logic        clk,
+  input  logic        rst_core_n,
+
+  // Final decisions in decode order
+  input  logic        order_write,
+  input  logic        order_valid,
+  input  logic [11:0] order_decision,
+
+  // Final decision port
+  output logic        dec_valid,
+  output logic [2:0]  dec_port,
+  output logic [11:0] dec_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Window counters
+  // ---------------------------------------------------------------------------
+
+  // A window is 256 cycles in which one macro is written in decode order and
+  // the other is read in capture order. The first decode write starts them.
+  logic       active;
+  logic [7:0] slot;
+  logic       side;
+  logic       loaded;
+  logic       advance;
+  logic       wrap;
+  logic [7:0] slot_next;
+  logic       side_next;
+  logic       loaded_next;
+
+  assign advance     = active || order_write;
+  assign wrap        = active && (slot == 8'd255);
+  assign slot_next   = active ? slot + 8'd1 : 8'd0;
+  assign side_next   = side ^ wrap;
+  assign loaded_next = loaded || wrap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      active <= 1'b0;
+      slot   <= 8'd0;
+      side   <= 1'b0;
+      loaded <= 1'b0;
+    end else if (advance) begin
+      active <= 1'b1;
+      slot   <= slot_next;
+      side   <= side_next;
+      loaded <= loaded_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro pins
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]  write_address;
+  logic [7:0]  read_address;
+  logic [1:0]  macro_enable;
+  logic [1:0]  macro_write;
+  logic [7:0]  macro_address [2];
+  logic [12:0] macro_data;
+  logic        read_pending;
+  logic        read_side_pending;
+  logic [2:0]  read_port_pending;
+
+  assign write_address = {slot_next[7:5], ~slot_next[4:0]};
+  assign read_address  = {slot_next[2:0], slot_next[7:3]};
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (side_next == 1'(buffer)) begin
+        macro_enable[buffer]  <= order_write;
+        macro_write[buffer]   <= 1'b1;
+        macro_address[buffer] <= write_address;
+      end else begin
+        macro_enable[buffer]  <= loaded_next;
+        macro_write[buffer]   <= 1'b0;
+        macro_address[buffer] <= read_address;
+      end
+    end
+    macro_data        <= {order_valid, order_decision};
+    read_pending      <= loaded_next;
+    read_side_pending <= !side_next;
+    read_port_pending <= slot_next[2:0];
+  end
+
+  // Bits 31:13 of each word are spare, written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] buffer0_word;
+  logic [31:0] buffer1_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  dfse_sram_256x32 u_buf0 (
+    .clk   (clk),
+    .ce    (macro_enable[0]),
+    .we    (macro_write[0]),
+    .addr  (macro_address[0]),
+    .wdata ({19'd0, macro_data}),
+    .rdata (buffer0_word)
+  );
+
+  dfse_sram_256x32 u_buf1 (
+    .clk   (clk),
+    .ce    (macro_enable[1]),
+    .we    (macro_write[1]),
+    .addr  (macro_address[1]),
+    .wdata ({19'd0, macro_data}),
+    .rdata (buffer1_word)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+
+  logic        read_done;
+  logic        read_side;
+  logic [2:0]  read_port;
+  logic [12:0] stored;
+  logic        shown;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_side <= read_side_pending;
+    read_port <= read_port_pending;
+  end
+
+  assign stored = read_side ? buffer1_word[12:0] : buffer0_word[12:0];
+  assign shown  = read_done && stored[12];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      dec_valid <= 1'b0;
+      dec_port  <= 3'd0;
+      dec_data  <= 12'd0;
+    end else begin
+      dec_valid <= shown;
+      dec_port  <= shown ? read_port : 3'd0;
+      dec_data  <= shown ? stored[11:0] : 12'd0;
+    end
+  end
+
+endmodule
