@@ -25,7 +25,7 @@ m.
        about 1,200 ps at SS, against about 800 ps of logic.
      - S
      - At most three levels a stage, front end split over stages 1 to 3 with
-       carry-save sums, 12-bit metric, SLVT first to the select network
+       carry-save sums, 11-bit metric, SLVT first to the select network
        (specification, section 3).
      - Synthesis and placed timing at SS with the worst path of each recursion
        stage (runs record of the first placement).

@@ -89,7 +89,7 @@ State  Branch 0    Branch 1    Branch 2    Branch 3
 -------------
 
 Each port keeps ``M`` survivors, numbered 0 to M-1 in order of rising metric.
-Survivor ``i`` holds a trellis state ``s_i`` (3 bits), a path metric ``m_i`` (12
+Survivor ``i`` holds a trellis state ``s_i`` (3 bits), a path metric ``m_i`` (11
 bits, unsigned) and its three newest decisions ``h1_i``, ``h2_i`` and ``h3_i`` (the
 newest first, 12 bits each). Survivor 0 has metric 0 after every processed sample.
 
@@ -112,7 +112,7 @@ sum ``S1`` adds the four pairs' squared errors in the subsets of the pattern, an
 branch decision takes each pair's level from the pattern. Otherwise the branch metric
 is ``S2`` and the levels come from the complement.
 
-Candidate ``c = 4 i + b`` has the metric ``min(m_i + branch metric, 4095)``, the
+Candidate ``c = 4 i + b`` has the metric ``min(m_i + branch metric, 2047)``, the
 branch decision, the parent ``i`` and the next state of branch ``b`` from ``s_i``.
 
 2.5 Survivor selection
@@ -133,7 +133,7 @@ The tentative decision of the sample is the branch decision of new survivor 0.
 2.6 Start state, idle slots and restart
 ---------------------------------------
 
-In the start state survivor ``i`` has state ``i mod 8``, metric 0 for i < 8 and 4095
+In the start state survivor ``i`` has state ``i mod 8``, metric 0 for i < 8 and 2047
 for i >= 8, and all decisions zero. Survivors 8 and above therefore lose every
 comparison of the first sample and cannot become twins of survivors 0 to 7.
 
@@ -179,7 +179,7 @@ enters stage 1 as the survivors arrive.
 
 A stage gets about 800 ps of logic and wire at SS. That is 1000 ps less 30 ps setup
 uncertainty, about 90 ps clock to output, 25 ps scan flop setup and the 5% derate.
-One compare-exchange level on a 12-bit metric with its 5-bit index costs about 250 ps
+One compare-exchange level on an 11-bit metric with its 5-bit index costs about 250 ps
 in LVT, so a stage holds at most three levels. Best 8 of 32 needs 14 levels, which
 fixes the cut in the next table.
 
@@ -198,9 +198,15 @@ Stage   Work
 ======  ==============================================================================
 
 The first six levels sort four groups of eight candidates, and each of the two
-merge rounds that follow (32 to 16, 16 to 8) takes four levels. The metric is 12
-bits, the least width at which the model keeps the relative order of the best
-survivors over the test workloads, and it saturates at 4095.
+merge rounds that follow (32 to 16, 16 to 8) takes four levels.
+
+The metric is 11 bits and saturates at 2047, which is the least width that is safe.
+After each processed sample survivor 0 has metric 0 and its four candidates lie
+within 4 x 248 = 992 of it, so survivors 1 and 2 never exceed 992. The twelve
+candidates of survivors 0 to 2 then lie at or below 1984 before normalization, so
+for M up to 12 every kept candidate stays below 2047. Saturation acts only on
+candidates that are never kept and on the start metric of survivors 8 and above. At
+10 bits a kept candidate could saturate in the worst case.
 
 4 History schedule
 ==================
