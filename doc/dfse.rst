@@ -163,6 +163,11 @@ positions ``p`` = 0 to 31, where position ``p`` is the slot captured at cycle
 - decode: from survivor ``r`` at position 31 of block ``k``, read each entry's
   decision and follow its parent, down to position 0.
 
+At a sample extended from the start state, the parents are indices into the start
+state. The traceback follows them literally into the row before, which belongs to the
+survivors held until then, so the decisions just before a restart come from the
+survivor that has that index.
+
 The final decision of a slot is the decision that the decode pass reads at its
 position. It is valid unless it holds the code 3'b100. The traceback depth is
 therefore 32 to 63 symbols.
