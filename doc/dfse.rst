@@ -192,8 +192,8 @@ fixes the cut in the next table.
 Stage   Work
 ======  ==============================================================================
 1       feedback filter for each survivor and pair, A and B slicing, errors
-2       squared errors, 4D pattern sums with the path metric in carry-save form
-3       carry-propagate, branch metric as the lesser of two sums, compare level 1
+2       squared errors, 4D pattern sums
+3       path metric added to both sums, branch metric as the lesser, compare level 1
 4       compare levels 2 to 4
 5       compare levels 5 to 7
 6       compare levels 8 to 10
