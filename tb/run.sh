@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh
+# Build the testbench and run each of its runs
+# =============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD:-$root/build/tb}
+design=$root/design.json
+cd "$root"
+
+# Sources: the design's files and the simulation models of its macros
+if [[ -n "${RTL_FILES:-}" ]]; then
+  rtl=($RTL_FILES)
+elif [[ -f $design ]]; then
+  mapfile -t rtl < <(python3 - "$design" signoff/dfse.toml <<'PY'
+import json, sys, tomllib
+files = json.load(open(sys.argv[1]))["files"]
+with open(sys.argv[2], "rb") as config:
+    models = [path for macro in tomllib.load(config).get("macro", []) for path in macro.get("model", [])]
+print("\n".join(models + files))
+PY
+)
+else
+  echo "run.sh: no design.json and no RTL_FILES" >&2
+  exit 1
+fi
+
+runs=(
+  "+test=workload +seed=1"
+  "+test=resets +seed=2"
+  "+test=idle +seed=3"
+  "+test=enable +seed=4"
+  "+test=tags +seed=5"
+  "+test=coef +seed=6"
+  "+test=apb +seed=7"
+  "+test=saturate +seed=8"
+)
+if [[ $# -gt 0 ]]; then
+  runs=("$@")
+fi
+
+# Kit cells that the RTL instantiates, as plain behavioural models
+mkdir -p "$build"
+cat > "$build/cells.sv" <<'SV'
+module ICGx2_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+SV
+
+# Build
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  --timescale 1ns/1ps --top-module dfse_tb --Mdir "$build/obj" -o bench \
+  -CFLAGS -O1 "$build/cells.sv" model/dfse_model_pkg.sv "${rtl[@]}" tb/dfse_tb.sv > "$build/build.log" 2>&1 || {
+  grep -m 5 "%Error" "$build/build.log" >&2
+  exit 1
+}
+
+# Runs
+status=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+  log=$build/run.$name.log
+  start=$(date +%s.%N)
+  "$build/obj/bench" $plusargs +period_ns=1.0 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E "^BENCH PASS$|BENCH FAIL" "$log" | tail -1 || true)
+  summary=$(grep "^SUMMARY" "$log" || true)
+  printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+  [[ -n $summary ]] && echo "    $summary"
+  grep "^FIGURE" "$log" | sed 's/^/    /' || true
+  [[ $verdict == "BENCH PASS" ]] || status=1
+done
+exit $status
