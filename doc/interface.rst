@@ -146,7 +146,8 @@ Offset   Name     Access  Reset        Fields
 0x00C    STATUS   RW1C    0x00000000   [7:0] TAG_ERR, sticky tag error of each slot
 =======  =======  ======  ===========  ===================================================
 
-Unused bits read zero and ignore writes. A tag error event reaches STATUS within 12
+``pslverr`` is low except in the cycle that completes a transfer. Unused bits read
+zero and ignore writes. A tag error event reaches STATUS within 12
 pclk cycles. When an event and a write of 1 meet on one STATUS bit in the same pclk
 cycle, the bit stays set.
 
@@ -162,14 +163,16 @@ reset, and samples and coefficient updates are ignored. The configuration and th
 status registers stay as they are. Let ``e`` be the first clk edge at which ``rst_n``
 is high. The first edge at which ``smp_*`` and ``coef_*`` are accepted is ``e+2``.
 Alignment then starts again as section 3.1 gives, every port takes the start state,
-and the outputs stay invalid until ``S + 896``.
+and the outputs stay invalid until ``S + 896``. A tag error event that has not reached the pclk
+domain when ``rst_n`` falls can be lost.
 
 7.2 APB reset
 -------------
 
 While ``presetn`` is low, the APB registers and the core's copy of the configuration
 take their reset values together, and ``pready`` is low. Traffic continues, with all
-ports enabled. A port that was disabled is therefore enabled and takes the start
+ports enabled. A tag error event raised while ``presetn`` is low is held and sets
+its STATUS bit after the release. A port that was disabled is therefore enabled and takes the start
 state at its next sample. Let ``f`` be the first pclk edge at which ``presetn`` is
 high. The first edge at which a transfer completes is ``f+2``. A transfer whose
 setup phase is at edge ``f+1`` completes at ``f+2`` without a wait state, and one
