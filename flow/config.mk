@@ -1,0 +1,87 @@
+# =============================================================================
+# config.mk
+# Flow settings for the dfse block in ASAP7
+# =============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = dfse
+export DESIGN_NICKNAME = dfse
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# The netlist comes from synthesis (SYNTH_NETLIST_FILES). The SRAM views come
+# from the release list, which holds only the shapes of the new release.
+ifeq ($(wildcard $(RELEASE_MK)),)
+  $(error RELEASE_MK must name the release list of SRAM views)
+endif
+include $(RELEASE_MK)
+
+SRAM_MACROS = fakeram_256x64 fakeram7_256x32
+sram_views  = $(foreach macro,$(SRAM_MACROS),$(filter %/$(macro)$(2),$(1)))
+
+export ADDITIONAL_LEFS = $(call sram_views,$(RELEASE_LEFS),.lef)
+export ADDITIONAL_LIBS = $(call sram_views,$(RELEASE_LIBS_SS),.lib)
+export ADDITIONAL_GDS  = $(call sram_views,$(RELEASE_GDS),.gds)
+
+export SDC_FILE ?= $(if $(DFSE_SDC),$(DFSE_SDC),$(PROJECT_DIR)/constraints/dfse.sdc)
+
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call sram_views,$(RELEASE_LIBS_SS),.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call sram_views,$(RELEASE_LIBS_FF),.lib)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The core holds cells and macros at 50% and is 1.6 times as wide as it is
+# tall. The outline follows the netlist until it is frozen.
+export CORE_UTILIZATION   = 50
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+export PDN_TCL         = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL    = $(FLOW_DIR)/bumps.tcl
+export POWER_BUMP_FILE ?= $(RESULTS_DIR)/power_bumps.toml
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PLACE_DENSITY                 = 0.62
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7. M8 and M9 carry the supply only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
