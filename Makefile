@@ -1,0 +1,196 @@
+# =============================================================================
+# Makefile
+# Build, layout and checks of the dfse block
+# =============================================================================
+
+SHELL := /bin/bash
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD       := build
+RELEASE_DIR := $(BUILD)/release
+SYN_DIR     := $(BUILD)/syn
+LAYOUT_DIR  := $(BUILD)/layout
+STAMPS      := $(BUILD)/stamps
+FLOW_WORK   := $(CURDIR)/$(BUILD)/flow
+
+# The flow reads a copy of the SDC, which finds its siblings here.
+export DFSE_CONSTRAINTS := $(CURDIR)/constraints
+export DFSE_SDC         := $(CURDIR)/constraints/dfse.sdc
+
+include tools/tools.mk
+-include $(RELEASE_DIR)/macros.mk
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/dfse_pkg.sv $(filter-out rtl/dfse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
+FLOW_FILES   := $(sort $(wildcard flow/*.mk flow/*.tcl))
+SRAMS        := fakeram_256x64 fakeram7_256x32
+MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
+
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS_SS  := $(foreach vt,LVT SLVT,\
+                   $(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(PLATFORM_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(PLATFORM_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+.PHONY: all rtl-lint release synth floorplan place early equivalence check-equivalence check-release route gds signoff clean FORCE
+
+all: synth
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and settings. It is
+# rewritten only when they change, so stages redo on content, not on dates.
+define update-stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Release set-up
+# -----------------------------------------------------------------------------
+
+RELEASE_INPUTS := scripts/release_setup.tcl \
+                  $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef \
+                                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib \
+                                    $(FLOW_HOME)/platforms/asap7/gds/fakeram*.gds \
+                                    $(FLOW_HOME)/platforms/asap7/verilog/fakeram*))
+
+$(STAMPS)/release.sum: FORCE
+	$(call update-stamp,$(RELEASE_INPUTS),$(SRAMS))
+
+$(RELEASE_DIR)/macros.mk $(RELEASE_DIR)/macros.tcl &: $(STAMPS)/release.sum
+	tclsh scripts/release_setup.tcl $(RELEASE_DIR) $(SRAMS)
+
+release: $(RELEASE_DIR)/macros.mk
+
+check-release: $(RELEASE_DIR)/macros.mk
+	$(RELEASE_CHECK) $(RELEASE_DIR) $(BUILD)/release_check
+
+# -----------------------------------------------------------------------------
+# RTL lint and synthesis
+# -----------------------------------------------------------------------------
+
+rtl-lint: $(LINT_CELLS)
+	$(LINT) $(RTL_FILES)
+
+SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) $(wildcard design.json) tools/synth.tcl tools/tools.mk $(RELEASE_DIR)/macros.tcl
+
+$(STAMPS)/synth.sum: FORCE $(RELEASE_DIR)/macros.tcl
+	$(call update-stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
+
+$(SYN_DIR)/dfse.v: $(STAMPS)/synth.sum
+	rm -rf $(SYN_DIR)
+	mkdir -p $(SYN_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYN_DIR)/rtl.f
+	$(SYNTHESIZE) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-042" $(SYN_DIR)/synth.log || true
+	cat $(SYN_DIR)/mix.txt
+	awk '$$1 == "slvt_share_pct" { found = 1; if ($$2 > 32) { print "synth: SLVT share " $$2 "% is over 32%"; exit 1 } } END { if (!found) { print "synth: no SLVT share in mix.txt"; exit 1 } }' $(SYN_DIR)/mix.txt
+
+synth: $(SYN_DIR)/dfse.v
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement
+# -----------------------------------------------------------------------------
+
+FLOW_SETTINGS = $(TOOL_VERSIONS) NUM_CORES=$(NUM_CORES)
+
+$(STAMPS)/floorplan.sum: FORCE $(SYN_DIR)/dfse.v
+	$(call update-stamp,$(SYN_DIR)/dfse.v $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk $(RELEASE_DIR)/macros.mk,$(FLOW_SETTINGS))
+
+$(LAYOUT_DIR)/floorplan.done: $(STAMPS)/floorplan.sum
+	rm -rf $(FLOW_WORK)/results/asap7/dfse $(FLOW_WORK)/logs/asap7/dfse $(FLOW_WORK)/reports/asap7/dfse $(FLOW_WORK)/objects/asap7/dfse
+	mkdir -p $(LAYOUT_DIR)
+	$(ORFS) synth
+	$(ORFS_AFTER_SYNTH) floorplan
+	touch $@
+
+floorplan: $(LAYOUT_DIR)/floorplan.done
+
+$(STAMPS)/place.sum: FORCE $(LAYOUT_DIR)/floorplan.done
+	$(call update-stamp,$(STAMPS)/floorplan.sum $(FLOW_FILES) tools/export_layout.tcl,$(FLOW_SETTINGS))
+
+$(LAYOUT_DIR)/dfse_placed.def $(LAYOUT_DIR)/dfse_placed.v &: $(STAMPS)/place.sum
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS_AFTER_SYNTH) place
+	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$(LAYOUT_DIR)/dfse_placed.def \
+	LAYOUT_NETLIST=$(LAYOUT_DIR)/dfse_placed.v $(EXPORT_LAYOUT)
+
+place: $(LAYOUT_DIR)/dfse_placed.def
+
+early: $(LAYOUT_DIR)/dfse_placed.def
+	$(SIGNOFF) run signoff/dfse.toml --early $(LAYOUT_DIR)/dfse_placed.def
+
+# -----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/equivalence.sum: FORCE $(LAYOUT_DIR)/dfse_placed.v
+	$(call update-stamp,$(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/dfse.v $(RTL_FILES) tools/equivalence.sh,$(TOOL_VERSIONS))
+
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
+	rm -f $@
+	$(EQUIVALENCE) $(BUILD)/equivalence/run $(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+	touch $@
+
+equivalence: $(BUILD)/equivalence/passed
+
+# The same check on a copy of the placed netlist with one gate swapped must
+# find the difference.
+check-equivalence: $(LAYOUT_DIR)/dfse_placed.v
+	mkdir -p $(BUILD)/equivalence
+	sed -f tests/cases/equivalence_swapped_gate.sed $< > $(BUILD)/equivalence/swapped_gate.v
+	if cmp -s $< $(BUILD)/equivalence/swapped_gate.v; then echo "check-equivalence: the edit changed nothing"; exit 1; fi
+	$(EQUIVALENCE) --must-differ $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/route.sum: FORCE $(LAYOUT_DIR)/dfse_placed.def
+	$(call update-stamp,$(STAMPS)/place.sum $(FLOW_FILES),$(FLOW_SETTINGS))
+
+$(LAYOUT_DIR)/route.done: $(STAMPS)/route.sum
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_*
+	$(ORFS_AFTER_SYNTH) route
+	touch $@
+
+route: $(LAYOUT_DIR)/route.done
+
+$(STAMPS)/gds.sum: FORCE $(LAYOUT_DIR)/route.done
+	$(call update-stamp,$(STAMPS)/route.sum $(FLOW_FILES) tools/export_layout.tcl,$(FLOW_SETTINGS))
+
+$(LAYOUT_DIR)/dfse_final.def $(LAYOUT_DIR)/dfse_final.v &: $(STAMPS)/gds.sum
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS_AFTER_SYNTH) finish
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_DIR)/dfse_final.def \
+	LAYOUT_NETLIST=$(LAYOUT_DIR)/dfse_final.v $(EXPORT_LAYOUT)
+
+gds: $(LAYOUT_DIR)/dfse_final.def
+
+signoff: gds
+	$(SIGNOFF) run signoff/dfse.toml
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(RELEASE_DIR) $(SYN_DIR) $(LAYOUT_DIR) $(STAMPS) $(FLOW_WORK) $(BUILD)/equivalence $(BUILD)/release_check $(BUILD)/lint

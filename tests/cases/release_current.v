@@ -1,0 +1,22 @@
+// =============================================================================
+// release_current.v
+// Netlist on the released 256x64 shape for the layout link
+// =============================================================================
+
+module release_current (clk, ce, we, addr, wdata, rdata);
+  input          clk;
+  input          ce;
+  input          we;
+  input  [7:0]   addr;
+  input  [63:0]  wdata;
+  output [63:0]  rdata;
+
+  fakeram_256x64 u_mem (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+endmodule
