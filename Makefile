@@ -21,6 +21,7 @@ export DFSE_CONSTRAINTS := $(CURDIR)/constraints
 export DFSE_SDC         := $(CURDIR)/constraints/dfse.sdc
 
 include tools/tools.mk
+include tools/simulation.mk
 -include $(RELEASE_DIR)/macros.mk
 
 # -----------------------------------------------------------------------------
@@ -45,7 +46,7 @@ CELL_LIBS_SS  := $(foreach vt,LVT SLVT,\
                    $(PLATFORM_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                    $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-.PHONY: all rtl-lint release synth floorplan place early equivalence check-equivalence check-release route gds signoff clean FORCE
+.PHONY: check-place-gate all rtl-lint release synth floorplan place early equivalence check-equivalence check-release route gds signoff clean FORCE
 
 all: synth
 
@@ -135,6 +136,27 @@ $(LAYOUT_DIR)/dfse_placed.def $(LAYOUT_DIR)/dfse_placed.v &: $(STAMPS)/place.sum
 
 place: $(LAYOUT_DIR)/dfse_placed.def
 
+# The placement gate stops the flow on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply. Each
+# damaged copy must fail with its own message, and the design as placed pass.
+GATE_CASES := none:passes unconstrained:Timing.setup.is.not.clean unmatched:Constraint.matches.nothing \
+              macro:is.turned.to.R90 supply:is.not.on.a.POWER.net
+
+check-place-gate: $(LAYOUT_DIR)/dfse_placed.def
+	@mkdir -p $(BUILD)/gate
+	@failed=0; for case in $(GATE_CASES); do \
+	  damage=$${case%%:*}; expect=$${case#*:}; \
+	  $(ORFS_AFTER_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/place_gate_test.tcl GATE_DAMAGE=$$damage \
+	    GATE_SDC=$(CURDIR)/tests/cases/gate_unmatched.sdc RUN_LOG_NAME_STEM=gate_$$damage > $(BUILD)/gate/$$damage.log 2>&1; \
+	  if [ $$damage = none ]; then \
+	    grep -q "place gate: none: passed" $(BUILD)/gate/$$damage.log || { echo "check-place-gate: the placed design fails the gate"; failed=1; }; \
+	  else \
+	    grep -q "place gate: $$damage: failed" $(BUILD)/gate/$$damage.log && grep -Eq "$$expect" $(BUILD)/gate/$$damage.log \
+	      && echo "check-place-gate: $$damage caught" \
+	      || { echo "check-place-gate: $$damage not caught"; failed=1; }; \
+	  fi; \
+	done; exit $$failed
+
 early: $(LAYOUT_DIR)/dfse_placed.def
 	$(SIGNOFF) run signoff/dfse.toml --early $(LAYOUT_DIR)/dfse_placed.def
 
@@ -193,4 +215,28 @@ signoff: gds
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(RELEASE_DIR) $(SYN_DIR) $(LAYOUT_DIR) $(STAMPS) $(FLOW_WORK) $(BUILD)/equivalence $(BUILD)/release_check $(BUILD)/lint
+	rm -rf $(RELEASE_DIR) $(SYN_DIR) $(LAYOUT_DIR) $(STAMPS) $(FLOW_WORK) $(BUILD)/equivalence $(BUILD)/release_check $(BUILD)/lint $(BUILD)/checks $(BUILD)/gate
+
+# -----------------------------------------------------------------------------
+# Own checks beside sign-off
+# -----------------------------------------------------------------------------
+
+CLOCK_TREE_REPORTS ?= $(FLOW_WORK)/reports/asap7/dfse/base/clock_tree.txt
+
+.PHONY: check-vt check-clock-tree check-floorplan checks checks-self-test
+
+check-floorplan: $(LAYOUT_DIR)/dfse_placed.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/dfse_placed.def
+
+check-vt: $(LAYOUT_DIR)/dfse_placed.def
+	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/dfse_placed.def
+
+check-clock-tree:
+	python3 scripts/check_clock_tree.py $(CLOCK_TREE_REPORTS)
+
+checks: check-floorplan check-scan check-reset check-vt check-clock-tree
+
+checks-self-test: check-scan-self-test check-reset-self-test
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_vt_share.py --self-test
+	python3 scripts/check_clock_tree.py --self-test

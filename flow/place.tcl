@@ -25,3 +25,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 783 "Placed standard cells: $cells"
+
+# -----------------------------------------------------------------------------
+# Gate
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] place_gate.tcl]

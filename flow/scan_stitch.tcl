@@ -371,4 +371,7 @@ foreach {buffer net} $::scan_enable_tree {
   $buffer setDoNotTouch 1
 }
 
+# The new buffers join the supply nets by the grid's global connections.
+global_connect
+
 utl::info FLW 767 "Scan enable tree: [llength $loads] loads, [llength $leaf_inputs] leaf and [llength $branch_inputs] branch buffers"
