@@ -240,3 +240,18 @@ checks-self-test: check-scan-self-test check-reset-self-test
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_vt_share.py --self-test
 	python3 scripts/check_clock_tree.py --self-test
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+# The picture is drawn by OpenROAD itself from the DEF, offscreen.
+PICTURE_DEF ?= $(LAYOUT_DIR)/dfse_placed.def
+PICTURE_PNG ?= $(LAYOUT_DIR)/dfse_placed.png
+
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen $(ORFS_AFTER_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=openroad \
+	  PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG:.png=_full.png) RUN_LOG_NAME_STEM=picture
+	pngquant --force --output $(PICTURE_PNG) 16 $(PICTURE_PNG:.png=_full.png)
+	test -s $(PICTURE_PNG)
