@@ -9,7 +9,9 @@ The architecture plan was reviewed before design work by reviewers who had only 
 requirements and the plan. Each finding below came with a failing case, and the plan
 was fixed before the RTL was written. The table gives each finding, its severity, the
 fix and the test or run that covers it. Serious findings are marked S and minor ones
-m.
+m. Findings DR-15 to DR-19 come from the second review, of the survivor count
+after the first synthesis, by a reviewer who had only the requirements, the plan,
+the first review and the survivor count document.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ m.
      - S
      - Any M other than 8 is an architecture change, derived and reviewed again
        before RTL freeze.
-     - Runs record of the first synthesis count and the M decision.
+     - Runs record of the first synthesis count and the survivor count document.
    * - DR-4
      - A reset of one domain alone leaves the core's configuration copy and the
        sticky status out of step with the APB registers.
@@ -117,3 +119,40 @@ m.
      - m
      - Each SRAM gets its own leaf buffer.
      - The clocks check after the first clock tree.
+   * - DR-15
+     - Read literally, the sizing rule compares the first synthesis count (41,403
+       cells) with 48,000 and gives M = 9, and a bitonic select keeping best 9 of
+       36 unsorted but for survivor 0 fits the ring's 14 levels, so M = 9 can be
+       built.
+     - S
+     - The rule is taken on the basis that the requirements and the plan's own
+       estimate use, placed cells including the hold buffers at the SRAM inputs,
+       on which M = 8 is nearest. The 14-level set select is recorded as the
+       option above M = 8 (survivor count, sections 4 and 5).
+     - Runs record of the first synthesis count, and the routed cell count.
+   * - DR-16
+     - The derivation of three macros a bank required 0.3 of the core west of the
+       rows, a rule that no document states, and misread a 61% density as a spill.
+     - m
+     - The floorplan at M = 9 is derived again with the reorder macros placed
+       freely in the middle band (survivor count, section 4).
+     - Survivor count document.
+   * - DR-17
+     - The stage budget used 295 ps a level, which for three levels gives -30 ps
+       and contradicts the placed slack of stage 4.
+     - m
+     - The path and its delay per level (about 268 ps placed) are named from the
+       placed stage report.
+     - Runs record of the first placement.
+   * - DR-18
+     - The traceback select's margins at M = 9 used a plain flop's setup in place
+       of the scan flop's.
+     - m
+     - Margins restated with both, still above 400 ps.
+     - Survivor count document.
+   * - DR-19
+     - The count at M = 9 was pulled down by a worse network than the best one
+       found.
+     - m
+     - The rule is applied with the best network.
+     - Survivor count document.
