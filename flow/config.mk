@@ -85,3 +85,38 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
 # Signals stay on M2 to M7. M8 and M9 carry the supply only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The SRAM clock pins are taken off before the tree and hung afterwards on
+# leaf buffers of their own. Skew is bounded so that the tree spends none on
+# data paths, and the register clock slew is held under the typical limit at
+# the slow corner. The port budgets are read again once the tree stands, so
+# the flow's repair after the tree is done in the hook.
+export PRE_CTS_TCL            = $(FLOW_DIR)/tree_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/tree_finish.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# Hold is repaired at both corners with a little in hand for the routed wires.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+
+# -----------------------------------------------------------------------------
+# Fill and final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

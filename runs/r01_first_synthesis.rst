@@ -34,15 +34,18 @@ Decision
 ========
 
 Read as written, the rule compares the first count with 48,000, and 41,403 cells
-lie below DR-3's threshold of 42,800, so M = 9 would come nearest. The plan's
-48,000 carries about 3,000 hold buffers at the SRAM inputs that no synthesis holds
-(finding DR-12), and on that basis M = 8 comes nearest. The change to M = 9 was
-derived as the plan asks, in the survivor count document, and reviewed again. Best
-9 of 36 needs 19 compare-exchange levels in the best bitonic network found (17 in a
-shallower one), against the 14 that the eight-stage ring holds at three levels a
-stage, and no placed stage has the slack to take the rest. M therefore stays at 8,
-the nearest value that can be built at 1.0 GHz. The review's findings are rows of
-the design review table.
+lie below DR-3's threshold of 42,800, so M = 9 comes nearest. The change to M = 9
+was derived as the plan asks, in the survivor count document, and reviewed again.
+The review found a select of 14 levels that keeps the best 9 of 36 with only
+survivor 0 in place, so M = 9 fits the eight-stage ring, at about 48,100 to 50,200
+synthesized cells (an estimate).
+
+The requirements state the block's size as about 48,000 placed cells, and the
+plan's 48,000 carries about 3,000 hold buffers at the SRAM inputs that no synthesis
+holds (finding DR-12). On that basis M = 8 is nearest: the routed layout holds
+45,041 standard cells (run r03), against about 54,000 estimated at M = 9. M
+therefore stays at 8. This names a basis that the plan's rule left open, and on the
+literal basis M = 9 would follow (finding DR-15).
 
 Not run
 =======
