@@ -1,6 +1,6 @@
 # =============================================================================
 # picture.tcl
-# Small layout picture of the placed block
+# Small layout picture of a placed or routed block
 # =============================================================================
 
 # Run by OpenROAD with QT_QPA_PLATFORM=offscreen. PICTURE_DEF names the layout
