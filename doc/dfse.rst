@@ -296,7 +296,29 @@ handshake, and the sticky bits live in the pclk domain.
 ===========
 
 The outline is a rectangle of 1.6:1, long side east-west, sized at 50% utilization of
-cells and macros in the core. Data flows west to east. The west region holds the
+cells and macros in the core, and it was fixed at RTL freeze. Data flows west to
+east.
+
+The next table derives the outline from the synthesized netlist at M = 8 (41,403
+standard cells) and the macros' LEF outlines (eight of 16.72 x 42.0 um and two of
+8.36 x 42.0 um).
+
+=================================================  ==============
+Quantity                                           Value
+=================================================  ==============
+Standard cell area                                 5,559 um2
+Macro area                                         6,320 um2
+Core area at 50% utilization                       23,758 um2
+Core at 1.6:1                                      194.9 x 121.9 um
+Core on the site and row grid                      194.886 x 121.500 um
+Core area                                          23,679 um2
+Core origin in the die                             (2.052, 2.160) um
+Die                                                198.969 x 125.856 um
+Die area                                           25,041 um2
+=================================================  ==============
+
+The core's height is 450 rows of 0.27 um, and its width a whole number of 0.054 um
+sites. The west region holds the
 ingress, the coefficient file and the path extension, the center holds the select
 network and the path state, and the east region holds the macro rows with the
 traceback, reorder and output logic between them.

@@ -40,11 +40,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call sram_views,$(RELEASE_LIBS_FF
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core holds cells and macros at 50% and is 1.6 times as wide as it is
-# tall. The outline follows the netlist until it is frozen.
-export CORE_UTILIZATION   = 50
-export CORE_ASPECT_RATIO  = 0.625
-export CORE_MARGIN        = 2
+# The outline was fixed at RTL freeze from 50% utilization of the frozen
+# netlist's cells and macros, 1.6 times as wide as it is tall, as the
+# specification derives it.
+export DIE_AREA           = 0 0 198.969 125.856
+export CORE_AREA          = 2.052 2.160 196.938 123.660
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -118,5 +118,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 # Fill and final report
 # -----------------------------------------------------------------------------
 
+# Every row is filled with the platform's filler and decap cells of both
+# flavours, and the taps stay where the floorplan put them.
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -298,7 +298,7 @@ def read_settings(path):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match and match.group(1) not in settings:
             settings[match.group(1)] = match.group(2)
-    for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X",
+    for name in ("DIE_AREA", "CORE_AREA", "MACRO_ROWS_HALO_X",
                  "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
         if name not in settings:
             raise CheckError(f"flow settings lack {name}")
@@ -397,8 +397,19 @@ def check_utilization(layout, settings, failures, figures):
         failures.append(("utilization", f"{utilization:.1f}% outside {UTILIZATION_BAND[0]} to {UTILIZATION_BAND[1]}%"))
     if abs(aspect - ASPECT_RATIO) > ASPECT_TOLERANCE:
         failures.append(("utilization", f"core aspect {aspect:.3f}, not {ASPECT_RATIO} with the long side east-west"))
-    if float(settings["CORE_UTILIZATION"]) != 50.0:
-        failures.append(("utilization", f"flow starts at {settings['CORE_UTILIZATION']}% utilization, not 50%"))
+    try:
+        die = [float(value) for value in settings["DIE_AREA"].split()]
+        core = [float(value) for value in settings["CORE_AREA"].split()]
+    except ValueError:
+        raise CheckError("flow settings DIE_AREA or CORE_AREA are not numbers")
+    if len(die) != 4 or len(core) != 4:
+        raise CheckError("flow settings DIE_AREA or CORE_AREA do not hold four numbers")
+    placed_die = [layout.um(value) for value in layout.die]
+    placed_core = [layout.um(value) for value in layout.core]
+    if any(abs(a - b) > 0.001 for a, b in zip(placed_die, die)):
+        failures.append(("utilization", f"die {placed_die} is not the frozen outline {die}"))
+    if any(abs(a - b) > 0.001 for a, b in zip(placed_core, core)):
+        failures.append(("utilization", f"core {placed_core} is not the frozen outline {core}"))
 
 
 def check_macros(layout, settings, failures, figures):
@@ -760,7 +771,7 @@ def self_test(config_path, platform_dir):
             expect = match.group(1) if match else "pass"
         else:
             expect = "input"
-        failures = check_one(case, config_path, platform_dir, quiet=True)
+        failures = check_one(case, ROOT / "tests" / "cases" / "floorplan_settings.mk", platform_dir, quiet=True)
         rules = sorted({rule for rule, _ in failures})
         good = (not failures) if expect == "pass" else (expect in rules)
         print(f"{'ok  ' if good else 'BAD '} {case.name:40s} expected {expect:12s} got {', '.join(rules) or 'pass'}")
