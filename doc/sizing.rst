@@ -20,7 +20,7 @@ Registers                                                      7,364
 Standard-cell area                                             5,559 um2
 Macro area, ten macros                                         6,192 um2
 Placed cells (scan flops, scan enable tree, placement repair)  43,231
-Standard cells of the first routed layout, final stage         45,041
+Standard cells of the first routed layout, final stage         45,472
 Core at 50% utilization                                        194.9 x 121.5 um
 Macro rows (bank channels 14 um, reorder channel 10 um)        117.2 um
 Worst setup slack of a recursion stage, placed, SS             +58 to +82 ps
@@ -209,8 +209,8 @@ requirements speak of about 48,000 placed cells. No synthesis count holds these
 buffers. The next table compares M = 8 and M = 9 with the set select on each basis.
 Hold buffers are counted at five for each SRAM input that a register drives
 (section 4.7), 3,030 at M = 8 and 3,710 at M = 9. Placement adds 4.4% to the
-synthesis count at M = 8 (43,231 against 41,403 cells), and the routed layout 8.8%
-(45,041 cells). The M = 9 figures grow the synthesis estimate by these ratios.
+synthesis count at M = 8 (43,231 against 41,403 cells), and the routed layout 9.8%
+(45,472 cells). The M = 9 figures grow the synthesis estimate by these ratios.
 
 ===============================  ================  ===================================  ======
 Basis                            M = 8             M = 9, set select                    Nearer
@@ -218,7 +218,7 @@ Basis                            M = 8             M = 9, set select            
 Synthesis (the rule as written)  41,363 (-6,637)   48,100 to 50,200 (+100 to +2,200)    9
 Synthesis and hold buffers       44,393 (-3,607)   51,800 to 53,900 (+3,800 to +5,900)  8
 Placed cells and hold buffers    46,261 (-1,739)   53,900 to 56,100 (+5,900 to +8,100)  8
-Routed layout                    45,041 (-2,959)   52,300 to 54,600 (+4,300 to +6,600)  8
+Routed layout                    45,472 (-2,528)   52,800 to 55,100 (+4,800 to +7,100)  8
 ===============================  ================  ===================================  ======
 
 Synthesis and hold buffers alone favour M = 8 by only 200 to 2,300 cells, which is
@@ -479,12 +479,12 @@ plan's 48,000 carries about 3,000 hold buffers at the SRAM inputs (DR-12). The r
 is therefore taken on the basis of placed cells including hold buffers. This names
 a basis that the plan's rule leaves open. On the literal basis M = 9 would follow.
 
-On that basis the first routed layout at M = 8 holds 45,041 standard cells, 2,959
+On that basis the first routed layout at M = 8 holds 45,472 standard cells, 2,528
 below 48,000. M = 9 is estimated at about 54,000 to 56,000 cells, from its synthesis
 estimate with the set select, grown by the 4.4% that placement added at M = 8,
 plus five hold buffers at each of its 742 SRAM inputs. That is 5,900 or more above
-48,000. Grown instead by the 8.8% from synthesis to the routed layout at M = 8, it is
-52,300 to 54,600, still 4,300 or more above. M therefore stays at 8. The RTL keeps
+48,000. Grown instead by the 9.8% from synthesis to the routed layout at M = 8, it is
+52,800 to 55,100, still 4,800 or more above. M therefore stays at 8. The RTL keeps
 its parameter and the guards that stop a synthesis at any other M.
 
 M = 9 can be built with the set select of section 4.2, which keeps the ring's 14

@@ -43,7 +43,7 @@ synthesized cells (an estimate).
 The requirements state the block's size as about 48,000 placed cells, and the
 plan's 48,000 carries about 3,000 hold buffers at the SRAM inputs that no synthesis
 holds (finding DR-12). On that basis M = 8 is nearest: the routed layout holds
-45,041 standard cells (run r03), against about 54,000 estimated at M = 9. M
+45,472 standard cells (run r03), against about 54,000 estimated at M = 9. M
 therefore stays at 8. This names a basis that the plan's rule left open, and on the
 literal basis M = 9 would follow (finding DR-15).
 
