@@ -207,8 +207,14 @@ $(LAYOUT_DIR)/dfse_final.def $(LAYOUT_DIR)/dfse_final.v &: $(STAMPS)/gds.sum
 
 gds: $(LAYOUT_DIR)/dfse_final.def
 
+# The sign-off command judges the routed layout, and the project's own checks
+# then run on the same layout. Both must pass; an open sign-off item stands in
+# signoff/pending.
 signoff: gds
-	$(SIGNOFF) run signoff/dfse.toml
+	status=0; \
+	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Housekeeping
@@ -225,11 +231,15 @@ CLOCK_TREE_REPORTS ?= $(FLOW_WORK)/reports/asap7/dfse/base/clock_tree.txt
 
 .PHONY: check-vt check-clock-tree check-floorplan checks checks-self-test
 
+CHECK_DEF ?= $(LAYOUT_DIR)/dfse_placed.def
+
+# The floorplan and scan check reads the placed layout, before the router
+# adds its wires.
 check-floorplan: $(LAYOUT_DIR)/dfse_placed.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/dfse_placed.def
 
-check-vt: $(LAYOUT_DIR)/dfse_placed.def
-	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/dfse_placed.def
+check-vt: $(CHECK_DEF)
+	python3 scripts/check_vt_share.py $(CHECK_DEF)
 
 check-clock-tree:
 	python3 scripts/check_clock_tree.py $(CLOCK_TREE_REPORTS)

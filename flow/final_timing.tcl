@@ -12,3 +12,11 @@ foreach corner $::env(CORNERS) {
 
 set ::report_stage "Final"
 source [file join [file dirname [info script]] slack_report.tcl]
+
+# -----------------------------------------------------------------------------
+# Clock tree report for the project's tree check
+# -----------------------------------------------------------------------------
+
+set ::env(CLOCK_TREE_REPORT) $::env(REPORTS_DIR)/clock_tree.txt
+set ::env(CLOCK_TREE_CORNER) slow
+source [file join [file dirname [info script]] .. scripts report_clock_tree.tcl]
