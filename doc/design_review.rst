@@ -156,3 +156,35 @@ the first review and the survivor count document.
      - m
      - The rule is applied with the best network.
      - Survivor count document.
+
+2 Results of the covering tests and runs
+========================================
+
+The next table gives the outcome of each finding's test or run, with the run record
+that holds it.
+
+=======  ==========================================================================
+Finding  Outcome
+=======  ==========================================================================
+DR-1     Placed worst slack of the eight stages +58.0 to +81.5 ps at SS (run r02),
+         and +45.7 ps at sign-off on the routed layout (run r04).
+DR-2     Static IR drop 2.98% against 3% at sign-off, fed at the bumps (run r04).
+DR-3     First count 41,403 cells; M stays 8 on the placed-cell basis (run r01,
+         survivor count document).
+DR-4     Bench run ``resets`` passes, with each reset alone in mid-traffic.
+DR-5     Reference model test passes at M = 6, 8 and 12.
+DR-6     Bench runs ``resets`` and ``apb`` pass, with accesses at the first accepted
+         edge and one cycle before.
+DR-7     Four-state reset check passes on the RTL and the synthesized netlist, and
+         bench run ``coef`` finds zero taps after the core reset.
+DR-8     Bench run ``coef`` passes, with updates two edges before to two edges after
+         each port's sample and during idle slots.
+DR-9     Bench run ``tags`` passes, with a bad first tag after reset.
+DR-10    Bench run ``enable`` passes, with disable, enable and restart in mid-traffic.
+DR-11    Scan check and floorplan check pass, and the crossings check passes on the
+         routed netlist (run r04).
+DR-12    Counts in the runs table: 41,403 synthesized, 45,472 routed.
+DR-13    Floorplan check passes in CI, with the rows placed from their length.
+DR-14    Clock slew 41.0 ps at TT against 60 ps at sign-off (run r04).
+DR-15    See DR-3.
+=======  ==========================================================================

@@ -1,0 +1,64 @@
+====================
+Valparaiso-DFSE runs
+====================
+
+1 Runs table
+============
+
+Each run that decided something has a record in this folder. The next table gives
+the stage each run reached and its figures at SS unless stated. Slack is in ps,
+areas in um2, and an empty cell means that the stage did not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - r01
+     - ``a45f54b``
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 5,559 cells, 6,192 macros
+     - 41,403
+   * - r02
+     - ``2ba37f7``
+     - detailed placement
+     - +58.0
+     - 0
+     - +11.3 (FF -11.7)
+     -
+     -
+     - 12,692 (54%)
+     - 43,231
+   * - r03
+     - ``1086826``
+     - routed, GDS
+     - +45.7
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 6,465 (54.5%)
+     - 45,472
+   * - r04
+     - ``d10dc32``
+     - whole sign-off
+     - +45.7
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 6,465 (54.5%)
+     - 45,609 placed
