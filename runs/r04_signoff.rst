@@ -2,8 +2,8 @@
 Run r04: first whole sign-off
 =============================
 
-The routed layout was rebuilt by ``make gds`` on the frozen outline at commit
-``d10dc32``, where it came out equal to run r03's layout line for line, and the
+The routed layout was rebuilt by the Makefile on the frozen outline at commit
+``44767fe``, where it came out equal to run r03's layout line for line, and the
 whole sign-off command was run on it in both modes and at SS, TT and FF, with
 ``--record``. The run asked whether the frozen RTL and outline sign off as they
 stand.

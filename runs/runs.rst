@@ -53,7 +53,7 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 6,465 (54.5%)
      - 45,472
    * - r04
-     - ``d10dc32``
+     - ``44767fe``
      - whole sign-off
      - +45.7
      - 0

@@ -18,7 +18,7 @@ bank's two macros facing each other across their channel.
 ## Status
 
 The block is **signed off**: the whole sign-off run on the routed layout of the
-frozen RTL gave SIGNOFF PASS (run r04, commit `d10dc32`), with 30 checks passed and
+frozen RTL gave SIGNOFF PASS (run r04, commit `44767fe`), with 30 checks passed and
 four not applicable, and the project's own checks passed on the same layout. The
 pending list is empty.
 
@@ -36,23 +36,23 @@ drop) are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +45.7 ps at SS, +225.8 at TT, +288.2 at FF (SRAM paths estimates) | r04, `d10dc32` | met |
-| Hold at SS and FF, 8 ps uncertainty | +21.7 ps at SS, +6.9 ps at FF | r04, `d10dc32` | met |
-| Mode shift at 10 ns | setup +828.9 ps, hold +6.9 ps | r04, `d10dc32` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 8.4 ps from the mean clock | r04, `d10dc32` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r04, `d10dc32` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r04, `d10dc32` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r04, `d10dc32` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um, core 194.886 x 121.500 um (1.604:1), frozen | r04, `d10dc32` | met |
-| Pin sides, macro rows and orientation | floorplan and scan check passed | r04, `d10dc32` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r04, `d10dc32` | met |
-| SLVT at most 32% of cells | 18.4% | r04, `d10dc32` | met |
-| Clock slew at most 60 ps at TT | 41.0 ps, skew 15.0 ps | r04, `d10dc32` | met |
-| Static IR drop at most 3% per rail | 2.98% (20.9 mV), an estimate | r04, `d10dc32` | met, 0.02 points of margin |
-| DRC, LVS, routing | 0 violations (drc on 52 of 260 windows), lvs clean | r04, `d10dc32` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +45.7 ps at SS, +225.8 at TT, +288.2 at FF (SRAM paths estimates) | r04, `44767fe` | met |
+| Hold at SS and FF, 8 ps uncertainty | +21.7 ps at SS, +6.9 ps at FF | r04, `44767fe` | met |
+| Mode shift at 10 ns | setup +828.9 ps, hold +6.9 ps | r04, `44767fe` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 8.4 ps from the mean clock | r04, `44767fe` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r04, `44767fe` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r04, `44767fe` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r04, `44767fe` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um, core 194.886 x 121.500 um (1.604:1), frozen | r04, `44767fe` | met |
+| Pin sides, macro rows and orientation | floorplan and scan check passed | r04, `44767fe` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r04, `44767fe` | met |
+| SLVT at most 32% of cells | 18.4% | r04, `44767fe` | met |
+| Clock slew at most 60 ps at TT | 41.0 ps, skew 15.0 ps | r04, `44767fe` | met |
+| Static IR drop at most 3% per rail | 2.98% (20.9 mV), an estimate | r04, `44767fe` | met, 0.02 points of margin |
+| DRC, LVS, routing | 0 violations (drc on 52 of 260 windows), lvs clean | r04, `44767fe` | met |
 | About 48,000 placed cells | 41,403 synthesized, 45,609 placed | r01, r04 | M = 8 kept |
-| Coverage 90% of lines and branches | 100% lines, 99.4% branches | r04, `d10dc32` | met |
-| Mutants caught 85% (control 70%) | 29 of 30, 17 of 20 | r04, `d10dc32` | met |
+| Coverage 90% of lines and branches | 100% lines, 99.4% branches | r04, `44767fe` | met |
+| Mutants caught 85% (control 70%) | 29 of 30, 17 of 20 | r04, `44767fe` | met |
 
 ## Open items and known weaknesses
 
