@@ -24,9 +24,9 @@ pending list is empty.
 
 The RTL is frozen at commit `d10dc32` (its last change is commit `0fdccc5`), and the
 outline with it: die 198.969 x 125.856 um, core 194.886 x 121.500 um, derived in
-the specification, section 6. The survivor count stays at M = 8; `doc/sizing.rst`
-gives the count, both readings of the sizing rule and the review of the change to
-M = 9.
+the specification, section 6. The survivor count stays at M = 8. The survivor count
+document, section 5, gives the count, both readings of the sizing rule and the
+review of the change to M = 9.
 
 ## Targets and measured results
 
@@ -59,7 +59,7 @@ drop) are estimates.
 - The survivor count rests on a reading of the plan's sizing rule: taken literally
   (first synthesis count against 48,000) it gives M = 9, which a 14-level select
   would allow. M = 8 was kept on the basis of placed cells including the SRAM-input
-  hold buffers (finding DR-15, `doc/sizing.rst`).
+  hold buffers (finding DR-15, survivor count document, section 5).
 - The static IR drop passes with 0.02 points of margin, and rests on the SRAMs'
   typical-only power views.
 - The drc check covers 52 of the die's 260 windows. ASAP7 has no LVS deck, so lvs
@@ -79,7 +79,7 @@ drop) are estimates.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`dfse.rst`), interface (`interface.rst`), bank map, survivor count and design review |
+| `doc/` | the specification, interface, bank map, survivor count and design review |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact reference model and its own test |
 | `tb/` | the self-checking testbench |
