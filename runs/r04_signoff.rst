@@ -67,5 +67,14 @@ Notes from the report
   enables stuck high while idle, and a merge flag whose clear acts only where no
   output reads it. None changes behaviour at the ports in any run.
 
+Rebuild from a clean checkout
+=============================
+
+``make signoff NUM_CORES=4`` in a fresh clone of commit ``4e62763``, with an
+empty build folder, synthesized, placed, routed and streamed the design again and
+gave SIGNOFF PASS with 29 checks passed (lock not applicable, since the clone stood
+outside the project's folder), and the own checks passed after it. It took 44
+minutes.
+
 The excerpt of the second run's report is ``runs/r04_signoff.txt``, and the routed
 picture ``runs/routed.png``, made by ``make picture`` from the routed DEF.
