@@ -59,7 +59,7 @@ the first review and the survivor count document.
        settles into twin pairs for good.
      - S
      - Survivors 8 to M-1 start at the saturated metric (specification, section
-       2.6).
+       2.7).
      - Reference model test at M = 6, 8 and 12: survivors distinct after the first
        symbol.
    * - DR-6
@@ -94,7 +94,7 @@ the first review and the survivor count document.
      - A port disabled and enabled again resumes from stale survivors.
      - m
      - The start state is loaded at the port's next processed sample after enable
-       or restart (specification, section 2.6).
+       or restart (specification, section 2.7).
      - Bench run that disables, enables and restarts a port in mid-traffic.
    * - DR-11
      - Stitching by location can end chain 8 on a synchronizer's first stage.

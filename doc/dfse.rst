@@ -39,9 +39,13 @@ implement it identically.
 ---------------------------------------
 
 A sample holds one 8-bit two's complement value ``z[p]`` for each pair ``p`` (A to
-D, numbered 0 to 3). The ideal sample of PAM5 level ``a`` (-2 to +2) is ``32 a``,
-and the equalizer leaves three post-cursors. Each port has three taps ``c1`` to
-``c3`` for each pair, 8-bit two's complement, in sample units.
+D, numbered 0 to 3). One PAM5 level step is 32 sample LSBs, so the ideal sample of
+level ``a`` (-2 to +2) is ``32 a`` and the byte leaves two level steps of headroom
+on either side. The equalizer leaves three post-cursors. Each port has three taps
+``c1`` to ``c3`` for each pair, 8-bit two's complement integers in sample LSBs. Tap
+``ck`` is the sample that the decision ``k`` symbols back adds for a level of +1, so
+a post-cursor of a quarter of the level step is the tap value 8. The filter of
+section 2.4 subtracts each tap times its decision from the sample.
 
 A 4D decision holds one level per pair as 3-bit two's complement, pair A in bits 2:0
 and pair D in bits 11:9. The code 3'b100 (-4) never stands for a level. It marks the
@@ -115,7 +119,25 @@ is ``S2`` and the levels come from the complement.
 Candidate ``c = 4 i + b`` has the metric ``min(m_i + branch metric, 2047)``, the
 branch decision, the parent ``i`` and the next state of branch ``b`` from ``s_i``.
 
-2.5 Survivor selection
+2.5 Duplicate survivors
+-----------------------
+
+Two survivors are duplicates when they hold the same state and the same ``h1``,
+``h2`` and ``h3``. Every later sample extends them alike, so the one behind can never
+overtake the other and only takes up a place. At a processed sample, every survivor
+``i`` that has a duplicate ``j < i`` among the survivors that the sample extends is
+removed: its four candidates take the metric 2047. Survivor 0 is never removed.
+
+Without this rule a run of noisy symbols can fill every place with copies of one
+path that differ only in older decisions. A single noise burst then drops the correct
+branch from every copy at once, although later symbols would have exposed the error.
+
+A removed survivor's candidates can still be kept where fewer than ``M`` candidates
+lie below 2047. Each of them then duplicates the candidate of the same branch of the
+survivor ``j``, which is kept ahead of it, so it is removed again at the port's next
+processed sample and no decision is ever traced through it.
+
+2.6 Survivor selection
 ----------------------
 
 The ``M`` candidates of lowest metric are kept, in order of rising metric. Of two
@@ -130,7 +152,7 @@ network is built. New survivor ``j`` is the ``j``-th candidate of that order. It
 
 The tentative decision of the sample is the branch decision of new survivor 0.
 
-2.6 Start state, idle slots and restart
+2.7 Start state, idle slots and restart
 ---------------------------------------
 
 In the start state survivor ``i`` has state ``i mod 8``, metric 0 for i < 8 and 2047
@@ -139,18 +161,23 @@ comparison of the first sample and cannot become twins of survivors 0 to 7.
 
 A port takes the start state at its first processed sample after the core reset,
 after it is enabled and after a restart request. That sample is extended from the
-start state instead of the held survivors.
+start state instead of the held survivors. The start state has no decisions, so the
+post-cursors of the symbols sent before it are not cancelled in the first three
+samples, and their decisions can be wrong even without noise where the taps are
+large.
 
 A slot without a processed sample (no valid sample, a tag error, or a disabled port)
 holds its port's survivors unchanged.
 
-2.7 History and traceback
+2.8 History and traceback
 -------------------------
 
 Every slot of the running schedule writes one history row of its port. Entry ``j`` of
 the row holds new survivor ``j``'s parent and branch decision. A slot without a
 processed sample writes parent ``j`` and decision code 3'b100 on every pair for every
-entry ``j``. At M = 8 the row has 8 x (12 + 3) = 120 bits.
+entry ``j``. A sample extended from the start state writes parent 0 in every entry,
+because the start state has no relation to the survivors held before it. At M = 8
+the row has 8 x (12 + 3) = 120 bits.
 
 Rows are grouped in blocks of 32 symbols of each port. Block ``k`` of port ``s`` holds
 positions ``p`` = 0 to 31, where position ``p`` is the slot captured at cycle
@@ -163,10 +190,10 @@ positions ``p`` = 0 to 31, where position ``p`` is the slot captured at cycle
 - decode: from survivor ``r`` at position 31 of block ``k``, read each entry's
   decision and follow its parent, down to position 0.
 
-At a sample extended from the start state, the parents are indices into the start
-state. The traceback follows them literally into the row before, which belongs to the
-survivors held until then, so the decisions just before a restart come from the
-survivor that has that index.
+At a sample extended from the start state the traceback passes to survivor 0 of the
+row before. The decisions before a restart, or before a port was disabled and enabled
+again, therefore come from the best survivor of the port's last processed sample,
+because the idle rows between carry survivor 0 back unchanged.
 
 The final decision of a slot is the decision that the decode pass reads at its
 position. It is valid unless it holds the code 3'b100. The traceback depth is
@@ -191,7 +218,7 @@ fixes the cut in the next table.
 ======  ==============================================================================
 Stage   Work
 ======  ==============================================================================
-1       feedback filter for each survivor and pair, A and B slicing, errors
+1       feedback filter for each survivor and pair, A and B slicing, errors, duplicates
 2       squared errors, 4D pattern sums
 3       path metric added to both sums, branch metric as the lesser, compare level 1
 4       compare levels 2 to 4
@@ -207,11 +234,17 @@ merge rounds that follow (32 to 16, 16 to 8) takes four levels.
 
 The metric is 11 bits and saturates at 2047, which is the least width that is safe.
 After each processed sample survivor 0 has metric 0 and its four candidates lie
-within 4 x 248 = 992 of it, so survivors 1 and 2 never exceed 992. The twelve
-candidates of survivors 0 to 2 then lie at or below 1984 before normalization, so
-for M up to 12 every kept candidate stays below 2047. Saturation acts only on
-candidates that are never kept and on the start metric of survivors 8 and above. At
-10 bits a kept candidate could saturate in the worst case.
+within 4 x 248 = 992 of it, so survivors 1 to 3 never exceed 992. Unless survivor 1
+or 2 is removed as a duplicate, the twelve candidates of survivors 0 to 2 lie at or
+below 1984 before normalization, so for M up to 12 no candidate that is not removed
+saturates and is kept. Otherwise saturation reaches only a path that trails the new
+survivor 0 by at least 1,055 (more than 16 squared level steps), and the candidate
+index orders it among the removed candidates. Saturation also sets the start metric of survivors 8
+and above. At 10 bits a kept candidate could saturate in the worst case.
+
+Duplicates are found in stage 1, beside the feedback filter, from the survivors'
+states and decisions as they arrive. A removed survivor's metric is set to 2047 in
+the stage 1 register, so its candidates saturate in stage 3 without new logic there.
 
 4 History schedule
 ==================
@@ -288,6 +321,14 @@ A second synchronizer takes ``presetn`` into the clk domain and resets the core'
 of the configuration, so that both copies always agree. All other registers use a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
 
+Each synchronizer is followed by two plain flops of its own clock, and the
+synchronous resets and clock gate enables are driven from the second of them. A
+reset that falls close to a clock edge would otherwise change the D inputs of the
+synchronous-reset flops inside their setup window, and some of them would clear a
+cycle late or go metastable while the core uses them. Both edges of every reset
+therefore reach the logic at a clock edge. The interface specification gives the
+edges at which each reset takes effect and ends.
+
 Configuration crosses from pclk to clk through a request and acknowledge handshake on
 every write to CTRL or RESTART. Status events cross from clk to pclk through a second
 handshake, and the sticky bits live in the pclk domain.
@@ -355,8 +396,10 @@ SLVT is at most 32% of cells.
 
 Flops are swapped to scan flops after the floorplan and stitched by location after
 the first global placement. Chains 0 to 7 cover clk and chain 8 covers pclk. No chain
-ends on a synchronizer's first stage, and the reset synchronizers stay out. Clock
-gates take ``scan_en`` at their test input.
+ends on a synchronizer's first stage or on a flop fed by a reset synchronizer. The
+reset synchronizers' own flops have an asynchronous clear and stay out of the chains,
+and the two plain flops after each of them are on the chains. Clock gates take
+``scan_en`` at their test input.
 
 8 Verification
 ==============

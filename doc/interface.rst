@@ -44,6 +44,22 @@ Samples, taps and decisions are in two's complement. A decision holds 3 bits per
 pair, pair A in bits 2:0, with levels -2 to +2. Every data output (``*_port``,
 ``*_data``) reads zero while its valid is low.
 
+The next table gives the numeric scale at the equalizer boundary, which the
+equalizer's output and adaptation must share with the detector.
+
+==============================  =========================================================
+Quantity                        Scale
+==============================  =========================================================
+PAM5 level step                 32 LSBs of ``smp_data``
+Ideal sample of level ``a``     ``32 a``, so -64, -32, 0, +32 and +64
+Sample range                    -128 to +127, two level steps of headroom either side
+Tap ``k`` (``coef_tap`` = k)    sample LSBs that the decision k symbols back adds for a
+                                level of +1 (a post-cursor of 0.25 level step is 8)
+Tap range                       -128 to +127
+Feedback                        the detector subtracts tap k times that decision's level
+                                from the sample, for k = 1 to 3
+==============================  =========================================================
+
 2 Timing convention
 ===================
 
@@ -97,6 +113,10 @@ RESTART[s]. An enable or restart that reaches the clk domain between two samples
 the port applies to the later one. Software avoids the race by keeping the port's
 slots idle until the APB write has completed.
 
+The final decisions of the samples that a port processed before a restart, or
+before it was disabled, are traced from the port's best survivor at its last
+processed sample, as the detector specification gives in section 2.8.
+
 4 Coefficient port
 ==================
 
@@ -140,7 +160,7 @@ The next table gives the register map.
 =======  =======  ======  ===========  ===================================================
 Offset   Name     Access  Reset        Fields
 =======  =======  ======  ===========  ===================================================
-0x000    ID       RO      0xDF5E0801   [31:16] 0xDF5E, [15:8] M, [7:0] revision 1
+0x000    ID       RO      0xDF5E0802   [31:16] 0xDF5E, [15:8] M, [7:0] revision 2
 0x004    CTRL     RW      0x000000FF   [7:0] PORT_EN, one bit per port
 0x008    RESTART  WO      0x00000000   [7:0] write 1 to restart a port, reads zero
 0x00C    STATUS   RW1C    0x00000000   [7:0] TAG_ERR, sticky tag error of each slot
@@ -157,11 +177,14 @@ cycle, the bit stays set.
 7.1 Core reset
 --------------
 
-While ``rst_n`` is low, and until its synchronized release, the core pipeline, the
-coefficient file, the slot counter, the history schedule and the outputs are held in
-reset, and samples and coefficient updates are ignored. The configuration and the
-status registers stay as they are. Let ``e`` be the first clk edge at which ``rst_n``
-is high. The first edge at which ``smp_*`` and ``coef_*`` are accepted is ``e+2``.
+Let ``d`` be the first clk edge after ``rst_n`` falls. The core takes its reset
+values at edge ``d+2`` and holds them until the synchronized release: the core
+pipeline, the coefficient file, the slot counter, the history schedule and the
+outputs are held in reset, and samples and coefficient updates are ignored. Outputs
+driven from edges ``d`` and ``d+1`` are those of normal operation, and every output is
+driven invalid from edge ``d+2``. The configuration and the status registers stay as
+they are. Let ``e`` be the first clk edge at which ``rst_n`` is high. The first edge
+at which ``smp_*`` and ``coef_*`` are accepted is ``e+4``.
 Alignment then starts again as section 3.1 gives, every port takes the start state,
 and the outputs stay invalid until ``S + 896``. A tag error event that has not reached the pclk
 domain when ``rst_n`` falls can be lost.
@@ -169,14 +192,17 @@ domain when ``rst_n`` falls can be lost.
 7.2 APB reset
 -------------
 
-While ``presetn`` is low, the APB registers and the core's copy of the configuration
-take their reset values together, and ``pready`` is low. Traffic continues, with all
+Let ``g`` be the first pclk edge after ``presetn`` falls. ``pready`` is low from
+edge ``g+1``, and the APB registers take their reset values at edge ``g+2``. The
+core's copy of the configuration takes its reset value at the second clk edge after
+the first clk edge that follows the fall. Both copies hold their reset values, and
+``pready`` stays low, until the synchronized release. Traffic continues, with all
 ports enabled. A tag error event raised while ``presetn`` is low is held and sets
 its STATUS bit after the release. A port that was disabled is therefore enabled and takes the start
 state at its next sample. Let ``f`` be the first pclk edge at which ``presetn`` is
-high. The first edge at which a transfer completes is ``f+2``. A transfer whose
-setup phase is at edge ``f+1`` completes at ``f+2`` without a wait state, and one
-whose setup phase is at ``f`` completes at ``f+2`` after one wait state.
+high. The first edge at which a transfer completes is ``f+4``. A transfer whose
+setup phase is at edge ``f+3`` completes at ``f+4`` without a wait state, and one
+whose setup phase is earlier completes at ``f+4`` after wait states.
 
 8 Requests that meet
 ====================
@@ -193,8 +219,8 @@ two updates to one tap                                         the later one hol
 tag error event and a STATUS write of 1, one pclk cycle        the bit stays set
 CTRL or RESTART write and the port's sample                    applies to the port's next sample after the
                                                                write reaches clk, order free within the write
-first valid sample at edge ``e+2`` after the core reset        taken by the search step
-APB transfer completing at ``f+2`` after the APB reset         completes normally
+first valid sample at edge ``e+4`` after the core reset        taken by the search step
+APB transfer completing at ``f+4`` after the APB reset         completes normally
 history write and traceback reads                              different banks, no conflict
 reorder write and read                                         different macros, no conflict
 =============================================================  ================================================

@@ -294,7 +294,7 @@ network holds 2,686 register bits at levels 1, 4, 7, 10 and 13, and its estimate
 16,500 to 18,500 cells with the compare and swap (section 3.3).
 
 The set select changes the specification. Survivors 1 to 8 are no longer numbered in
-order of rising metric (detector specification, sections 2.3 and 2.5) but in the
+order of rising metric (detector specification, sections 2.3 and 2.6) but in the
 order of the lanes. Stated without the network, new survivor i is the lesser of Xi
 and Y(8-i), and survivors 0 and 8 trade places when Y0 is less than X0. A
 candidate's index, and with it the tie-break, follows its survivor's number, so the
@@ -516,7 +516,7 @@ Flow                Rows of three macros a bank with a common channel, the reord
                     SRAM clock pins in the clock tree hooks, the power grid checked
                     again for 20 mW of macros instead of 14 mW, and the floorplan
                     check for fourteen macros.
-Documents           Specification sections 1, 2.3, 2.5, 3, 4 and 6, the bank map,
+Documents           Specification sections 1, 2.3, 2.6, 3, 4 and 6, the bank map,
                     the ID register of the interface specification, and the design
                     review.
 ==================  =================================================================
