@@ -120,6 +120,8 @@ module dfse_model_test;
       check_noise();
       check_idle();
       check_restart();
+      check_restart_decisions();
+      check_duplicates();
       check_saturation();
     endfunction
 
@@ -242,7 +244,11 @@ module dfse_model_test;
                               output int symbols,
                               output int tentative_errors,
                               output int final_errors,
-                              output int finals_checked);
+                              output int finals_checked,
+                              input  int restart_port  = -1,
+                              input  int restart_slot  = -1,
+                              input  int enable_port   = -1,
+                              input  int enable_slot   = -1);
       int              total;
       logic [11:0]     sent       [];
       bit              sent_valid [];
@@ -270,6 +276,12 @@ module dfse_model_test;
 
       for (int n = 0; n < total; n++) begin
         port = n % PORTS;
+        if (n == restart_slot) begin
+          model.start_port(restart_port);
+        end
+        if (n == enable_slot) begin
+          model.start_port(enable_port);
+        end
         idle = $urandom_range(99, 0) < idle_percent;
         idle |= port == idle_port && n >= idle_first && n < idle_last;
 
@@ -321,7 +333,6 @@ module dfse_model_test;
       bit          tent_valid;
       logic [11:0] tent_data;
       int unsigned parent     [M];
-      int unsigned branch     [M];
       logic [11:0] decision   [M];
       int unsigned state      [M];
       int          saturated;
@@ -338,22 +349,19 @@ module dfse_model_test;
         end
         model.slot(1'b1, z, '0, tent_valid, tent_data);
 
-        // The branch is the low two bits of the next state. One sample from
-        // the start state reaches each state with one subset only, so equal
-        // state and decision would mean twin parents.
+        // One sample from the start state reaches each state with one subset
+        // only, so equal state and decision would mean twins. The row of a
+        // start sample points every entry at survivor 0 of the row before.
         for (int j = 0; j < M; j++) begin
           model.history_entry(64'(port), j, parent[j], decision[j]);
-          state[j]  = model.survivor_state(port, j);
-          branch[j] = state[j] % 4;
-          check_log::check(parent[j] < 8,
-                           $sformatf("M=%0d trial %0d: survivor %0d comes from saturated survivor %0d", M, trial, j, parent[j]));
+          state[j] = model.survivor_state(port, j);
+          check_log::check(parent[j] == 0,
+                           $sformatf("M=%0d trial %0d: start row entry %0d has parent %0d", M, trial, j, parent[j]));
           check_log::check(model.survivor_metric(port, j) <= BRANCH_MAX,
                            $sformatf("M=%0d trial %0d: survivor %0d has metric %0d", M, trial, j, model.survivor_metric(port, j)));
           check_log::check(decision[j] == model.survivor_decision(port, j, 1),
                            $sformatf("M=%0d trial %0d: row and survivor %0d disagree", M, trial, j));
           for (int k = 0; k < j; k++) begin
-            check_log::check(parent[j] != parent[k] || branch[j] != branch[k],
-                             $sformatf("M=%0d trial %0d: survivors %0d and %0d share parent and branch", M, trial, k, j));
             check_log::check(state[j] != state[k] || decision[j] != decision[k],
                              $sformatf("M=%0d trial %0d: survivors %0d and %0d are twins", M, trial, k, j));
           end
@@ -573,6 +581,93 @@ module dfse_model_test;
     endfunction
 
     // -------------------------------------------------------------------------
+    // Decisions across a restart
+    // -------------------------------------------------------------------------
+
+    // Port 3 restarts and port 5 is idle for 20 of its slots and then restarts,
+    // both in mid-block. Every final decision, before and after, must be the
+    // sent symbol. Taps of at most 2 keep the post-cursors that the start state
+    // leaves uncancelled below half a level step.
+    function void check_restart_decisions();
+      int symbols;
+      int tentative_errors;
+      int final_errors;
+      int finals_checked;
+
+      start_traffic(2, 0.0);
+      run_traffic(12, 0, 5, 1637, 1637 + 8 * 20, 1'b1, symbols, tentative_errors, final_errors, finals_checked,
+                  3, 1203, 5, 1637 + 8 * 20);
+      check_log::check(finals_checked > 2000, $sformatf("M=%0d restart decisions: only %0d finals", M, finals_checked));
+      $display("M=%-2d restarts:      %0d finals checked across two restarts, final errors %0d",
+               M, finals_checked, final_errors);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Duplicate survivors
+    // -------------------------------------------------------------------------
+
+    // All survivors of port 0 hold state 0 and the same decisions, with metrics
+    // 0, 5, 10 and so on. The first sample sends level 0 on every pair, with
+    // pairs C and D pushed to 24, which makes the wrong branch D2 (8) cheaper
+    // than the sent D0 (72). Clean zeros follow. With duplicates removed the
+    // sent branch of survivor 0 is kept and wins later. Without, the copies
+    // fill every place with D2 and the burst symbol is decided wrong.
+    function void check_duplicates();
+      bit          tent_valid;
+      logic [11:0] tent_data;
+      bit          final_valid;
+      logic [2:0]  final_port;
+      logic [11:0] final_data [2];
+      longint      removed    [2];
+      logic [31:0] z;
+
+      for (int rule = 1; rule >= 0; rule--) begin
+        model.reset();
+        model.merge_duplicates   = 1'(rule);
+        model.duplicates_removed = 0;
+        model.start_pending[0]   = 1'b0;
+        for (int i = 0; i < M; i++) begin
+          model.survivor_states[0][i]  = 0;
+          model.survivor_metrics[0][i] = 5 * i;
+          for (int age = 0; age < 3; age++) begin
+            model.survivor_decisions[0][i][age] = 12'h0;
+          end
+        end
+
+        for (int n = 0; n < 2 * BLOCK_SLOTS + PORTS; n++) begin
+          if (n % PORTS != 0) begin
+            model.slot(1'b0, '0, '0, tent_valid, tent_data);
+            continue;
+          end
+          z = (n == 0) ? stimulus::sample_word(0, 0, 24, 24) : 32'h0;
+          model.slot(1'b1, z, '0, tent_valid, tent_data);
+          if (n == 0) begin
+            removed[rule] = longint'(model.duplicates_removed);
+            check_log::check(tent_data == 12'h240,
+                             $sformatf("M=%0d duplicates: burst tentative %h, expected the D2 decision 240", M, tent_data));
+          end
+        end
+
+        model.final_decision(0, final_valid, final_port, final_data[rule]);
+        for (int n = PORTS; n < BLOCK_SLOTS; n += PORTS) begin
+          model.final_decision(64'(n), final_valid, final_port, tent_data);
+          check_log::check(rule == 0 || (final_valid && tent_data == 12'h0),
+                           $sformatf("M=%0d duplicates: final decision of slot %0d is %h", M, n, tent_data));
+        end
+      end
+
+      model.merge_duplicates = 1'b1;
+      check_log::check(removed[1] == longint'(M) - 1 && removed[0] == 0,
+                       $sformatf("M=%0d duplicates: %0d removed with the rule, %0d without", M, removed[1], removed[0]));
+      check_log::check(final_data[1] == 12'h0,
+                       $sformatf("M=%0d duplicates: burst decided %h with the rule, sent 000", M, final_data[1]));
+      check_log::check(final_data[0] != 12'h0,
+                       $sformatf("M=%0d duplicates: burst decided right without the rule, so the case shows nothing", M));
+      $display("M=%-2d duplicates:    burst decided %h with %0d removed, %h without the rule (sent 000)",
+               M, final_data[1], removed[1], final_data[0]);
+    endfunction
+
+    // -------------------------------------------------------------------------
     // Samples far outside the constellation
     // -------------------------------------------------------------------------
 
@@ -581,6 +676,7 @@ module dfse_model_test;
     // saturated start survivors take part.
     function void check_saturation();
       bit              restart_pending [PORTS];
+      bit              from_start;
       int unsigned     port;
       logic [31:0]     z;
       bit              tent_valid;
@@ -603,7 +699,8 @@ module dfse_model_test;
           model.start_port(port);
           restart_pending[port] = 1'b1;
         end
-        if (restart_pending[port]) begin
+        from_start = restart_pending[port];
+        if (from_start) begin
           hold_start_state();
         end else begin
           hold_survivors(port);
@@ -617,7 +714,7 @@ module dfse_model_test;
         model.slot(1'b1, z, port_taps[port], tent_valid, tent_data);
 
         check_extension(n, clipped);
-        check_selection(n, port, tent_data, saturated, metric_peak);
+        check_selection(n, port, from_start, tent_data, saturated, metric_peak);
       end
 
       check_log::check(clipped > 0, $sformatf("M=%0d saturation: no error was clipped", M));
@@ -654,17 +751,21 @@ module dfse_model_test;
       end
     endfunction
 
-    // Candidate metrics from the held survivors, then best M by metric and
-    // index, compared with the new survivors and the history row. A live
-    // metric never exceeds 2 x 992, because survivors 0 to 2 each offer four
-    // candidates within 992 of their own metric.
+    // Duplicates and candidate metrics from the held survivors, then best M by
+    // metric and index, compared with the new survivors and the history row.
+    // While survivors 1 and 2 are not removed, a survivor of a kept parent never
+    // exceeds 2 x 992, because survivors 0 to 2 each offer four candidates
+    // within 992 of their own metric.
     function void check_selection(input    int          n,
                                   input    int unsigned port,
+                                  input    bit          from_start,
                                   input    logic [11:0] tent_data,
                                   inout    int          saturated,
                                   inout    int unsigned metric_peak);
-      int unsigned metric [4*M];
-      bit          taken  [4*M];
+      int unsigned metric  [4*M];
+      bit          taken   [4*M];
+      bit          removed [M];
+      bit          bounded;
       int          order  [M];
       int          best;
       int unsigned candidate;
@@ -672,10 +773,21 @@ module dfse_model_test;
       int unsigned row_parent;
       logic [11:0] row_decision;
 
+      for (int i = 0; i < M; i++) begin
+        removed[i] = 1'b0;
+        for (int j = 0; j < i; j++) begin
+          removed[i] |= held_states[i] == held_states[j] && held_decisions[i][0] == held_decisions[j][0] &&
+                        held_decisions[i][1] == held_decisions[j][1] && held_decisions[i][2] == held_decisions[j][2];
+        end
+        check_log::check(model.removed(i) == removed[i],
+                         $sformatf("M=%0d slot %0d: survivor %0d removed %0d, expected %0d", M, n, i, model.removed(i), removed[i]));
+      end
+      bounded = !removed[1] && !removed[2];
+
       for (int c = 0; c < 4 * M; c++) begin
         check_log::check(model.branch_metric(c / 4, c % 4) <= BRANCH_MAX,
                          $sformatf("M=%0d slot %0d: branch metric %0d", M, n, model.branch_metric(c / 4, c % 4)));
-        metric[c] = held_metrics[c / 4] + model.branch_metric(c / 4, c % 4);
+        metric[c] = removed[c / 4] ? METRIC_MAX + 1 : held_metrics[c / 4] + model.branch_metric(c / 4, c % 4);
         if (metric[c] > METRIC_MAX) begin
           metric[c] = METRIC_MAX;
           saturated++;
@@ -702,7 +814,7 @@ module dfse_model_test;
         candidate = order[j];
         parent    = candidate / 4;
         model.history_entry(64'(n), j, row_parent, row_decision);
-        check_log::check(row_parent == parent && row_decision == model.candidate_decision(candidate),
+        check_log::check(row_parent == (from_start ? 0 : parent) && row_decision == model.candidate_decision(candidate),
                          $sformatf("M=%0d slot %0d: row entry %0d is %0d/%h, expected candidate %0d", M, n, j, row_parent, row_decision, candidate));
         check_log::check(model.survivor_state(port, j) == next_state(held_states[parent], candidate % 4),
                          $sformatf("M=%0d slot %0d: survivor %0d state %0d", M, n, j, model.survivor_state(port, j)));
@@ -712,13 +824,13 @@ module dfse_model_test;
                          model.survivor_decision(port, j, 2) == held_decisions[parent][0] &&
                          model.survivor_decision(port, j, 3) == held_decisions[parent][1],
                          $sformatf("M=%0d slot %0d: survivor %0d decisions", M, n, j));
-        check_log::check(model.survivor_metric(port, j) <= LIVE_METRIC_MAX,
+        check_log::check(!bounded || removed[parent] || model.survivor_metric(port, j) <= LIVE_METRIC_MAX,
                          $sformatf("M=%0d slot %0d: survivor %0d metric %0d above %0d", M, n, j, model.survivor_metric(port, j), LIVE_METRIC_MAX));
         if (j > 0) begin
           check_log::check(model.survivor_metric(port, j) >= model.survivor_metric(port, j - 1),
                            $sformatf("M=%0d slot %0d: survivors %0d and %0d out of order", M, n, j - 1, j));
         end
-        if (model.survivor_metric(port, j) > metric_peak) begin
+        if (!removed[parent] && model.survivor_metric(port, j) > metric_peak) begin
           metric_peak = model.survivor_metric(port, j);
         end
       end
