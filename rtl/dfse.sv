@@ -202,6 +202,7 @@ module dfse
   logic [M-1:0][KEY_W-1:0]            best_key;
   logic                               s2_run;
   logic                               s2_first;
+  logic                               s2_start;
   logic                               s2_proc;
   logic [2:0]                         s2_slot;
   logic [M-1:0][STATE_W-1:0]          s2_state;
@@ -234,6 +235,7 @@ module dfse
     .cand_complement (cand_complement),
     .s2_run          (s2_run),
     .s2_first        (s2_first),
+    .s2_start        (s2_start),
     .s2_proc         (s2_proc),
     .s2_slot         (s2_slot),
     .s2_state        (s2_state),
@@ -257,6 +259,7 @@ module dfse
     .rst_n           (rst_core_n),
     .s2_run          (s2_run),
     .s2_first        (s2_first),
+    .s2_start        (s2_start),
     .s2_proc         (s2_proc),
     .s2_slot         (s2_slot),
     .s2_state        (s2_state),

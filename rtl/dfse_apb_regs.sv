@@ -32,7 +32,7 @@ module dfse_apb_regs #(
 );
 
   localparam logic [15:0] ID_PART     = 16'hDF5E;
-  localparam logic [7:0]  ID_REVISION = 8'h01;
+  localparam logic [7:0]  ID_REVISION = 8'h02;
   localparam logic [31:0] ID_VALUE    = {ID_PART, 8'(M), ID_REVISION};
 
   // ---------------------------------------------------------------------------

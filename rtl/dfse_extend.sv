@@ -30,6 +30,7 @@ module dfse_extend
 
   output logic                                         s2_run,
   output logic                                         s2_first,
+  output logic                                         s2_start,
   output logic                                         s2_proc,
   output logic [2:0]                                   s2_slot,
   output logic [M-1:0][STATE_W-1:0]                    s2_state,
@@ -106,6 +107,23 @@ module dfse_extend
     end
   end
 
+  // Duplicates of a survivor ahead. The start state has none below M = 9,
+  // so only held survivors are compared.
+  logic [M-1:1] duplicate;
+
+  always_comb begin
+    for (int i = 1; i < M; i++) begin
+      duplicate[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        duplicate[i] |= (path_state[i] == path_state[j]) &&
+                        (path_h1[i] == path_h1[j]) &&
+                        (path_h2[i] == path_h2[j]) &&
+                        (path_h3[i] == path_h3[j]);
+      end
+      duplicate[i] &= s0_proc & !start;
+    end
+  end
+
   // The start state has no decisions, so the filter takes zero taps instead.
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
@@ -159,6 +177,7 @@ module dfse_extend
 
   logic                                    s1_run;
   logic                                    s1_first;
+  logic                                    s1_start;
   logic                                    s1_proc;
   logic [2:0]                              s1_slot;
   logic [M-1:0][STATE_W-1:0]               s1_state;
@@ -173,20 +192,25 @@ module dfse_extend
     if (!rst_n) begin
       s1_run   <= 1'b0;
       s1_first <= 1'b0;
+      s1_start <= 1'b0;
       s1_proc  <= 1'b0;
       s1_slot  <= '0;
     end else begin
       s1_run   <= s0_run;
       s1_first <= s0_first;
+      s1_start <= start;
       s1_proc  <= s0_proc;
       s1_slot  <= s0_slot;
     end
   end
 
-  // An idle slot has no use for the slicer, so its h3 rides in that field.
+  // An idle slot has no use for the slicer, so its h3 rides in that field. A
+  // removed duplicate takes the saturated metric, so its candidates saturate.
   always_ff @(posedge clk) begin
     s1_state   <= entry_state;
-    s1_metric  <= entry_metric;
+    for (int i = 1; i < M; i++) begin
+      s1_metric[i] <= duplicate[i] ? METRIC_MAX : entry_metric[i];
+    end
     s1_h1      <= entry_h1;
     s1_h2      <= entry_h2;
     s1_slice   <= s0_proc ? slice : path_h3;
@@ -251,11 +275,13 @@ module dfse_extend
     if (!rst_n) begin
       s2_run   <= 1'b0;
       s2_first <= 1'b0;
+      s2_start <= 1'b0;
       s2_proc  <= 1'b0;
       s2_slot  <= '0;
     end else begin
       s2_run   <= s1_run;
       s2_first <= s1_first;
+      s2_start <= s1_start;
       s2_proc  <= s1_proc;
       s2_slot  <= s1_slot;
     end

@@ -13,6 +13,7 @@ module dfse_path_state
 
   input  logic                                                s2_run,
   input  logic                                                s2_first,
+  input  logic                                                s2_start,
   input  logic                                                s2_proc,
   input  logic [2:0]                                          s2_slot,
   input  logic [M-1:0][STATE_W-1:0]                           s2_state,
@@ -54,6 +55,7 @@ module dfse_path_state
   typedef struct packed {
     logic                         run;
     logic                         first;
+    logic                         start;
     logic                         proc;
     logic [2:0]                   slot;
   } control_t;
@@ -73,7 +75,7 @@ module dfse_path_state
     if (!rst_n) begin
       stage_control <= '0;
     end else begin
-      stage_control[3] <= '{run: s2_run, first: s2_first, proc: s2_proc, slot: s2_slot};
+      stage_control[3] <= '{run: s2_run, first: s2_first, start: s2_start, proc: s2_proc, slot: s2_slot};
       for (int stage = 4; stage <= 7; stage++) begin
         stage_control[stage] <= stage_control[stage-1];
       end
@@ -122,13 +124,14 @@ module dfse_path_state
       pattern       = subset_pattern(branch_subset(parent_state, branch)) ^ {PAIRS{carry.complement[index]}};
       decision      = slice_decision(carry.slice[parent], pattern);
 
-      // Extended survivors, or the held ones in their own order
+      // Extended survivors, or the held ones in their own order. A start
+      // sample points every entry at the best survivor held before it.
       if (control.proc) begin
         new_state[j] = next_state(parent_state, branch);
         new_h1[j]    = decision;
         new_h2[j]    = carry.h1[parent];
         new_h3[j]    = carry.h2[parent];
-        new_entry[j] = {parent, decision};
+        new_entry[j] = {control.start ? PARENT_W'(0) : parent, decision};
       end else begin
         new_state[j] = parent_state;
         new_h1[j]    = carry.h1[parent];

@@ -1,6 +1,6 @@
 // =============================================================================
 // dfse_reset_sync.sv
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer, both edges taken at a clock edge
 // =============================================================================
 
 module dfse_reset_sync (
@@ -11,6 +11,8 @@ module dfse_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic third_stage;
+  logic fourth_stage;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -22,6 +24,13 @@ module dfse_reset_sync (
     end
   end
 
-  assign rst_sync_n = second_stage;
+  // The asynchronous assertion would reach the synchronous resets and clock
+  // gate enables at any time, so two plain flops take it at a clock edge.
+  always_ff @(posedge clk) begin
+    third_stage  <= second_stage;
+    fourth_stage <= third_stage;
+  end
+
+  assign rst_sync_n = fourth_stage;
 
 endmodule
