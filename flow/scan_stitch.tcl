@@ -105,8 +105,9 @@ utl::info FLW 762 "Scan flops: clk [llength [dict get $scan_flops clk]], pclk [l
 # -----------------------------------------------------------------------------
 
 # A flop whose data comes, within three gates, from a flop of the other clock
-# is the first stage of a synchronizer or a handshake capture. None of them
-# may end a chain, since its output would then reach a scan port.
+# is the first stage of a synchronizer or a handshake capture. A flop fed by a
+# reset synchronizer takes an asynchronous assertion in the same way. None of
+# them may end a chain, since its output would then reach a scan port.
 proc ::crosses_domains {inst own_domain domain} {
   set frontier [list [$inst findITerm D]]
   for {set level 0} {$level < 4} {incr level} {
@@ -124,6 +125,9 @@ proc ::crosses_domains {inst own_domain domain} {
       set name   [$source getName]
       if {[dict exists $domain $name]} {
         if {[dict get $domain $name] ne $own_domain} {
+          return 1
+        }
+        if {[string match DFFASRHQN* [[$source getMaster] getName]]} {
           return 1
         }
         continue

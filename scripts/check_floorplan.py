@@ -664,7 +664,8 @@ def check_chains(layout, failures, figures):
                 if driver is None or driver[0] == "PIN":
                     continue
                 if driver[0] in domain:
-                    if domain[driver[0]] != domain[flop]:
+                    if domain[driver[0]] != domain[flop] or \
+                            layout.design["components"][driver[0]]["master"].startswith("DFFASRHQN"):
                         captures.add(flop)
                     continue
                 following.extend((driver[0], name) for name in netlist.inputs(driver[0]))
