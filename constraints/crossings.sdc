@@ -32,8 +32,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # -----------------------------------------------------------------------------
 
 # rst_n and presetn are asynchronous and reach only the clear pins of the
-# reset synchronizers, whose release is taken two flops later. One clk period
-# bounds the assertion so that it reaches every synchronizer flop together.
+# reset synchronizers. Two plain flops behind each synchronizer take both
+# edges at a clock edge, so no other register sees the raw reset. One clk
+# period bounds the assertion so that it reaches every synchronizer flop
+# together.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # An asynchronous reset has no clock of its own, so no hold relation exists.
