@@ -91,7 +91,9 @@ check-release: $(RELEASE_DIR)/macros.mk
 rtl-lint: $(LINT_CELLS)
 	$(LINT) $(RTL_FILES)
 
-SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) $(wildcard design.json) tools/synth.tcl tools/tools.mk $(RELEASE_DIR)/macros.tcl
+# Synthesis reads the RTL list of design.json, which RTL_FILES carries, and none
+# of the bench settings, so the file itself is left out.
+SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(RELEASE_DIR)/macros.tcl
 
 $(STAMPS)/synth.sum: FORCE $(RELEASE_DIR)/macros.tcl
 	$(call update-stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
