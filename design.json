@@ -33,7 +33,7 @@
     "top": "dfse_tb",
     "files": ["model/dfse_model_pkg.sv", "tb/dfse_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/duplicate_burst.txt"],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -43,7 +43,9 @@
       "+test=tags +seed=5",
       "+test=coef +seed=6",
       "+test=apb +seed=7",
-      "+test=saturate +seed=8"
+      "+test=saturate +seed=8",
+      "+test=scale +seed=9",
+      "+test=duplicates +seed=10"
     ]
   },
   "spec": "doc/dfse.rst",

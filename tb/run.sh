@@ -28,18 +28,18 @@ else
   exit 1
 fi
 
-runs=(
-  "+test=workload +seed=1"
-  "+test=resets +seed=2"
-  "+test=idle +seed=3"
-  "+test=enable +seed=4"
-  "+test=tags +seed=5"
-  "+test=coef +seed=6"
-  "+test=apb +seed=7"
-  "+test=saturate +seed=8"
-)
+# Runs: those of design.json unless named on the command line
 if [[ $# -gt 0 ]]; then
   runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+
+# The reset net assertion is bound inside the design, which the sign-off
+# bench may not do, so it is built here alone (RESET_NETS=0 leaves it out).
+extra=()
+if [[ ${RESET_NETS:-1} != 0 ]]; then
+  extra=(tb/dfse_reset_edges.sv)
 fi
 
 # Kit cells that the RTL instantiates, as plain behavioural models
@@ -61,7 +61,7 @@ SV
 # Build
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --timescale 1ns/1ps --top-module dfse_tb --Mdir "$build/obj" -o bench \
-  -CFLAGS -O1 "$build/cells.sv" model/dfse_model_pkg.sv "${rtl[@]}" tb/dfse_tb.sv > "$build/build.log" 2>&1 || {
+  -CFLAGS -O1 "$build/cells.sv" model/dfse_model_pkg.sv "${rtl[@]}" tb/dfse_tb.sv "${extra[@]}" > "$build/build.log" 2>&1 || {
   grep -m 5 "%Error" "$build/build.log" >&2
   exit 1
 }
@@ -69,16 +69,20 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT 
 # Runs
 status=0
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+  name=$(echo "$plusargs" | tr -d '+' | tr ' /' ',_')
   log=$build/run.$name.log
   start=$(date +%s.%N)
   "$build/obj/bench" $plusargs +period_ns=1.0 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "^BENCH PASS$|BENCH FAIL" "$log" | tail -1 || true)
+  errors=$(grep -c "%Error" "$log" || true)
+  if [[ $verdict == "BENCH PASS" && $errors -gt 0 ]]; then
+    verdict="BENCH PASS, but $errors errors"
+  fi
   summary=$(grep "^SUMMARY" "$log" || true)
   printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
   [[ -n $summary ]] && echo "    $summary"
-  grep "^FIGURE" "$log" | sed 's/^/    /' || true
+  grep -E "^FIGURE|^RESET NETS|%Error" "$log" | head -8 | sed 's/^/    /' || true
   [[ $verdict == "BENCH PASS" ]] || status=1
 done
 exit $status
