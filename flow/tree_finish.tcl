@@ -182,6 +182,15 @@ source [file join [file dirname [info script]] slack_report.tcl]
 # Timing repair
 # -----------------------------------------------------------------------------
 
+# The SRAM data inputs lost about 10 ps of hold at FF between this repair and
+# the routed layout, and their hold rests on typical-only views. They are
+# repaired here, and at global route, against 10 ps more hold uncertainty than
+# the registers. The sign-off constraints are not changed.
+set sram_hold_uncertainty 18
+foreach entry $::sram_clock_pins {
+  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins "[lindex $entry 0]/clk"]
+}
+
 repair_timing_helper
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
