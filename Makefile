@@ -219,11 +219,100 @@ signoff: gds
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make views: GDS, abstract, netlists, parasitics, timing models and SDC of the
+# routed block in build/views, read from the routed database.
+.PHONY: views check-views
+
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_PORT    := dec_valid
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/,dfse.gds dfse.v dfse.pg.v dfse.lef dfse.spef \
+                  $(VIEW_MODES:%=dfse_%.sdc) $(VIEW_CORNERS:%=dfse_%.lib))
+
+# The cell libraries of a corner follow the slow list of synthesis, and the
+# SRAMs take the view that the release list gives for that corner.
+view_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS_SS)) \
+            $(foreach macro,$(SRAMS),$(filter %/$(macro).lib,$(RELEASE_LIBS_$(1))))
+
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNERS="$(VIEW_CORNERS)" \
+           $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call view_libs,$(corner))")
+
+VIEW_READBACK = sta -no_init -exit scripts/views_readback.tcl
+VIEW_CHECK    = sta -no_init -exit scripts/views_check.tcl
+
+# A session fails on its exit code, and on any error or warning that its log
+# holds where the third argument is "strict". Its output is then removed, so
+# that the next call makes it again.
+define view-session
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: $(2)"
+	@$(VIEW_ENV) $(1) > $(VIEWS_DIR)/logs/$(2).log 2>&1 \
+	  && ! grep -E '^(\[ERROR|Error)$(if $(3),|^(\[WARNING|Warning))' $(VIEWS_DIR)/logs/$(2).log \
+	  || { tail -20 $(VIEWS_DIR)/logs/$(2).log; rm -f $@; echo "views: $(2) failed, see $(VIEWS_DIR)/logs/$(2).log"; exit 1; }
+endef
+
+VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(CONSTRAINTS) \
+              scripts/views.tcl tools/tools.mk
+
+$(STAMPS)/views.sum: FORCE $(LAYOUT_DIR)/dfse_final.def
+	$(call update-stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(VIEW_CORNERS) $(VIEW_MODES))
+
+$(VIEWS_DIR)/dfse.gds: $(STAMPS)/views.sum
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(VIEWS_DIR)/dfse.v $(VIEWS_DIR)/dfse.pg.v $(VIEWS_DIR)/dfse.lef $(VIEWS_DIR)/dfse.spef &: $(STAMPS)/views.sum
+	$(call view-session,VIEW_STEP=layout $(VIEWS_SESSION),layout)
+
+# Each mode's SDC is read back with the hand-off netlist and parasitics at
+# the fast corner, where the driving cell is found by its name alone.
+$(VIEWS_DIR)/dfse_%.sdc: $(VIEWS_DIR)/dfse.spef scripts/views_readback.tcl
+	$(call view-session,VIEW_STEP=constraints VIEW_MODE=$* $(VIEWS_SESSION),constraints_$*)
+	$(call view-session,VIEW_MODE=$* VIEW_CORNER=FF $(VIEW_READBACK),readback_$*,strict)
+	@grep '^readback:' $(VIEWS_DIR)/logs/readback_$*.log
+
+$(VIEWS_DIR)/dfse_%.lib: $(VIEWS_DIR)/dfse_func.sdc
+	$(call view-session,VIEW_STEP=model VIEW_CORNER=$* $(VIEWS_SESSION),model_$*)
+
+views: $(VIEW_FILES)
+	@for file in $(VIEW_FILES); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	$(call view-session,VIEW_PORT=$(VIEW_PORT) $(VIEW_CHECK),check,strict)
+	@grep '^views:' $(VIEWS_DIR)/logs/check.log
+	@for file in $(VIEW_FILES); do \
+	  printf '%-16s %10s\n' $$(basename $$file) $$(numfmt --to=iec --suffix=B $$(stat -c %s $$file)); \
+	done
+
+# The check must fail on a fast view that holds the slow delays, as several
+# corners in one session give, and on an abstract that lacks a pin.
+check-views: views
+	@rm -rf $(BUILD)/views_damaged && mkdir -p $(BUILD)/views_damaged
+	@failed=0; for damage in corner pin; do \
+	  folder=$(BUILD)/views_damaged/$$damage; mkdir -p $$folder; \
+	  cp $(VIEWS_DIR)/dfse.v $(VIEWS_DIR)/dfse.lef $(VIEWS_DIR)/dfse_*.lib $$folder; \
+	  if [ $$damage = corner ]; then \
+	    sed 's/library (dfse_SS)/library (dfse_FF)/' $(VIEWS_DIR)/dfse_SS.lib > $$folder/dfse_FF.lib; expect="at FF is not below"; \
+	  else \
+	    sed '/^  PIN $(VIEW_PORT)$$/,/^  END $(VIEW_PORT)$$/d' $(VIEWS_DIR)/dfse.lef > $$folder/dfse.lef; expect="pins differ"; \
+	  fi; \
+	  VIEWS_DIR=$$folder VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_PORT=$(VIEW_PORT) $(VIEW_CHECK) > $$folder/check.log 2>&1 \
+	    && { echo "check-views: $$damage not caught"; failed=1; } \
+	    || { grep -q "$$expect" $$folder/check.log && echo "check-views: $$damage caught" \
+	         || { echo "check-views: $$damage failed without the expected message"; failed=1; }; }; \
+	done; exit $$failed
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(RELEASE_DIR) $(SYN_DIR) $(LAYOUT_DIR) $(STAMPS) $(FLOW_WORK) $(BUILD)/equivalence $(BUILD)/release_check $(BUILD)/lint $(BUILD)/checks $(BUILD)/gate
+	rm -rf $(RELEASE_DIR) $(SYN_DIR) $(LAYOUT_DIR) $(STAMPS) $(FLOW_WORK) $(BUILD)/equivalence $(BUILD)/release_check $(BUILD)/lint $(BUILD)/checks $(BUILD)/gate \
+	       $(BUILD)/views $(BUILD)/views_damaged
 
 # -----------------------------------------------------------------------------
 # Own checks beside sign-off
