@@ -11,7 +11,10 @@ was fixed before the RTL was written. The table gives each finding, its severity
 fix and the test or run that covers it. Serious findings are marked S and minor ones
 m. Findings DR-15 to DR-19 come from the second review, of the survivor count
 after the first synthesis, by a reviewer who had only the requirements, the plan,
-the first review and the survivor count document.
+the first review and the survivor count document. Findings DR-20 to DR-23 come from
+a third reading of the plan and the requirements, after the first sign-off, in
+which cases were worked on paper and nothing was run. Each held for the design as
+it stood and was fixed at its cause.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +159,50 @@ the first review and the survivor count document.
      - m
      - The rule is applied with the best network.
      - Survivor count document.
+   * - DR-20
+     - Eight survivors share one state and the three newest decisions, differing
+       only in older ones, with metrics 0 to 0.7 squared level steps. A noise
+       burst makes a wrong branch 1.0 cheaper than the sent one, so the eight
+       wrong copies take every place and the sent path is lost for good.
+     - S
+     - A survivor that repeats the state and decisions of a survivor ahead is
+       removed at stage 1 by taking the saturated metric (specification, section
+       2.5), in the model and the RTL.
+     - Model test ``duplicates`` at M = 6, 8 and 12, against the sent symbols
+       with and without the rule. Bench run ``duplicates`` on a searched case,
+       against the sent symbols.
+   * - DR-21
+     - ``presetn`` falls a few ps before a clk edge. The synchronizer output falls
+       at once and reaches the D inputs of synchronous-reset flops and the clock
+       gate enables inside their setup window, so configuration bits clear in
+       different cycles or go metastable while the core runs.
+     - S
+     - Two plain flops follow each reset synchronizer, and every synchronous reset
+       and clock gate enable comes from the second (specification, section 5).
+       The interface gives the new reset edges.
+     - Bench assertion that the three internal resets change only at a rising
+       edge of their clock, with resets falling close to edges in mid-traffic.
+   * - DR-22
+     - A port restarts when the sent path is in state 5. The row of the start
+       sample holds parent 5 as an index into the start state, and the traceback
+       takes it into the row before as old survivor 5, an unrelated path, whose
+       decisions leave as valid.
+     - S
+     - The row of a start sample holds parent 0 in every entry, so the older
+       symbols are traced from the best survivor before the start (specification,
+       section 2.8).
+     - Model test ``restarts`` and bench run ``enable``, noise-free, every final
+       decision against the sent symbol across a restart and a disable and
+       enable in mid-block.
+   * - DR-23
+     - The plan gives samples and taps only as bytes, so an equalizer that scales
+       a level step to 48 LSBs, or a tap as a fraction of 128, disagrees with the
+       detector while model, RTL and bench agree.
+     - m
+     - The level step (32 LSBs), the tap scale (sample LSBs for a level of +1) and
+       the sign of the feedback are stated at the interface (interface, section 1;
+       specification, section 2.1).
+     - Bench run built from the stated scale, checked against the sent symbols.
 
 2 Results of the covering tests and runs
 ========================================
@@ -187,4 +234,20 @@ DR-12    Counts in the runs table: 41,403 synthesized, 45,472 routed.
 DR-13    Floorplan check passes in CI, with the rows placed from their length.
 DR-14    Clock slew 41.0 ps at TT against 60 ps at sign-off (run r04).
 DR-15    See DR-3.
+DR-20    Model test: the burst is decided right with duplicates removed and wrong
+         without, at M = 6, 8 and 12. Bench run ``duplicates``: 0 of 160 final
+         decisions differ from the sent symbols, against 11 on the previous RTL.
+         In the model's noise run at M = 8, 0 final errors with removal and 26
+         without.
+DR-21    The bench's reset-net assertion fired on the previous synchronizer
+         (``rst_core_n`` fell 1.0 ns after the last clk edge) and passes now, with
+         resets falling 3 ps either side of edges. Runs ``resets`` and ``apb``
+         check the new edges.
+DR-22    Model test ``restarts``: 0 final errors, against 1 to 3 with the previous
+         parent rule. Bench run ``enable``: 0 final decisions differ from the sent
+         symbols across a restart and three disable and enable gaps, against 5 on
+         the previous RTL.
+DR-23    Bench run ``scale``: 0 of 1,081 final decisions differ from the sent
+         symbols. Scratch copies that program the taps at twice or half the
+         channel's value fail it at once.
 =======  ==========================================================================

@@ -301,7 +301,9 @@ candidate's index, and with it the tie-break, follows its survivor's number, so 
 lane order changes which of two equal candidates is kept. The reference model must
 therefore take the same order to stay bit-exact, and the argument for the metric
 width (detector specification, section 3) must count ranks instead of survivor
-numbers.
+numbers. The removal of duplicate survivors (detector specification, section 2.5),
+added after this study, keeps the survivor ahead by its number, so with unsorted
+survivors it would also need the two metrics compared in stage 1.
 
 4.3 Fit in the recursion ring
 -----------------------------

@@ -62,3 +62,23 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,465 (54.5%)
      - 45,609 placed
+   * - r05
+     - ``418882d``
+     - routed, sign-off without function checks
+     - +25.9
+     - 0
+     - +0.1 (FF)
+     - 0
+     - 0
+     - 6,642 (54.4%)
+     - 42,513 synthesized
+   * - r06
+     - ``86ab4f1``
+     - whole sign-off
+     - +27.7
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 6,678 (54.4%)
+     - 47,083 placed

@@ -11,22 +11,24 @@ bank pairs and two 256x32 reorder macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block (run r04). The recursion sits in the west and
+The picture shows the routed block (run r06). The recursion sits in the west and
 center, and the two macro rows lie on the north and south edges in the east, each
 bank's two macros facing each other across their channel.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run on the routed layout of the
-frozen RTL gave SIGNOFF PASS (run r04, commit `44767fe`), with 30 checks passed and
-four not applicable, and the project's own checks passed on the same layout. The
-pending list is empty.
+The block is **signed off**: the whole sign-off run on the routed layout gave
+SIGNOFF PASS (run r06, layout at commit `86ab4f1`), with 29 checks passed and five
+not applicable, and the project's own checks passed on the same layout. The pending
+list is empty.
 
-The RTL is frozen at commit `d10dc32` (its last change is commit `0fdccc5`), and the
-outline with it: die 198.969 x 125.856 um, core 194.886 x 121.500 um, derived in
-the specification, section 6. The survivor count stays at M = 8. The survivor count
-document, section 5, gives the count, both readings of the sizing rule and the
-review of the change to M = 9.
+The RTL was changed after the first sign-off (run r04) for findings DR-20 to DR-23
+of the design review: duplicate survivors are removed, the row of a start sample
+points at survivor 0, each reset is taken at a clock edge, and the numeric scale at
+the equalizer boundary is stated. The outline stayed frozen: die 198.969 x 125.856
+um, core 194.886 x 121.500 um, derived in the specification, section 6. The survivor
+count stays at M = 8. The survivor count document, section 5, gives the count, both
+readings of the sizing rule and the review of the change to M = 9.
 
 ## Targets and measured results
 
@@ -36,23 +38,23 @@ drop) are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +45.7 ps at SS, +225.8 at TT, +288.2 at FF (SRAM paths estimates) | r04, `44767fe` | met |
-| Hold at SS and FF, 8 ps uncertainty | +21.7 ps at SS, +6.9 ps at FF | r04, `44767fe` | met |
-| Mode shift at 10 ns | setup +828.9 ps, hold +6.9 ps | r04, `44767fe` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 8.4 ps from the mean clock | r04, `44767fe` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r04, `44767fe` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r04, `44767fe` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r04, `44767fe` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um, core 194.886 x 121.500 um (1.604:1), frozen | r04, `44767fe` | met |
-| Pin sides, macro rows and orientation | floorplan and scan check passed | r04, `44767fe` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r04, `44767fe` | met |
-| SLVT at most 32% of cells | 18.4% | r04, `44767fe` | met |
-| Clock slew at most 60 ps at TT | 41.0 ps, skew 15.0 ps | r04, `44767fe` | met |
-| Static IR drop at most 3% per rail | 2.98% (20.9 mV), an estimate | r04, `44767fe` | met, 0.02 points of margin |
-| DRC, LVS, routing | 0 violations (drc on 52 of 260 windows), lvs clean | r04, `44767fe` | met |
-| About 48,000 placed cells | 41,403 synthesized, 45,609 placed | r01, r04 | M = 8 kept |
-| Coverage 90% of lines and branches | 100% lines, 99.4% branches | r04, `44767fe` | met |
-| Mutants caught 85% (control 70%) | 29 of 30, 17 of 20 | r04, `44767fe` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +27.7 ps at SS, +297.6 at TT, +428.1 at FF (SRAM paths estimates) | r06, `86ab4f1` | met |
+| Hold at SS and FF, 8 ps uncertainty | +18.3 ps at SS, +9.0 ps at FF | r06, `86ab4f1` | met |
+| Mode shift at 10 ns | setup +803.1 ps, hold +9.0 ps | r06, `86ab4f1` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 11.8 ps from the mean clock | r06, `86ab4f1` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r06, `86ab4f1` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r06, `86ab4f1` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r06, `86ab4f1` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um, core 194.886 x 121.500 um (1.604:1), frozen | r06, `86ab4f1` | met |
+| Pin sides, macro rows and orientation | floorplan and scan check passed | r06, `86ab4f1` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r06, `86ab4f1` | met |
+| SLVT at most 32% of cells | 6.0% | r06, `86ab4f1` | met |
+| Clock slew at most 60 ps at TT | 38.6 ps, skew 24.3 ps | r06, `86ab4f1` | met |
+| Static IR drop at most 3% per rail | 2.80% VDD (19.6 mV), 2.33% VSS, an estimate | r06, `86ab4f1` | met, 0.2 points of margin |
+| DRC, LVS, routing | 0 violations (drc on 52 of 260 windows), lvs clean | r06, `86ab4f1` | met |
+| About 48,000 placed cells | 42,513 synthesized, 47,083 placed | r05, r06 | M = 8 kept |
+| Coverage 90% of lines and branches | 100% lines, 100% branches | r06, `86ab4f1` | met |
+| Mutants caught 85% (control 70%) | 28 of 30, 18 of 20 | r06, `86ab4f1` | met |
 
 ## Open items and known weaknesses
 
@@ -60,18 +62,26 @@ drop) are estimates.
   (first synthesis count against 48,000) it gives M = 9, which a 14-level select
   would allow. M = 8 was kept on the basis of placed cells including the SRAM-input
   hold buffers (finding DR-15, survivor count document, section 5).
-- The static IR drop passes with 0.02 points of margin, and rests on the SRAMs'
-  typical-only power views.
+- The static IR drop (2.80%) rests on the SRAMs' typical-only power views. Hold at
+  the SRAM data inputs rests on their typical-only timing views, so the flow repairs
+  those inputs with 10 ps more hold uncertainty than the sign-off constraints.
 - The drc check covers 52 of the die's 260 windows. ASAP7 has no LVS deck, so lvs
   traces metal to the cells' pins and extracts no device.
-- Four mutants survive that change no behaviour at the ports: a reorder write
-  enable stuck high during reads, two history bank enables stuck high while idle,
-  and a merge flag whose clear matters only where no output reads it. One branch of
-  the RTL (`dfse_extend.sv`, line 301) is not reached.
+- Three mutants survive that change no behaviour at the ports: a reorder write
+  enable stuck high during reads, a history bank enable stuck high while idle, and a
+  merge flag whose clear matters only where no output reads it. A fourth, mutant
+  26, inverts one bit of survivor 2's oldest decision in the duplicate compare of
+  stage 1.
 - 61 stage-3 index bits of the select network are constant by their place in the
   network, and synthesis keeps their flops under its keep-registers policy.
 - The ports do not show which pclk cycle a STATUS read samples, so the bench checks
   that a set wins over a clear in the same cycle only through the order of events.
+- The hand-off GDS holds the SRAMs as empty cells, since the kit ships no layout
+  for them. The timing models are written for mode func only, and leave the 5% OCV
+  to the level above. The abstract obstructs the whole die on every layer.
+- The assertion that the internal resets change only at a clock edge reaches inside
+  the design, which the sign-off bench may not do, so it runs in the bench's own
+  build (`tb/run.sh`, in CI) and not in the sign-off run.
 - equiv and rtl compare the netlist with scan_en at 0. The scan chains are checked
   by the project's own shift simulation, not by the sign-off command.
 
@@ -105,13 +115,15 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
     make gds                   # clock tree, routing, fill and the merged GDS
     make signoff               # the whole sign-off run, then the own checks
     make checks                # the own checks alone
+    make views                 # hand-off views: GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, SDC
     make picture               # the layout picture
 
 The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It installs its Debian packages, runs the bench with coverage and mutants, the flow
+It installs its Debian packages, runs the bench with coverage and mutants, the
+bench's own build with the assertion on the internal resets, the flow
 through placement with its gate, the own checks and their self-tests, the
 equivalence check of the placed netlist against the RTL and the early sign-off run,
 and ends with a line `ci: N passed, N failed`.
