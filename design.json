@@ -45,7 +45,8 @@
       "+test=apb +seed=7",
       "+test=saturate +seed=8",
       "+test=scale +seed=9",
-      "+test=duplicates +seed=10"
+      "+test=duplicates +seed=10",
+      "+test=bursts +seed=21"
     ]
   },
   "spec": "doc/dfse.rst",

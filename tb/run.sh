@@ -82,7 +82,7 @@ for plusargs in "${runs[@]}"; do
   summary=$(grep "^SUMMARY" "$log" || true)
   printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
   [[ -n $summary ]] && echo "    $summary"
-  grep -E "^FIGURE|^RESET NETS|%Error" "$log" | head -8 | sed 's/^/    /' || true
+  grep -E "^FIGURE|^RESET NETS|^DUPLICATES|%Error" "$log" | head -8 | sed 's/^/    /' || true
   [[ $verdict == "BENCH PASS" ]] || status=1
 done
 exit $status
