@@ -69,9 +69,14 @@ drop) are estimates.
   traces metal to the cells' pins and extracts no device.
 - Three mutants survive that change no behaviour at the ports: a reorder write
   enable stuck high during reads, a history bank enable stuck high while idle, and a
-  merge flag whose clear matters only where no output reads it. A fourth, mutant
-  26, inverts one bit of survivor 2's oldest decision in the duplicate compare of
-  stage 1.
+  merge flag whose clear matters only where no output reads it.
+- A fault in the duplicate compare that removes a survivor differing from one ahead
+  only by 0 against +2 in one pair of its oldest decision is not seen at the ports
+  at moderate noise. In 800,000 model symbols a channel chosen for it changed the
+  outputs only where 15 to 61% of the final decisions were already wrong. Bench run
+  `bursts` catches the same compare keeping an exact duplicate. Its seed (21) was
+  found by a search, and only about half of the seeds tried catch it, so a change
+  to the bench's random draws can lose the catch.
 - 61 stage-3 index bits of the select network are constant by their place in the
   network, and synthesis keeps their flops under its keep-registers policy.
 - The ports do not show which pclk cycle a STATUS read samples, so the bench checks
