@@ -65,3 +65,18 @@ Notes from the report
   decision in the duplicate compare (README, open items).
 - The bench that this run used was the working copy of the time, with a test for
   mutant 26 in progress. The clean rebuild below settles the committed bench.
+
+Rebuild from a clean checkout (run r07)
+=======================================
+
+A fresh clone of commit ``c3039e4`` with an empty build folder ran ``make gds
+NUM_CORES=4`` in 3 minutes 49 seconds, and wrote a routed DEF whose checksum equals
+this run's. The clone was then brought to commit ``8a93ca5``, which adds the bench
+run ``bursts`` and changes no layout input, and ``make signoff NUM_CORES=4`` found
+every stage up to date and ran the sign-off command and the own checks in 42
+minutes 48 seconds.
+
+It gave SIGNOFF PASS with 29 checks passed, record among them, and lock not
+applicable, since the clone stood outside the project's folder. Every figure equals
+this run's except the mutants, now 29 of 30 and 18 of 20 caught, with survivors 16,
+91 and 100 (run ``bursts`` catches mutant 26). The own checks passed.

@@ -82,3 +82,13 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,678 (54.4%)
      - 47,083 placed
+   * - r07
+     - ``8a93ca5``
+     - clean checkout, whole sign-off
+     - +27.7
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 6,678 (54.4%)
+     - 47,083 placed

@@ -19,8 +19,9 @@ bank's two macros facing each other across their channel.
 
 The block is **signed off**: the whole sign-off run on the routed layout gave
 SIGNOFF PASS (run r06, layout at commit `86ab4f1`), with 29 checks passed and five
-not applicable, and the project's own checks passed on the same layout. The pending
-list is empty.
+not applicable, and the project's own checks passed on the same layout. `make
+signoff` in a clean checkout of commit `8a93ca5` rebuilt the same layout and gave
+SIGNOFF PASS again (run r07). The pending list is empty.
 
 The RTL was changed after the first sign-off (run r04) for findings DR-20 to DR-23
 of the design review: duplicate survivors are removed, the row of a start sample
@@ -54,7 +55,7 @@ drop) are estimates.
 | DRC, LVS, routing | 0 violations (drc on 52 of 260 windows), lvs clean | r06, `86ab4f1` | met |
 | About 48,000 placed cells | 42,513 synthesized, 47,083 placed | r05, r06 | M = 8 kept |
 | Coverage 90% of lines and branches | 100% lines, 100% branches | r06, `86ab4f1` | met |
-| Mutants caught 85% (control 70%) | 28 of 30, 18 of 20 | r06, `86ab4f1` | met |
+| Mutants caught 85% (control 70%) | 29 of 30, 18 of 20 | r07, `8a93ca5` | met |
 
 ## Open items and known weaknesses
 
