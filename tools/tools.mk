@@ -60,6 +60,9 @@ ORFS_AFTER_SYNTH = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2
 
 EXPORT_LAYOUT = $(LAYPNR) -exit tools/export_layout.tcl
 
+# A layout script of the project's own on a database of the flow
+LAYOUT_SCRIPT = $(LAYPNR) -no_init -threads $(NUM_CORES) -exit
+
 # One session for each hand-off step of scripts/views.tcl
 VIEWS_SESSION = $(LAYPNR) -no_init -threads $(NUM_CORES) -exit scripts/views.tcl
 
