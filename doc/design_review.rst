@@ -15,7 +15,10 @@ the first review and the survivor count document. Findings DR-20 to DR-23 come f
 a third reading of the plan and the requirements, after the first sign-off, in
 which cases were worked on paper and nothing was run. Each held for the design as
 it stood and was fixed at its cause. Findings DR-24 and DR-25 come from a reading of
-the signed-off layout of run r06 and its reports before hand-off.
+the signed-off layout of run r06 and its reports before hand-off. Findings DR-26 to
+DR-33 come from a reading of the pin plan (specification, section 6.1) before the
+pin script was written, by a reviewer who had only the requirements, the interface
+specification, the floorplan and the plan, with the release 1.0 layout to query.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +229,80 @@ the signed-off layout of run r06 and its reports before hand-off.
      - m
      - M8 straps 1.92 um wide every 8.1 um per rail (specification, section 7).
      - Static drop at sign-off.
+   * - DR-26
+     - The plan put 12 APB pins (``pwdata[28:31]``, ``paddr[0:7]``) inside the clk
+       window of 71.65 to 75.65 um, 35 other south pins east of 69.65 um and seven
+       scan pins west of 4.0 um.
+     - S
+     - clk stands alone in its window, and every other south pin lies between 4.0
+       and 69.65 um (specification, section 6.1).
+     - Floorplan check of the pins against the plan, and the plan's own build
+       check of spans.
+   * - DR-27
+     - The supply vias of the M5 straps land on M4 at every rail, 2.3 um into the
+       core. 30 of the 90 west pins and 2 of the 16 east pins lie on a track within
+       0.048 um of a landing, such as ``coef_data[17]`` at 58.860 um, so they
+       cannot leave straight on M4.
+     - m
+     - None in the plan: no regular pitch misses rails every 0.27 um. The router
+       leaves those pins with a jog in the 2.2 um before the first landing, as
+       the specification now states.
+     - Routed layout with no router or DRC violation, and the abstract check that
+       no obstruction lies on a pin's way out.
+   * - DR-28
+     - With 1 um margins the coefficient fence overlapped the tentative-decision
+       fence by 0.08 um, and that fence the sample fence, while the fence script
+       used 0.8 um.
+     - m
+     - Margins of 0.8 um in the script and the specification, and interfaces six
+       pitches apart.
+     - Fence report of the placement step (no overlap).
+   * - DR-29
+     - The plan promised a fence for each of seven interfaces, but the APB address,
+       write data and controls meet no register within one gate, so the fence
+       script would stop on them.
+     - m
+     - Fences for the five interfaces with port registers only, as the
+       specification states.
+     - Placement step runs, with the five fences reported.
+   * - DR-30
+     - Two centroids of the plan's table did not reproduce from the release 1.0
+       layout: tentative decisions (119.6, 64.8) um, not (96, 73), and samples
+       (97.9, 68.2) um, not (80, 74). By the plan's own rule the tentative
+       decisions then come before the coefficients.
+     - m
+     - Centroids from ``make port-distances``, and the west order tentative
+       decisions, coefficients, samples.
+     - ``make port-distances`` on the release 1.0 layout gives the table's figures.
+   * - DR-31
+     - The chains are stitched in eight strips from west to east, so scan pins at
+       the far west end lengthen the eastern chains' wires by about 60 um (chain 7
+       tail 187 um from its pin). The chains were also stitched before the fences
+       existed, so about 120 port registers were later moved up to 170 um from
+       their chain neighbours.
+     - m
+     - Scan pins at 46.2 to 49.4 um, nearer the middle of the die's width, and the
+       fences made before the first global placement, so that the stitch sees the
+       port registers in their places.
+     - Scan shift check and the floorplan check's chains, and the wire length of
+       the routed layout.
+   * - DR-32
+     - The plan's strap clearance of 0.06 um is below the M5 spacing of 0.072 um,
+       so a track such as 62.076 um would have passed it.
+     - m
+     - The pin script keeps the layer's spacing to every strap, read from the
+       technology.
+     - Pin script stops on a pin within spacing of a strap.
+   * - DR-33
+     - The fences ran from the core edge, so the port buffers, which join no
+       fence, were pushed out past them and the wire doubled back. The claim that
+       every port register lies within about 6 um of its pin does not follow from
+       the fence.
+     - m
+     - Fences start 1 um inside the core edge, leaving a lane for the port
+       buffers, and the distance is measured, not claimed.
+     - ``make port-distances`` on the routed layout, worst and mean for each
+       group.
 
 2 Results of the covering tests and runs
 ========================================

@@ -379,6 +379,71 @@ so macros are never turned by 90 degrees. The two macros of a bank face each oth
 across a shared channel of at least 10 um that holds the bank's registers and pointer
 select. Control pins face the middle band.
 
+6.1 Pin plan
+------------
+
+Every signal pin has a fixed place, which the pin script computes from the plan
+below. West and east pins are on M4 and south pins on M5, each centred on a track
+of its layer, 0.024 um wide and 0.084 um deep from the die edge. Each bus is
+contiguous, with index 0 at its first pin and the index rising with the coordinate
+(northward on the west and east edges, eastward on the south edge). The pitch is
+one for each edge: 0.384 um (eight M4 tracks) on the west and east edges and
+0.144 um (three M5 tracks) on the south edge. Groups of one interface are two
+pitches apart, and the west interfaces six.
+
+The groups follow the data flow of the layout. The next table gives the centroid
+of the logic behind each interface on the release 1.0 layout (run r08, from
+``make port-distances``), that is the loads of its input registers or the drivers of
+its output registers.
+
+=======================  ==============  ======================================
+Interface                Centroid (um)   Place in the plan
+=======================  ==============  ======================================
+Tentative decisions      (119.6, 64.8)   west edge, 46.0 to 52.6 um
+Coefficients             (176.7, 66.2)   west edge, 54.9 to 70.2 um
+Samples                  (97.9, 68.2)    west edge, 72.5 to 86.7 um
+Decisions                (186.1, 57.1)   east edge, 53.8 to 60.3 um
+APB read data            (71.6, 4.2)     south edge, 51.5 to 56.0 um
+APB write data           (98.5, 7.2)     south edge, 62.3 to 66.8 um
+APB controls             (74 to 89, 4)   south edge, 68.1 to 68.7 um
+=======================  ==============  ======================================
+
+The three west interfaces stand side by side around the middle of the west edge,
+from south to north in the order of their centroids. The centroids lie within
+3.4 um of each other, so the order among them carries little weight. The decisions
+are centred on their output registers, in the east edge's band between the macro
+rows. The clk pin keeps its window from 71.65 to 75.65 um alone, and every other
+south pin lies between 4.0 and 69.65 um, west of it. The APB pins take the east
+end of that span, next to the register block: the controls, which fit the short
+gap next to the clk window, then write data, whose logic lies furthest east, the
+address and the read data. The resets and pclk lie
+between the address and read data, and the scan pins west of the read data. The
+chains are stitched by location in eight strips across the die, so their ends
+spread over the whole width, and the scan pins take the free span nearest them.
+
+M5 straps meet the south core edge in VDD and VSS pairs that cover x = 2.292 to
+2.604 um and every 5.4 um after. Every south pin keeps the M5 spacing of 0.072 um
+to a pair, in the 4.92 um between two pairs, so that it leaves the die edge on its
+own track. A 32-bit bus at the south pitch spans 4.464 um and fits one such gap.
+M4 carries no strap, but the supply vias of the M5 straps land on M4 at each rail,
+2.3 um into the core, and about a third of the west pins lie on a track that meets
+such a landing. The router leaves those pins with a jog inside the 2.2 um between
+the die edge and the first landing. The east pins lie inside the band between the
+halos of the two macro rows.
+
+The port registers of the samples, coefficients, tentative decisions, decisions and
+APB read data are held next to their pins by placement fences, one for each of
+these interfaces (column Fence). A port register is a flop that meets its port
+through at most one gate besides buffers. A fence spans its interface's pins and
+0.8 um beyond them along the edge, and runs from 1 um to 6 um into the core. The
+1 um lane along the core edge stays free for the port buffers, which join no fence.
+The APB address, write data and controls meet no register within one gate, have
+4 ns of budget, and get no fence. The fences stand from the first global placement
+on, so that the scan chains are stitched with the port registers in their places.
+The next table gives the plan, in order along each edge.
+
+.. include:: pin_plan.rst
+
 7 Power, clock and test
 =======================
 
