@@ -34,7 +34,7 @@ RTL_FILES := rtl/dfse_pkg.sv $(filter-out rtl/dfse_pkg.sv,$(sort $(wildcard rtl/
 endif
 
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES   := $(sort $(wildcard flow/*.mk flow/*.tcl))
+FLOW_FILES   := $(sort $(wildcard flow/*.mk flow/*.tcl flow/*.csv))
 SRAMS        := fakeram_256x64 fakeram7_256x32
 MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
 
@@ -341,17 +341,28 @@ integration-figures: $(LAYOUT_DIR)/dfse_final.def
 	  grep '^figures:' $(BUILD)/integration_$$corner.log; \
 	done
 
+# Distance from each pin to its port registers on the routed block, for each
+# group of the pin plan, in build/port_distances.txt.
+.PHONY: port-distances
+
+port-distances: $(LAYOUT_DIR)/dfse_final.def
+	DISTANCE_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) scripts/port_distances.tcl > $(BUILD)/port_distances.log 2>&1 \
+	  || { tail -20 $(BUILD)/port_distances.log; exit 1; }
+	grep '^distance:' $(BUILD)/port_distances.log | tee $(BUILD)/port_distances.txt | grep -q ' all '
+
 # Each damaged copy of the views must fail its check with the message given:
 # a fast model that holds the slow delays, as several corners loaded at once
 # give, in either mode; a missing model; an abstract that lacks a signal pin
-# or VDD, has a strap moved, or is obstructed over its pins.
+# or VDD, has a strap moved, is obstructed over its pins, or has two bits of a
+# bus swapped against the pin plan.
 VIEW_DAMAGES := func_corner:models:func:at.FF.is.not.below.TT \
                 shift_corner:models:shift:at.FF.is.not.below.TT \
                 shift_missing:models:shift:dfse_shift_TT.lib.is.missing \
                 pin:abstract::pins.differ.from.dfse.v \
                 supply:abstract::has.no.pin.VDD \
                 strap:abstract::VDD.shapes.of.dfse.lef.differ.from.the.M9.straps \
-                obstruction:abstract::obstruction.over.pin
+                obstruction:abstract::obstruction.over.pin \
+                swapped:abstract::pin.smp_data.[34]..of.dfse.lef.lies.at
 
 check-views: views
 	@rm -rf $(BUILD)/views_damaged && mkdir -p $(BUILD)/views_damaged
@@ -367,6 +378,7 @@ check-views: views
 	    supply)      sed -f tests/cases/views_lef_no_vdd.sed $(VIEWS_DIR)/dfse.lef > $$folder/dfse.lef ;; \
 	    strap)       awk -f tests/cases/views_lef_strap_moved.awk $(VIEWS_DIR)/dfse.lef > $$folder/dfse.lef ;; \
 	    obstruction) awk -f tests/cases/views_lef_full_obstruction.awk $(VIEWS_DIR)/dfse.lef > $$folder/dfse.lef ;; \
+	    swapped)     awk -f tests/cases/views_lef_swapped_bits.awk $(VIEWS_DIR)/dfse.lef $(VIEWS_DIR)/dfse.lef > $$folder/dfse.lef ;; \
 	  esac; \
 	  if cmp -s $(VIEWS_DIR)/dfse.lef $$folder/dfse.lef && [ $$step = abstract ]; then \
 	    echo "check-views: $$damage changed nothing"; failed=1; continue; \
@@ -393,7 +405,7 @@ clean:
 
 CLOCK_TREE_REPORTS ?= $(FLOW_WORK)/reports/asap7/dfse/base/clock_tree.txt
 
-.PHONY: check-vt check-clock-tree check-floorplan check-constant-flops checks checks-self-test
+.PHONY: check-vt check-clock-tree check-floorplan check-pin-plan check-constant-flops checks checks-self-test
 
 CHECK_DEF ?= $(LAYOUT_DIR)/dfse_placed.def
 
@@ -401,6 +413,19 @@ CHECK_DEF ?= $(LAYOUT_DIR)/dfse_placed.def
 # adds its wires.
 check-floorplan: $(LAYOUT_DIR)/dfse_placed.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/dfse_placed.def
+
+# A copy of the placed layout with two bits of a bus swapped must fail the
+# plan, and the documents' plan table must be the one the plan gives.
+check-pin-plan: $(LAYOUT_DIR)/dfse_placed.def
+	@mkdir -p $(BUILD)/checks
+	awk -f tests/cases/floorplan_swapped_bits.awk $< $< > $(BUILD)/checks/swapped_bits.def
+	@if cmp -s $< $(BUILD)/checks/swapped_bits.def; then echo "check-pin-plan: the swap changed nothing"; exit 1; fi
+	@if python3 scripts/check_floorplan.py $(BUILD)/checks/swapped_bits.def > $(BUILD)/checks/swapped_bits.log 2>&1; then \
+	  echo "check-pin-plan: swapped bits not caught"; exit 1; fi
+	@grep -E "^FAIL plan: smp_data\[[34]\]" $(BUILD)/checks/swapped_bits.log | sed 's/^/check-pin-plan: swapped bits caught: /' | grep . \
+	  || { echo "check-pin-plan: swapped bits failed without the plan's message"; tail -5 $(BUILD)/checks/swapped_bits.log; exit 1; }
+	python3 scripts/pin_plan_table.py | diff - doc/pin_plan.rst \
+	  || { echo "check-pin-plan: doc/pin_plan.rst is not the table of flow/pin_plan.csv"; exit 1; }
 
 check-vt: $(CHECK_DEF)
 	python3 scripts/check_vt_share.py $(CHECK_DEF)
@@ -417,7 +442,7 @@ CONSTANT_FLOPS    = python3 scripts/constant_flops.py $(addprefix --lib ,$(call 
 check-constant-flops: $(CONSTANT_NETLIST)
 	$(CONSTANT_FLOPS) $(CONSTANT_NETLIST)
 
-checks: check-floorplan check-scan check-reset check-vt check-clock-tree check-constant-flops
+checks: check-floorplan check-pin-plan check-scan check-reset check-vt check-clock-tree check-constant-flops
 
 checks-self-test: check-scan-self-test check-reset-self-test
 	python3 scripts/check_floorplan.py --self-test

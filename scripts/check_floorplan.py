@@ -11,11 +11,15 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from pin_plan_table import read_plan  # noqa: E402
 
 UTILIZATION_BAND = (45.0, 65.0)
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.02
 EDGE_TOLERANCE_UM = 1.0
+PLAN_TOLERANCE_UM = 0.0005
 FLUSH_TOLERANCE_UM = 0.3
 CHANNEL_MIN_UM = 10.0
 EAST_MARGIN_MAX_UM = 15.0
@@ -528,6 +532,45 @@ def check_pins(layout, macros, failures):
         failures.append(("pins", f"clk lies {layout.um(south_end - clk_x):.1f} um from the east end of the south span"))
 
 
+def check_plan(layout, plan, failures):
+    pins = {name: pin for name, pin in layout.design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    planned = set()
+    for row in plan:
+        group = row["group"]
+        first = float(row["first"])
+        pitch = float(row["pitch"])
+        count = int(row["pins"])
+        if abs(first + (count - 1) * pitch - float(row["last"])) > PLAN_TOLERANCE_UM:
+            failures.append(("plan", f"{group} ends at {row['last']}, not {first + (count - 1) * pitch:.3f}"))
+        members = {}
+        for name in pins:
+            match = re.fullmatch(re.escape(group) + r"(\[(\d+)\])?", name)
+            if match:
+                members[name] = int(match.group(2)) if match.group(2) else 0
+        if len(members) != count:
+            failures.append(("plan", f"{group} has {len(members)} pins, not {count}"))
+        for name, index in sorted(members.items()):
+            planned.add(name)
+            x, y = layout.pin_center(name)
+            layer = pins[name]["layers"][0][0]
+            expected = first + index * pitch
+            if row["edge"] == "west":
+                along, across = layout.um(y), layout.um(x - layout.die[0])
+            elif row["edge"] == "east":
+                along, across = layout.um(y), layout.um(layout.die[2] - x)
+            elif row["edge"] == "south":
+                along, across = layout.um(x), layout.um(y - layout.die[1])
+            else:
+                failures.append(("plan", f"{group} is planned on an unknown edge '{row['edge']}'"))
+                break
+            if layer != row["layer"] or across > EDGE_TOLERANCE_UM or abs(along - expected) > PLAN_TOLERANCE_UM:
+                failures.append(("plan", f"{name} lies at {along:.3f} um on {layer}, "
+                                         f"{across:.3f} um from the {row['edge']} edge, "
+                                         f"not at {expected:.3f} um on {row['layer']}"))
+    for name in sorted(set(pins) - planned):
+        failures.append(("plan", f"{name} belongs to no group of the pin plan"))
+
+
 def check_layers(layout, settings, failures):
     top = int(settings["MAX_ROUTING_LAYER"].lstrip("M"))
     if top > TOP_SIGNAL_LAYER:
@@ -726,7 +769,7 @@ def check_chains(layout, failures, figures):
 # Main
 # -----------------------------------------------------------------------------
 
-def run_checks(def_path, config_path, platform_dir):
+def run_checks(def_path, config_path, platform_dir, plan_path):
     masters = {}
     for lef in CELL_LEFS:
         read_lef(platform_dir / lef, masters)
@@ -738,14 +781,16 @@ def run_checks(def_path, config_path, platform_dir):
     macros = check_macros(layout, settings, failures, figures)
     check_keepouts(layout, settings, macros, failures)
     check_pins(layout, macros, failures)
+    if plan_path is not None:
+        check_plan(layout, read_plan(plan_path), failures)
     check_layers(layout, settings, failures)
     check_chains(layout, failures, figures)
     return failures, figures
 
 
-def check_one(def_path, config_path, platform_dir, quiet=False):
+def check_one(def_path, config_path, platform_dir, plan_path, quiet=False):
     try:
-        failures, figures = run_checks(def_path, config_path, platform_dir)
+        failures, figures = run_checks(def_path, config_path, platform_dir, plan_path)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         failures, figures = [("input", str(error))], {}
     if not quiet:
@@ -772,7 +817,8 @@ def self_test(config_path, platform_dir):
             expect = match.group(1) if match else "pass"
         else:
             expect = "input"
-        failures = check_one(case, ROOT / "tests" / "cases" / "floorplan_settings.mk", platform_dir, quiet=True)
+        # The small test layouts have pins of their own, off the block's plan.
+        failures = check_one(case, ROOT / "tests" / "cases" / "floorplan_settings.mk", platform_dir, None, quiet=True)
         rules = sorted({rule for rule, _ in failures})
         good = (not failures) if expect == "pass" else (expect in rules)
         print(f"{'ok  ' if good else 'BAD '} {case.name:40s} expected {expect:12s} got {', '.join(rules) or 'pass'}")
@@ -786,6 +832,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", nargs="?", type=Path)
     parser.add_argument("--config", type=Path, default=ROOT / "flow" / "config.mk")
+    parser.add_argument("--plan", type=Path, default=ROOT / "flow" / "pin_plan.csv")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME")
@@ -797,7 +844,7 @@ def main():
         return self_test(arguments.config, platform_dir)
     if arguments.def_file is None:
         parser.error("a DEF file is needed")
-    return 1 if check_one(arguments.def_file, arguments.config, platform_dir) else 0
+    return 1 if check_one(arguments.def_file, arguments.config, platform_dir, arguments.plan) else 0
 
 
 if __name__ == "__main__":

@@ -132,6 +132,45 @@ if {$step eq "abstract"} {
         error "views_check.tcl: dfse.lef pins differ from dfse.v, missing {$missing}, extra {$extra}"
     }
 
+    # Signal pins against the pin plan, to the nanometre
+    source [file join [file dirname [file normalize [info script]]] .. flow pin_plan.tcl]
+    lassign [list 0 0 [expr {round([lindex $size 0] * 1000)}] [expr {round([lindex $size 1] * 1000)}]] \
+        die_left die_bottom die_right die_top
+    set planned {}
+    foreach row [read_pin_plan] {
+        set group [dict get $row group]
+        set members [lsearch -all -inline -regexp $lef_pins "^${group}(\\\[\\d+\\\])?\$"]
+        if {[llength $members] != [dict get $row pins]} {
+            error "views_check.tcl: dfse.lef has [llength $members] pins of $group, not [dict get $row pins]"
+        }
+        foreach name $members {
+            set index 0
+            regexp {\[(\d+)\]$} $name -> index
+            set expected [expr {round(([dict get $row first] + $index * [dict get $row pitch]) * 1000)}]
+            set shapes [dict get $pins $name shapes]
+            if {[llength $shapes] != 1} {
+                error "views_check.tcl: pin $name of dfse.lef has [llength $shapes] shapes, not one"
+            }
+            lassign [lindex $shapes 0] layer rect
+            lassign $rect x0 y0 x1 y1
+            switch [dict get $row edge] {
+                west  { set along [expr {($y0 + $y1) / 2}]; set edge_ok [expr {$x0 == $die_left}] }
+                east  { set along [expr {($y0 + $y1) / 2}]; set edge_ok [expr {$x1 == $die_right}] }
+                south { set along [expr {($x0 + $x1) / 2}]; set edge_ok [expr {$y0 == $die_bottom}] }
+                default { error "views_check.tcl: the pin plan names an unknown edge for $group" }
+            }
+            if {$layer ne [dict get $row layer] || !$edge_ok || $along != $expected} {
+                error "views_check.tcl: pin $name of dfse.lef lies at $along nm on $layer, not at $expected nm on [dict get $row layer] at the [dict get $row edge] edge as the pin plan places it"
+            }
+            lappend planned $name
+        }
+    }
+    set unplanned [lmap pin $lef_pins { if {$pin in $planned} continue; set pin }]
+    if {[llength $unplanned]} {
+        error "views_check.tcl: dfse.lef pins {$unplanned} belong to no group of the pin plan"
+    }
+    puts "views: the abstract places all [llength $planned] signal pins where the pin plan puts them"
+
     # Straps of the routed layout, from the special wires of its DEF
     set supply_layer $::env(VIEW_SUPPLY_LAYER)
     set straps  {}
