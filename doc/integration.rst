@@ -13,10 +13,12 @@ east. The APB, scan, clock and reset pins are on the south edge.
 The ports and their function are specified in the interface specification, and the
 detector itself in the detector specification.
 
-Every figure names the run that made it. Run r08 is the sign-off run of the routed
-layout that is handed off, and its clock figures were measured on that layout with
-``scripts/integration_figures.tcl``. Run r11 rebuilt the same layout from a clean
-checkout for release 1.0, signed it off with the release bars and wrote the views.
+Every figure names the run that made it. Run r12 is the sign-off run of the routed
+layout of release 1.1, which is handed off, and its clock figures were measured on
+that layout with ``scripts/integration_figures.tcl``. Run r14 rebuilt the same layout
+from a clean checkout for release 1.1, signed it off with the release bars and wrote
+the views. Release 1.0 (runs r08 and r11) had the same outline, macros and grid, with
+the pins where the pin placer left them.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 2 Outline and pins
@@ -42,55 +44,53 @@ Layers used                M1 to M7 for signals, M8 and M9 for power
 2.2 Pins
 --------
 
-Every signal pin lies on the die edge. West and east pins are on M4 and south pins on
-M5. Each pin is 0.024 um wide and reaches 0.084 um into the die. Pins sit on the
-layer's 0.048 um tracks with at least 0.096 um between neighbours. The pin placer
-chooses the order within each group from the logic behind it, so the bits of a bus do
-not appear in index order. The exact positions are those of the abstract.
+Every signal pin lies on the die edge, at the place that the pin plan of the
+detector specification, section 6.1, gives it. West and east pins are on M4 and
+south pins on M5. Each pin is 0.024 um wide, reaches 0.084 um into the die and is
+centred on a track of its layer. Each bus is contiguous, with index 0 at its first
+pin and the index rising northward on the west and east edges and eastward on the
+south edge. The pitch is 0.384 um on the west and east edges and 0.144 um on the
+south edge. The ``clk`` pin stands alone in its window from 71.65 to 75.65 um, and
+every other south pin lies between 4.0 and 69.65 um, west of the south macro row.
 
-The next table gives each group's edge, layer and span along its edge, measured from
-the die's south-west corner on the routed layout of run r08.
+The next table gives the plan. Coordinates are measured along the edge from the die's
+south-west corner, y on the west and east edges and x on the south edge, so that pin
+``i`` of a group lies at the first coordinate plus ``i`` times the pitch. The layout
+places every pin there, and the floorplan check and the views check hold the placed
+layout and the abstract to it (run r12).
 
-===========  =====  ======  ======  ================================================
-Group        Pins   Edge    Layer   Span (um)
-===========  =====  ======  ======  ================================================
-smp_data     32     west    M4      13 pins at 3.08 to 26.41, 19 at 111.85 to 122.12
-smp_port     3      west    M4      102.54 to 103.40
-smp_valid    1      west    M4      106.57
-coef_*       38     west    M4      55.02 to 77.39
-tdec_port    3      west    M4      50.12 to 50.99
-tdec_data    12     west    M4      6 pins at 2.89 to 12.30, 6 at 120.20 to 123.56
-tdec_valid   1      west    M4      66.06
-dec_data     12     east    M4      57.04 to 58.57
-dec_valid    1      east    M4      56.65
-dec_port     3      east    M4      55.40 to 56.08
-paddr        12     south   M5      2 pins at 4.04 to 4.14, 10 at 68.75 to 69.61
-pwdata       32     south   M5      24 pins at 4.24 to 6.44, 8 at 64.33 to 65.00
-scan_in      9      south   M5      19.12 to 64.04
-scan_out     9      south   M5      28.52 to 63.47
-scan_en      1      south   M5      42.16
-rst_n        1      south   M5      64.14
-pwrite       1      south   M5      64.24
-pslverr      1      south   M5      65.10
-psel         1      south   M5      65.20
-presetn      1      south   M5      65.29
-pready       1      south   M5      65.39
-prdata       32     south   M5      65.48 to 68.46
-penable      1      south   M5      68.56
-pclk         1      south   M5      68.65
-clk          1      south   M5      75.56
-===========  =====  ======  ======  ================================================
+.. include:: pin_plan.rst
 
-The south pins other than ``clk`` are kept between 4.0 and 69.65 um, west of the
-south macro row. The ``clk`` pin has a window of its own from 71.65 to 75.65 um, next
-to the macro row.
+The port registers of the samples, coefficients, tentative decisions, decisions and
+APB read data lie within the fences named in the table, which run from 1 um to 6 um
+into the core along their pins. The next table gives the Manhattan distance from each
+pin to its port registers on the routed layout, by interface, from ``make
+port-distances`` (run r12, against release 1.0's run r08).
+
+===================  =========  =========  ========  =========  ========
+Interface            Registers  Worst r08  Mean r08  Worst r12  Mean r12
+===================  =========  =========  ========  =========  ========
+Samples              36         210.6      100.3     16.2       9.7
+Coefficients         38         186.6      176.5     20.6       13.6
+Tentative decisions  16         185.0      130.1     12.0       9.0
+Decisions            16         18.0       14.0      14.4       9.9
+APB read data        32         15.6       10.0      7.2        5.4
+APB write data       24         48.6       38.6      29.3       24.4
+APB controls         4          39.8       21.1      28.3       25.4
+Scan outputs         9          129.8      54.0      127.0      49.2
+All                  175        210.6      82.5      127.0      14.1
+===================  =========  =========  ========  =========  ========
+
+Distances are in um. The APB write data, controls and scan outputs have no fence:
+the first two reach registers of the register block through its decoding, and the
+scan outputs leave from the last flop of each chain, wherever the stitch ends it.
 
 2.3 Macros and keep-outs
 ------------------------
 
 The ten SRAM macros stand in two rows, flush with the north and south core edges, in
 the east of the block. The next table gives their places on the routed layout of run
-r08. The instances are those of the bank map.
+r12, which are those of release 1.0. The instances are those of the bank map.
 
 ========================================  ======  ======================================
 Instance                                  Orient  Box (um)
@@ -160,11 +160,11 @@ SRAMs' typical-only power views and are estimates.
 =====  ==================  ============  ===========================  ======
 Rail   Block drop          Limit         Left to the level above      Run
 =====  ==================  ============  ===========================  ======
-VDD    1.47% (10.3 mV)     3% (21 mV)    1.53 points (10.7 mV)        r08
-VSS    1.45% (10.1 mV)     3% (21 mV)    1.55 points (10.9 mV)        r08
+VDD    1.15% (8.1 mV)      3% (21 mV)    1.85 points (12.9 mV)        r12
+VSS    1.41% (9.9 mV)      3% (21 mV)    1.59 points (11.1 mV)        r12
 =====  ==================  ============  ===========================  ======
 
-The block draws 72.2 mW at that workload (run r08, an estimate). Each 256x64 macro is
+The block draws 72.4 mW at that workload (run r12, an estimate). Each 256x64 macro is
 counted at 1.5 mW and each 256x32 macro at 1.0 mW.
 
 4 Clocks
@@ -182,27 +182,27 @@ driving cell of the constraints is left off, as it is for the timing models, so 
 arrivals count from an ideal edge at the clock pin. A slower edge from the level above
 adds to them.
 
-The next table gives the insertion delay of ``clk`` in ps (run r08).
+The next table gives the insertion delay of ``clk`` in ps (run r12).
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     7187   146.9  153.1  159.0
-SS      SRAM clocks   10     169.4  170.9  171.9
-TT      registers     7187   110.0  114.0  118.9
-TT      SRAM clocks   10     123.0  124.5  126.3
-FF      registers     7187   89.0   92.1   96.6
-FF      SRAM clocks   10     96.7   98.5   100.5
+SS      registers     7187   148.7  152.8  164.2
+SS      SRAM clocks   10     151.4  168.9  172.4
+TT      registers     7187   110.0  113.5  122.9
+TT      SRAM clocks   10     112.4  123.9  127.2
+FF      registers     7187   87.0   91.3   99.4
+FF      SRAM clocks   10     90.1   98.4   102.5
 ======  ============  =====  =====  =====  =====
 
-The next table gives the insertion delay of ``pclk`` in ps (run r08).
+The next table gives the insertion delay of ``pclk`` in ps (run r12).
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     77     42.8   43.2   43.6
-TT      registers     77     32.0   32.6   33.0
-FF      registers     77     26.1   26.8   27.3
+SS      registers     77     21.2   21.8   22.4
+TT      registers     77     16.3   17.1   17.7
+FF      registers     77     13.7   14.5   15.2
 ======  ============  =====  =====  =====  =====
 
 The port delays of the constraints refer to the clock at one register whose arrival
@@ -210,22 +210,22 @@ lies near the mean arrival of its clock's registers. The port budgets (400 ps on
 sample and coefficient inputs, 450 ps on the tentative decisions, 500 ps on the final
 decisions and 4 ns on the APB) therefore count from that arrival. The next table gives
 the skew of each tree and the arrival at the register chosen in each run, in ps
-(run r08).
+(run r12).
 
 =====  ======  ===============  ===============  =========
 Clock  Corner  Skew, registers  Skew, all sinks  Reference
 =====  ======  ===============  ===============  =========
-clk    SS      12.1             25.0             153.1
-clk    TT      8.8              16.3             114.0
-clk    FF      7.7              11.6             92.1
-pclk   SS      0.8              0.8              43.2
-pclk   TT      1.0              1.0              32.6
-pclk   FF      1.2              1.2              26.8
+clk    SS      15.4             23.7             152.8
+clk    TT      12.8             17.1             113.5
+clk    FF      12.3             15.5             91.3
+pclk   SS      1.1              1.1              21.8
+pclk   TT      1.4              1.4              17.1
+pclk   FF      1.5              1.5              14.5
 =====  ======  ===============  ===============  =========
 
 The level above must deliver ``clk`` to the block's pin earlier than to its own
 registers at the equalizer and PCS interfaces, by the block's mean register arrival
-(153.1 ps at SS, 114.0 ps at TT and 92.1 ps at FF). Any difference between the two
+(152.8 ps at SS, 113.5 ps at TT and 91.3 ps at FF). Any difference between the two
 comes out of the port budgets, at every corner. The same holds for ``pclk`` against
 the APB master, where the 4 ns budgets leave far more room. The two clocks need no
 balance between them. The timing models give each tree's insertion as a function of
@@ -281,7 +281,7 @@ which have an asynchronous clear and are on no chain. The 7,258 scan flops are
 stitched by location into nine chains. ``scan_en`` high shifts every chain and opens
 every clock gate. Shift runs at 100 MHz on both clocks, with both resets released.
 
-The next table gives the chains as traced on the routed netlist of run r08.
+The next table gives the chains as traced on the routed netlist of run r12.
 
 =====  =====  =====  =================  ==================  =================
 Chain  Flops  Clock  Scan in            Scan out            Data at scan out
