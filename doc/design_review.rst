@@ -355,4 +355,24 @@ DR-24    113 flops removed. Synthesized cells 42,513 to 41,965, placed cells
          +8.3 ps (runs r06 and r08). The check finds 3 allowed flops and no other.
 DR-25    Static drop 2.80% to 1.47% on VDD and 2.33% to 1.45% on VSS, with no
          routing or DRC violation (runs r06 and r08).
+DR-26    ``clk`` alone at 73.500 um in its window, every other south pin between
+         46.188 and 68.652 um. The floorplan check holds every pin to the plan and
+         fails on a copy with two bits swapped (run r12).
+DR-27    The router left every west and east pin with no routing or DRC violation
+         (run r12). The jogs stay, as the specification states.
+DR-28    Fences of the placement step (run r12): tentative decisions 45.244 to
+         53.372 um, coefficients 54.076 to 71.036 um, samples 71.740 to 87.548 um
+         on the west edge, with gaps of 0.70 um between them.
+DR-29    Five fences with 38, 16, 36, 16 and 32 port registers (run r12).
+DR-30    ``make port-distances`` on the release 1.0 layout gives the table's
+         centroids: tentative decisions (119.6, 64.8), coefficients (176.7, 66.2)
+         and samples (97.9, 68.2) um.
+DR-31    Nine chains of 897 to 898 and 75 flops shift (scan shift check, run r12).
+         Wire length 302,362 to 298,407 um; scan outputs worst 127.0 um and mean
+         49.2 um from their last flop, against 129.8 and 54.0 um (runs r08 and r12).
+DR-32    The pin script reads the M5 spacing and width from the technology and
+         placed every pin (run r12).
+DR-33    Port registers of the fenced interfaces at most 20.6 um from their pins,
+         against 186.6 um; over all port registers worst 127.0 and mean 14.1 um,
+         against 210.6 and 82.5 um (runs r08 and r12).
 =======  ==========================================================================

@@ -409,15 +409,15 @@ APB controls             (74 to 89, 4)   south edge, 68.1 to 68.7 um
 =======================  ==============  ======================================
 
 The three west interfaces stand side by side around the middle of the west edge,
-from south to north in the order of their centroids. The centroids lie within
-3.4 um of each other, so the order among them carries little weight. The decisions
+from south to north in the order of their centroids. The centroids' y coordinates
+lie within 3.4 um of each other, so the order among them carries little weight. The decisions
 are centred on their output registers, in the east edge's band between the macro
 rows. The clk pin keeps its window from 71.65 to 75.65 um alone, and every other
 south pin lies between 4.0 and 69.65 um, west of it. The APB pins take the east
 end of that span, next to the register block: the controls, which fit the short
 gap next to the clk window, then write data, whose logic lies furthest east, the
-address and the read data. The resets and pclk lie
-between the address and read data, and the scan pins west of the read data. The
+address and the read data. The resets and pclk lie between the address and read
+data, and the scan pins west of the read data. The
 chains are stitched by location in eight strips across the die, so their ends
 spread over the whole width, and the scan pins take the free span nearest them.
 
@@ -437,8 +437,8 @@ these interfaces (column Fence). A port register is a flop that meets its port
 through at most one gate besides buffers. A fence spans its interface's pins and
 0.8 um beyond them along the edge, and runs from 1 um to 6 um into the core. The
 1 um lane along the core edge stays free for the port buffers, which join no fence.
-The APB address, write data and controls meet no register within one gate, have
-4 ns of budget, and get no fence. The fences stand from the first global placement
+The APB address, write data and controls get no fence: most of them meet no
+register within one gate, and all have 4 ns of budget. The fences stand from the first global placement
 on, so that the scan chains are stitched with the port registers in their places.
 The next table gives the plan, in order along each edge.
 

@@ -386,23 +386,24 @@ applies its own 5% to them. Timing through the SRAMs rests on their typical-only
 views at every corner, and figures that use it are estimates.
 
 ``make check-views`` checks the views: the pins of the abstract and of each model
-against the netlist, the supply pins against the layout's M9 straps, no obstruction
+against the netlist, each pin of the abstract at its place in the pin plan, the
+supply pins against the layout's M9 straps, no obstruction
 over a pin or its way out, and each model's clock-to-output falling from SS to TT
 to FF. ``make compare-views`` times a few port arcs of each model against the routed
-block at the same corner. The next table gives some of them at SS in ps (run r11).
+block at the same corner. The next table gives some of them at SS in ps (run r14).
 The setup and hold figures agree within 0.1 ps, and the block's output delays differ
 from the model's by the 5% derate only.
 
 ============  ==============  =====  =====  ====================
 Port          Arc             Model  Block  Block without derate
 ============  ==============  =====  =====  ====================
-smp_data[0]   setup, hold     -35.5  -35.5  -47.8
-                              95.8   95.8   82.8
-paddr[2]      setup, hold     345.7  345.7  326.5
-                              -30.2  -30.2  -36.8
-dec_valid     latest output   306.4  321.5  306.2
-tdec_data[0]  latest output   342.2  359.1  342.0
-scan_out[0]   latest output   286.5  300.4  286.1
+smp_data[0]   setup, hold     -19.3  -19.3  -32.2
+                              80.8   80.8   67.5
+paddr[2]      setup, hold     368.8  368.8  350.0
+                              -55.7  -55.7  -61.3
+dec_valid     latest output   328.9  345.1  328.7
+tdec_data[0]  latest output   293.7  308.1  293.5
+scan_out[0]   latest output   302.6  317.4  302.3
               (mode shift)
 ============  ==============  =====  =====  ====================
 
