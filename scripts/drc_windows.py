@@ -13,8 +13,10 @@
 # voting shapes, or ties with another window, is not placed.
 # Run with the Python that has the klayout module, on the runs' output folders.
 
+import argparse
 import glob
 import math
+import multiprocessing
 import sys
 from collections import Counter
 
@@ -66,22 +68,26 @@ def window_of(path):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: drc_windows.py RUN_FOLDER...")
+    parser = argparse.ArgumentParser(description="Windows drawn over several sign-off DRC runs.")
+    parser.add_argument("folders", nargs="+", metavar="RUN_FOLDER")
+    parser.add_argument("--jobs", type=int, default=1, help="clips read side by side")
+    arguments = parser.parse_args()
 
     drawn = set()
-    for folder in sys.argv[1:]:
-        clips = sorted(glob.glob(f"{folder}/drc/window*.gds"))
-        if not clips:
-            sys.exit(f"drc windows: no window clips in {folder}/drc")
-        try:
-            windows = {window_of(path) for path in clips}
-        except (RuntimeError, ValueError) as error:
-            sys.exit(f"drc windows: {error}")
-        if len(windows) != len(clips):
-            sys.exit(f"drc windows: {folder} has {len(clips)} clips in {len(windows)} windows")
-        drawn |= windows
-        print(f"drc windows: {folder}: {len(windows)}")
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        for folder in arguments.folders:
+            clips = sorted(glob.glob(f"{folder}/drc/window*.gds"))
+            if not clips:
+                sys.exit(f"drc windows: no window clips in {folder}/drc")
+            try:
+                windows = set(pool.map(window_of, clips))
+            except (RuntimeError, ValueError) as error:
+                sys.exit(f"drc windows: {error}")
+            if len(windows) != len(clips):
+                sys.exit(f"drc windows: {folder} has {len(clips)} clips in {len(windows)} windows")
+            added = len(windows - drawn)
+            drawn |= windows
+            print(f"drc windows: {folder}: {len(windows)}, {added} not drawn before")
 
     print(f"drc windows: {len(drawn)} of {COLUMNS * ROWS} drawn at least once")
     missing = sorted(set((column, row) for column in range(COLUMNS) for row in range(ROWS)) - drawn)
