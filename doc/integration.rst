@@ -420,8 +420,10 @@ README, as they bear on the chip.
   views. Hold at the SRAM data inputs rests on their typical-only timing views, so
   the flow repairs those inputs against 10 ps more hold uncertainty than the
   constraints hold.
-- The DRC check ran on 52 of the die's 260 windows a run, and on 138 windows over
-  seven draws (runs r08 and r09). ASAP7 has no LVS deck, so LVS traced the metal to
+- The DRC check runs on 52 of the die's 260 windows a run. Over 40 draws it reached
+  197 windows and passed on all of them (run r13); the other 63, over the macros,
+  along the east column and at a few edges, hold few or no logic cells and were
+  never drawn. ASAP7 has no LVS deck, so LVS traced the metal to
   the cells' pins and extracted no device.
 - A few faults of the RTL change nothing at the ports, by reasoning and not by proof
   (run r09), so the bench cannot catch them: enables of the reorder and history

@@ -132,3 +132,33 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,617 (55.1%)
      - 46,833 placed
+   * - r12
+     - ``2e51f0e``
+     - whole sign-off of the re-closed layout with the pin plan, record renewed
+     - +51.4
+     - 0
+     - +8.6 (FF)
+     - 1 track on 1 edge over the adjusted capacity
+     - 0
+     - 6,604 (55.0%)
+     - 47,125 placed
+   * - r13
+     - ``2e51f0e``
+     - drc at 40 seeds drawn, deck on the 26 that cover every window drawn
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - r14
+     - ``31878cc``
+     - clean checkout, release bars, hand-off views, release 1.0 rebuilt
+     - +51.4
+     - 0
+     - +8.6 (FF)
+     - 1 track on 1 edge over the adjusted capacity
+     - 0
+     - 6,604 (55.0%)
+     - 47,125 placed

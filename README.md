@@ -11,44 +11,84 @@ bank pairs and two 256x32 reorder macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block (run r08). The recursion sits in the west and
-center, and the two macro rows lie on the north and south edges in the east, each
-bank's two macros facing each other across their channel.
+The picture shows the routed block of release 1.1 (run r12). The recursion sits in
+the west and center, and the two macro rows lie on the north and south edges in the
+east, each bank's two macros facing each other across their channel. The pins stand
+where the pin plan puts them: samples, coefficients and tentative decisions in the
+middle of the west edge, decisions on the east edge, APB, clocks, resets and scan on
+the south edge.
 
 ## Status
 
-The block is **signed off** and released as **1.0**. The whole sign-off run with the
-release bars gave SIGNOFF PASS in a clean checkout of commit `75967e8` (run r11),
-and the project's own checks passed on the same layout. The layout is that of run
-r08 (commit `50440ce`), rebuilt to the same routed DEF. The pending list is empty.
+The block is **signed off** and released as **1.1**. The whole sign-off run with the
+release bars gave SIGNOFF PASS in a clean checkout of commit `31878cc` (run r14),
+against the record of run r12 on the same layout, and the project's own checks
+passed. The pending list is empty.
+
+Release 1.1 keeps the RTL, the outline and the locked limits of release 1.0, and
+changes the pins and the placement around them. Every signal pin now stands at the
+place that the pin plan gives it (specification, section 6.1), each bus contiguous
+and in index order, and the port registers of the functional interfaces are held
+next to their pins. The layout was closed again from the frozen RTL (run r12).
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
 of the design review, and after the second (run r06) for DR-24: the select network
 no longer keeps flops for key bits that are constant by their place. The power grid
-was strengthened for DR-25, with M8 straps twice as dense. The outline stayed
-frozen: die 198.969 x 125.856 um, core 194.886 x 121.500 um, derived in the
-specification, section 6. The survivor count stays at M = 8. The survivor count
-document, section 5, gives the count, both readings of the sizing rule and the
-review of the change to M = 9.
+was strengthened for DR-25, with M8 straps twice as dense. The pin plan was reviewed
+before its script was written (DR-26 to DR-33). The outline stayed frozen: die
+198.969 x 125.856 um, core 194.886 x 121.500 um, derived in the specification,
+section 6. The survivor count stays at M = 8. The survivor count document, section
+5, gives the count, both readings of the sizing rule and the review of the change
+to M = 9.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout and figures of commit `75967e8`, signed off by run r11
-(`make signoff-release` in a clean checkout) against the record of run r10. The
-integration notes give what chip integration needs. `make views` builds the
-hand-off views in `build/views` (run r11), `make check-views` checks them and shows each of
-seven damaged copies failing, and `make compare-views` compares the models with the block.
-The views are built, not committed.
+Release 1.1 is the layout and figures of commit `31878cc`, signed off by run r14
+(`make signoff-release` in a clean checkout) against the record of run r12. The
+integration notes give what chip integration needs, with the pin plan in section
+2.2. Against release 1.0 it changes:
+
+- the pins: every pin at its planned place, instead of where the pin placer left
+  it, so the level above has a fixed pin plan to build against;
+- the placement: fences hold the port registers of the samples, coefficients,
+  tentative decisions, decisions and APB read data next to their pins (worst
+  distance 20.6 um, against 186.6 um), and the chains are stitched with them in
+  place;
+- the constraints of the layout flow only: the scan inputs are repaired for hold
+  against an input 25 ps earlier than sign-off's, since their long routed wires
+  lose up to 24 ps against the global-route estimate;
+- the checks: the floorplan check and the views check hold the pins to the plan,
+  and `make port-distances` reports the distance from each pin to its port
+  registers.
+
+Setup at SS rose from +34.3 to +51.4 ps, hold at FF from +8.3 to +8.6 ps, and the
+wire length fell by 1.3%. Run r12 gives the before-and-after table and explains
+each loss. `make views` builds the hand-off views in `build/views` (run r14), `make
+check-views` checks them and shows each of eight damaged copies failing, among them
+an abstract with two bits of a bus swapped, and `make compare-views` compares the
+models with the block. The views are built, not committed.
 
 | View | Files |
 |---|---|
 | Layout | `dfse.gds` (SRAMs as empty cells) |
 | Netlists | `dfse.v`, `dfse.pg.v` (with supplies) |
-| Abstract | `dfse.lef` (VDD and VSS on the M9 straps) |
+| Abstract | `dfse.lef` (pins as the pin plan places them, VDD and VSS on the M9 straps) |
 | Parasitics | `dfse.spef` |
 | Constraints | `dfse_func.sdc`, `dfse_shift.sdc` |
 | Timing models | `dfse_func_SS.lib`, `_TT`, `_FF` and `dfse_shift_SS.lib`, `_TT`, `_FF` |
 | Release set-up and bank map | `scripts/release_setup.tcl` (`make release`), the bank map document |
+
+## Release 1.0
+
+Release 1.0 is commit `75967e8`, signed off by run r11 against the record of run
+r10, with the layout of run r08. Its layout stays buildable from that commit: in a
+clean checkout of it with an empty build folder,
+
+    git checkout 75967e8 && make gds NUM_CORES=4
+
+writes `build/layout/dfse_final.def` with SHA-256
+`7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (runs r11 and
+r14), and `make signoff-release` and `make views` give its sign-off and views.
 
 What is still open is listed under open items below.
 
@@ -60,24 +100,24 @@ drop) are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +34.3 ps at SS, +297.2 at TT, +431.6 at FF (SRAM paths estimates) | r11, `75967e8` | met |
-| Hold at SS and FF, 8 ps uncertainty | +22.5 ps at SS, +8.3 ps at FF | r11, `75967e8` | met |
-| Mode shift at 10 ns | setup +765.4 ps, hold +8.3 ps | r11, `75967e8` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.2 ps from the mean clock | r11, `75967e8` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r11, `75967e8` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r11, `75967e8` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r11, `75967e8` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r11, `75967e8` | met |
-| Pin sides, macro rows and orientation | floorplan and scan check passed | r11, `75967e8` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r11, `75967e8` | met |
-| SLVT at most 32% of cells | 9.3% | r11, `75967e8` | met |
-| Clock slew at most 60 ps at TT | 41.7 ps, skew 25.8 ps at SS | r11, `75967e8` | met |
-| Static IR drop at most 3% per rail | 1.47% VDD (10.3 mV), 1.45% VSS, an estimate | r11, `75967e8` | met |
-| DRC, LVS, routing | 0 violations; drc on 138 of 260 windows over seven draws; lvs clean | r08 `50440ce`, r09 `3b4c0f8`, r11 `75967e8` | met |
-| About 48,000 placed cells | 41,965 synthesized, 46,833 placed | r11, `75967e8` | M = 8 kept |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages | r11, `75967e8` | met |
-| Coverage 90% of lines and branches | 100% lines, 100% branches | r11, `75967e8` | met |
-| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 | r11 `75967e8`, r09 `3b4c0f8` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +51.4 ps at SS, +296.2 at TT, +338.9 at FF (SRAM paths estimates) | r14, `31878cc` | met |
+| Hold at SS and FF, 8 ps uncertainty | +19.2 ps at SS, +8.6 ps at FF | r14, `31878cc` | met |
+| Mode shift at 10 ns | setup +840.0 ps, hold +8.6 ps | r14, `31878cc` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.9 ps from the mean clock | r14, `31878cc` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r14, `31878cc` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r14, `31878cc` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r14, `31878cc` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r14, `31878cc` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed | r14, `31878cc` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r14, `31878cc` | met |
+| SLVT at most 32% of cells | 17.9% | r14, `31878cc` | met |
+| Clock slew at most 60 ps at TT | 41.3 ps, skew 23.3 ps at SS | r14, `31878cc` | met |
+| Static IR drop at most 3% per rail | 1.15% VDD (8.1 mV), 1.41% VSS (9.9 mV), an estimate | r14, `31878cc` | met |
+| DRC, LVS, routing | 0 violations; drc on 197 of 260 windows, all that 40 draws reached (26 deck runs); lvs clean | r13, r14, `31878cc` | met where drawn; 63 windows never drawn |
+| About 48,000 placed cells | 41,965 synthesized, 47,125 placed | r14, `31878cc` | M = 8 kept |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages | r14, `31878cc` | met |
+| Coverage 90% of lines and branches | 100% lines, 100% branches | r14, `31878cc` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (on the RTL, which 1.1 keeps) | r14, `31878cc`, r09 `3b4c0f8` | met |
 
 ## Open items and known weaknesses
 
@@ -88,9 +128,18 @@ drop) are estimates.
 - The static IR drop and power rest on the SRAMs' typical-only power views. Hold at
   the SRAM data inputs rests on their typical-only timing views, so the flow repairs
   those inputs with 10 ps more hold uncertainty than the sign-off constraints.
-- The drc check covers 52 of the die's 260 windows a run, and 138 over the seven
-  draws of runs r08 and r09. ASAP7 has no LVS deck, so lvs traces metal to the
-  cells' pins and extracts no device.
+- The drc check covers 52 of the die's 260 windows a run. Over 40 draws on the
+  release 1.1 layout the command drew 197 of the 260 windows, and the deck
+  passed on all of them (run r13). It never drew the other 63: the east column of
+  windows, the interiors of the macros and a few windows along the edges, which
+  hold few or no cells (run r13 lists them). ASAP7 has no LVS deck, so lvs traces
+  metal to the cells' pins and extracts no device.
+- The layout flow repairs the scan inputs for hold against an input 25 ps earlier
+  than sign-off's, because their routed wires from the scan pins to far chain heads
+  gave up to 24 ps less hold than the global-route estimate. The value covers this
+  layout's chains.
+- About a third of the west pins meet a supply via landing 2.3 um into the core,
+  and the router leaves them with a short jog (DR-27).
 - Mutants that survive and change nothing at the ports, by reasoning and not by
   proof (run r09): at the default draw a reorder write enable stuck high during
   reads, a history bank enable stuck high while idle, and a merge flag's clear; at
@@ -151,6 +200,9 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
     make checks                # the own checks alone
+    make check-pin-plan        # the pin plan against a copy with two bits swapped, and its table
+    make port-distances        # distance from each pin to its port registers
+    make integration-figures   # clock insertion, skew and reference arrival of the routed block
     make views                 # hand-off views: GDS, LEF, netlists, SPEF, SDC and Liberty of each mode at SS, TT, FF
     make check-views           # the views' check, and its damaged copies failing
     make compare-views         # port arcs of each model against the routed block
@@ -161,7 +213,7 @@ The test command, which CI runs on every landing, is
     bash .ci/run
 
 It installs its Debian packages, runs the bench with coverage and mutants, the
-bench's own build with the assertion on the internal resets, the flow
-through placement with its gate, the own checks and their self-tests, the
-equivalence check of the placed netlist against the RTL and the early sign-off run,
-and ends with a line `ci: N passed, N failed`.
+bench's own build with the assertion on the internal resets, the flow through
+placement with its gate, the own checks and their self-tests, the pin plan's check,
+the equivalence check of the placed netlist against the RTL and the early sign-off
+run, and ends with a line `ci: N passed, N failed`.
