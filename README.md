@@ -63,7 +63,16 @@ integration notes give what chip integration needs, with the pin plan in section
 
 Setup at SS rose from +34.3 to +51.4 ps, hold at FF from +8.3 to +8.6 ps, and the
 wire length fell by 1.3%. Run r12 gives the before-and-after table and explains
-each loss. `make views` builds the hand-off views in `build/views` (run r14), `make
+each loss. The release run ended (`runs/r14_release.txt`):
+
+    PASS  drc          3 of 3 items passed, 1792 s
+    PASS  mutants      2 of 2 items passed, 1945 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 146 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dfse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+`make views` builds the hand-off views in `build/views` (run r14), `make
 check-views` checks them and shows each of eight damaged copies failing, among them
 an abstract with two bits of a bus swapped, and `make compare-views` compares the
 models with the block. The views are built, not committed.
