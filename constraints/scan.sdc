@@ -30,7 +30,7 @@ if {$dfse_mode eq "shift"} {
 }
 
 # The scan inputs run from the west end of the south edge to chain heads up to
-# 190 um away, and such a routed wire gave up to 18 ps less hold at FF than the
+# 190 um away, and such a routed wire gave up to 24 ps less hold at FF than the
 # global-route estimate. The layout flow therefore repairs them against an
 # input 25 ps earlier than sign-off's.
 if {$dfse_mode eq "layout"} {

@@ -77,10 +77,12 @@ proc ::edge_straps {layer_name edge} {
 
 # A pin must keep the layer's spacing to a strap of its own layer, so that
 # it leaves the die edge on its own track.
-set die_x0 [$die xMin]
-set die_y0 [$die yMin]
-set die_x1 [$die xMax]
-set placed [dict create]
+set die_x0     [$die xMin]
+set die_y0     [$die yMin]
+set die_x1     [$die xMax]
+set half_depth [expr {round($pin_depth * $dbu) / 2}]
+set placed     [dict create]
+set straps     [dict create]
 
 foreach row [read_pin_plan] {
   set group [dict get $row group]
@@ -92,7 +94,9 @@ foreach row [read_pin_plan] {
   }
   set spacing [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
   lassign [track_grid $layer_name] origin count step
-  set straps [edge_straps $layer_name $edge]
+  if {![dict exists $straps $layer_name $edge]} {
+    dict set straps $layer_name $edge [edge_straps $layer_name $edge]
+  }
 
   set ports [get_ports -quiet $group]
   if {[llength $ports] != [dict get $row pins]} {
@@ -114,14 +118,13 @@ foreach row [read_pin_plan] {
     if {($along - $origin) % $step != 0} {
       utl::error FLW 755 "Pin $name at [expr {$along / double($dbu)}] um is off the $layer_name tracks."
     }
-    foreach range $straps {
+    foreach range [dict get $straps $layer_name $edge] {
       lassign $range low high
       if {$along > $low - $spacing && $along < $high + $spacing} {
         utl::error FLW 756 "Pin $name at [expr {$along / double($dbu)}] um is within spacing of a $layer_name strap."
       }
     }
 
-    set half_depth [expr {round($pin_depth * $dbu) / 2}]
     switch $edge {
       west  { set location [list [expr {$die_x0 + $half_depth}] $along]; set size [list $pin_depth $pin_width] }
       east  { set location [list [expr {$die_x1 - $half_depth}] $along]; set size [list $pin_depth $pin_width] }

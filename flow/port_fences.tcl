@@ -45,7 +45,6 @@ foreach row [read_pin_plan] {
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 dict for {fence span} $spans {
   lassign $span edge low high groups
@@ -55,7 +54,7 @@ dict for {fence span} $spans {
     west  { set box [list [expr {$core_x0 + $fence_lane}] $low [expr {$core_x0 + $fence_depth}] $high] }
     east  { set box [list [expr {$core_x1 - $fence_depth}] $low [expr {$core_x1 - $fence_lane}] $high] }
     south { set box [list $low [expr {$core_y0 + $fence_lane}] $high [expr {$core_y0 + $fence_depth}]] }
-    north { set box [list $low [expr {$core_y1 - $fence_depth}] $high [expr {$core_y1 - $fence_lane}]] }
+    default { utl::error FLW 747 "Fence $fence is planned on an unknown edge $edge." }
   }
 
   set registers {}

@@ -61,7 +61,7 @@ def window_of(path):
     if not votes:
         raise ValueError(f"{path}: no shape fits a window")
     ranked = votes.most_common(2)
-    (window, count), = ranked[:1]
+    window, count = ranked[0]
     if 2 * count < voters or (len(ranked) > 1 and ranked[1][1] == count):
         raise ValueError(f"{path}: no window holds most of its shapes ({ranked})")
     return window

@@ -16,6 +16,13 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+proc centroid {points} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [format "(%.1f, %.1f)" \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] / $dbu}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] / $dbu}]]
+}
+
 set all {}
 set interfaces {}
 foreach row [read_pin_plan] {
@@ -23,7 +30,7 @@ foreach row [read_pin_plan] {
   set distances {}
   set logic     {}
   foreach bterm [$block getBTerms] {
-    if {![regexp "^[string map {[ \\[ ] \\]} $group](\\\[\\d+\\\])?\$" [$bterm getName]]} {
+    if {![regexp "^${group}(\\\[\\d+\\\])?\$" [$bterm getName]]} {
       continue
     }
     set pin [$bterm getBBox]
@@ -66,9 +73,7 @@ foreach row [read_pin_plan] {
   }
   set centroid "none"
   if {[llength $logic] > 0} {
-    set centroid [format "(%.1f, %.1f)" \
-      [expr {[tcl::mathop::+ {*}[lmap point $logic { lindex $point 0 }]] / [llength $logic] / $dbu}] \
-      [expr {[tcl::mathop::+ {*}[lmap point $logic { lindex $point 1 }]] / [llength $logic] / $dbu}]]
+    set centroid [centroid $logic]
   }
   puts [format "distance: %-10s %3d registers, worst %6.1f um, mean %6.1f um, logic centroid %s um" $group \
     [llength $distances] [tcl::mathfunc::max {*}$distances] \
@@ -77,7 +82,5 @@ foreach row [read_pin_plan] {
 puts [format "distance: %-10s %3d registers, worst %6.1f um, mean %6.1f um" all \
   [llength $all] [tcl::mathfunc::max {*}$all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
 dict for {fence logic} $interfaces {
-  puts [format "distance: fence %-6s logic centroid (%.1f, %.1f) um" $fence \
-    [expr {[tcl::mathop::+ {*}[lmap point $logic { lindex $point 0 }]] / [llength $logic] / $dbu}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $logic { lindex $point 1 }]] / [llength $logic] / $dbu}]]
+  puts [format "distance: fence %-6s logic centroid %s um" $fence [centroid $logic]]
 }

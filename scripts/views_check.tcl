@@ -134,8 +134,7 @@ if {$step eq "abstract"} {
 
     # Signal pins against the pin plan, to the nanometre
     source [file join [file dirname [file normalize [info script]]] .. flow pin_plan.tcl]
-    lassign [list 0 0 [expr {round([lindex $size 0] * 1000)}] [expr {round([lindex $size 1] * 1000)}]] \
-        die_left die_bottom die_right die_top
+    lassign $die die_left die_bottom die_right die_top
     set planned {}
     foreach row [read_pin_plan] {
         set group [dict get $row group]

@@ -122,7 +122,7 @@ drop) are estimates.
 | SLVT at most 32% of cells | 17.9% | r14, `31878cc` | met |
 | Clock slew at most 60 ps at TT | 41.3 ps, skew 23.3 ps at SS | r14, `31878cc` | met |
 | Static IR drop at most 3% per rail | 1.15% VDD (8.1 mV), 1.41% VSS (9.9 mV), an estimate | r14, `31878cc` | met |
-| DRC, LVS, routing | 0 violations; drc on 197 of 260 windows, all that 40 draws reached (26 deck runs); lvs clean | r13, r14, `31878cc` | met where drawn; 63 windows never drawn |
+| DRC, LVS, routing | 0 violations; drc on 197 of 260 windows, all that 40 draws reached (26 deck runs); lvs clean | r13 `2e51f0e`, r14 `31878cc` | met where drawn; 63 windows never drawn |
 | About 48,000 placed cells | 41,965 synthesized, 47,125 placed | r14, `31878cc` | M = 8 kept |
 | Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages | r14, `31878cc` | met |
 | Coverage 90% of lines and branches | 100% lines, 100% branches | r14, `31878cc` | met |
