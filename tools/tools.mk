@@ -40,6 +40,9 @@ LINT = $(GATESYN) lint --top dfse --rules chip --portable --empty-blackboxes --o
 
 SYNTHESIZE = $(GATESYN) tools/synth.tcl $(SYN_DIR) $(RELEASE_DIR)/macros.tcl $(SYN_DIR)/rtl.f $(NUM_CORES)
 
+# The ECO's netlist of the patched RTL, with the same script
+ECO_SYNTHESIZE = $(GATESYN) tools/synth.tcl $(ECO_SYN_DIR) $(RELEASE_DIR)/macros.tcl $(ECO_SYN_DIR)/rtl.f $(ECO_CORES)
+
 # -----------------------------------------------------------------------------
 # Place and route (ORFS on laypnr)
 # -----------------------------------------------------------------------------
@@ -60,6 +63,17 @@ ORFS_AFTER_SYNTH = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2
 
 EXPORT_LAYOUT = $(LAYPNR) -exit tools/export_layout.tcl
 
+# The ECO's steps run in a flow variant of their own, on a copy of the
+# release's routed database, so no synthesis target is ever reached.
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(ECO_WORK) \
+           FLOW_VARIANT=eco \
+           OPENROAD_EXE=$(LAYPNR) \
+           NUM_CORES=$(ECO_CORES) \
+           SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_SYN_DIR)/dfse.v \
+           RELEASE_MK=$(CURDIR)/$(RELEASE_DIR)/macros.mk
+
 # A layout script of the project's own on a database of the flow
 LAYOUT_SCRIPT = $(LAYPNR) -no_init -threads $(NUM_CORES) -exit
 
@@ -71,6 +85,9 @@ VIEWS_SESSION = $(LAYPNR) -no_init -threads $(NUM_CORES) -exit scripts/views.tcl
 # -----------------------------------------------------------------------------
 
 EQUIVALENCE = bash tools/equivalence.sh
+
+# The ECO's change set: registers and outputs whose function differs
+ECO_COMPARE = bash tools/eco_compare.sh
 
 # -----------------------------------------------------------------------------
 # Release check
