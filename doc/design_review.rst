@@ -19,6 +19,11 @@ the signed-off layout of run r06 and its reports before hand-off. Findings DR-26
 DR-33 come from a reading of the pin plan (specification, section 6.1) before the
 pin script was written, by a reviewer who had only the requirements, the interface
 specification, the floorplan and the plan, with the release 1.0 layout to query.
+Findings DR-34 to DR-38 come from a reading of the register change of release 1.2
+(interface specification, sections 6 to 8) before the RTL was changed, by a
+reviewer who had the requirements, the interface specification and the
+clock-crossing scheme, and who worked each case in a simulation of the whole block
+with the change applied to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +308,55 @@ specification, the floorplan and the plan, with the release 1.0 layout to query.
        buffers, and the distance is measured, not claimed.
      - ``make port-distances`` on the routed layout, worst and mean for each
        group.
+
+   * - DR-34
+     - Events held through the APB reset cross in two handshakes. Those raised
+       after the first was launched set STATUS at ``f+10``, not ``f+4``, so a
+       RESTART write of 0x24 set up at ``f+5`` leaves STATUS at 0x20.
+     - S
+     - The specification gives both edges and what a RESTART write set up at
+       ``f+4``, ``f+5`` to ``f+10`` and ``f+11`` clears (interface, section 7.2).
+     - Bench run ``restart_clear``, with two events held through the APB reset
+       and RESTART writes set up at ``f+3`` to ``f+11``.
+   * - DR-35
+     - Reading STATUS once the RESTART write completes and clearing what it holds
+       leaves a tag error raised 16 ns before the write's setup phase, which
+       reaches STATUS two edges after the completion behind a busy handshake.
+     - S
+     - The 12-cycle bound counts from the clk edge that captures the slot, and
+       software keeps the port's slots idle for 12 pclk cycles before it sets up
+       the RESTART write (interface, section 6).
+     - Bench run ``restart_clear``, idle for 12 pclk cycles, then RESTART, then
+       a STATUS read that holds only later events.
+   * - DR-36
+     - The order-free rule covered events from slots captured after the setup
+       edge ``P``, which the RTL always keeps, so a bench written from it could not
+       tell a clear at completion from one at ``P``.
+     - m
+     - The outcome is given by the edge that captured the event's slot: kept at
+       ``P`` or later, cleared more than 12 pclk cycles before ``P``, free between
+       (interface, section 6).
+     - Bench run ``restart_clear``, with a tag error in the port's slot just after
+       ``P`` and before the restart reaches clk.
+   * - DR-37
+     - A ``rst_n`` pulse of 1 to 9 ns loses a tag error raised after the core
+       reset ends, and a ``presetn`` pulse of 3 to 25 ns during a RESTART
+       handshake lets the core's copy take the old CTRL value back. This predates
+       release 1.2.
+     - m
+     - Each reset is held low for at least 30 ns (interface, section 7.3).
+     - Bench run ``restart_clear``, with each reset alone for 30 ns in
+       mid-traffic and an access in the first cycle after it ends.
+   * - DR-38
+     - A RESTART write set up just before ``rst_n`` rises reaches clk after the
+       port's first sample, so the port takes the start state twice, against
+       "its restart has no further effect".
+     - m
+     - Only a RESTART write that completes while ``rst_n`` is low has no further
+       effect, and one that completes after restarts the port again (interface,
+       section 7.1).
+     - Bench run ``restart_clear``, with a RESTART write completing before and one
+       completing after ``rst_n`` rises.
 
 2 Results of the covering tests and runs
 ========================================

@@ -160,16 +160,46 @@ The next table gives the register map.
 =======  =======  ======  ===========  ===================================================
 Offset   Name     Access  Reset        Fields
 =======  =======  ======  ===========  ===================================================
-0x000    ID       RO      0xDF5E0802   [31:16] 0xDF5E, [15:8] M, [7:0] revision 2
+0x000    ID       RO      0xDF5E0803   [31:16] 0xDF5E, [15:8] M, [7:0] revision 3
 0x004    CTRL     RW      0x000000FF   [7:0] PORT_EN, one bit per port
-0x008    RESTART  WO      0x00000000   [7:0] write 1 to restart a port, reads zero
+0x008    RESTART  WO      0x00000000   [7:0] write 1 to restart a port and clear its TAG_ERR,
+                                       reads zero
 0x00C    STATUS   RW1C    0x00000000   [7:0] TAG_ERR, sticky tag error of each slot
 =======  =======  ======  ===========  ===================================================
 
 ``pslverr`` is low except in the cycle that completes a transfer. Unused bits read
-zero and ignore writes. A tag error event reaches STATUS within 12
-pclk cycles. When an event and a write of 1 meet on one STATUS bit in the same pclk
+zero and ignore writes. A tag error event reaches STATUS within 12 pclk cycles
+after the clk edge that captures its slot. When an event and a write of 1 meet on one STATUS bit in the same pclk
 cycle, the bit stays set.
+
+A write to RESTART also clears STATUS.TAG_ERR[s] for every bit ``s`` that it writes
+as 1, so that one write restarts a port and drops its stale tag error. Bits written
+0 clear nothing. Let ``P`` be the pclk edge that captures the write's setup phase.
+The clear is taken at ``P``, ahead of the wait states, and not at the completing
+edge as for a STATUS write. The restart reaches the clk domain after ``P``, so the
+outcome for an event of port ``s`` therefore follows from the edge
+that captured its slot.
+
+==============================================  =====================================
+Slot of the event captured                      STATUS.TAG_ERR[s] after the write
+==============================================  =====================================
+more than 12 pclk cycles before ``P``           cleared
+up to 12 pclk cycles before ``P``                set or cleared, the order is free
+at ``P`` or later                               set
+==============================================  =====================================
+
+An event that reaches STATUS at ``P`` itself meets the clear, and the bit stays set.
+Software that needs STATUS to hold only events from after the restart keeps the
+port's slots idle for at least 12 pclk cycles before it sets up the RESTART write.
+
+The next table gives the revisions of the register interface.
+
+========  =======  ==============================================================
+Revision  Release  Change
+========  =======  ==============================================================
+2         1.1      first release of this register map
+3         1.2      a RESTART write of 1 also clears that port's STATUS.TAG_ERR
+========  =======  ==============================================================
 
 7 Resets
 ========
@@ -189,6 +219,14 @@ Alignment then starts again as section 3.1 gives, every port takes the start sta
 and the outputs stay invalid until ``S + 896``. A tag error event that has not reached the pclk
 domain when ``rst_n`` falls can be lost.
 
+The APB slave and the core's copy of the configuration run through the core reset.
+A write to CTRL or RESTART while ``rst_n`` is low completes with its usual wait
+states, and a RESTART write clears the TAG_ERR bits that it writes as 1. A RESTART
+write that completes while ``rst_n`` is low has no further effect, because every
+port takes the start state after the core reset. One that completes after ``rst_n``
+rises restarts the port again, at its next processed sample after the restart
+reaches the clk domain.
+
 7.2 APB reset
 -------------
 
@@ -202,7 +240,28 @@ its STATUS bit after the release. A port that was disabled is therefore enabled 
 state at its next sample. Let ``f`` be the first pclk edge at which ``presetn`` is
 high. The first edge at which a transfer completes is ``f+4``. A transfer whose
 setup phase is at edge ``f+3`` completes at ``f+4`` without a wait state, and one
-whose setup phase is earlier completes at ``f+4`` after wait states.
+whose setup phase is earlier completes at ``f+4`` after wait states. A write to CTRL
+or RESTART that is set up before ``f+4`` completes after further wait states, once
+the clk domain has taken its value, and its value then applies as for any other
+write.
+
+STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
+setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
+during the APB reset cross in two handshakes. Those raised before the first
+handshake was launched set their STATUS bits at edge ``f+4``, and the rest set theirs
+at edge ``f+10``. A RESTART write set up at the edge at which a handshake sets its
+bits meets it, and those bits stay set. A RESTART write set up at ``f+5`` to ``f+10``
+clears the first handshake's bits only, and one set up at ``f+11`` or later clears
+both. An event raised shortly before ``presetn`` falls can be lost, or can set its bit
+at ``f+4`` or ``f+10``, and the order is free. These edges hold at the clock periods of
+section 1.
+
+7.3 Reset pulse width
+---------------------
+
+Each reset is held low for at least three pclk periods (30 ns). A shorter pulse can
+lose a tag error event raised after the core reset ends, or let the core's copy of
+the configuration take a value that is being written back after the APB reset.
 
 8 Requests that meet
 ====================
@@ -210,20 +269,35 @@ whose setup phase is earlier completes at ``f+4`` after wait states.
 The next table gives the outcome wherever two requests meet on one address or
 resource.
 
-=============================================================  ================================================
-Requests                                                       Outcome
-=============================================================  ================================================
-coefficient update and the same port's sample at one edge      the sample uses the old value
-coefficient update during the port's idle slots                the next processed sample uses it
-two updates to one tap                                         the later one holds
-tag error event and a STATUS write of 1, one pclk cycle        the bit stays set
-CTRL or RESTART write and the port's sample                    applies to the port's next sample after the
-                                                               write reaches clk, order free within the write
-first valid sample at edge ``e+4`` after the core reset        taken by the search step
-APB transfer completing at ``f+4`` after the APB reset         completes normally
-history write and traceback reads                              different banks, no conflict
-reorder write and read                                         different macros, no conflict
-=============================================================  ================================================
+===============================================================  ==============================================
+Requests                                                         Outcome
+===============================================================  ==============================================
+coefficient update and the same port's sample at one edge        the sample uses the old value
+coefficient update during the port's idle slots                  the next processed sample uses it
+two updates to one tap                                           the later one holds
+tag error event and a STATUS write of 1, one pclk cycle          the bit stays set
+tag error event and a RESTART write of 1 to its bit, at the       the bit stays set
+edge ``P`` that captures the write's setup phase
+event from a slot captured at ``P`` or later                     the bit is set
+event from a slot captured up to 12 pclk cycles before ``P``     set or cleared, the order is free
+RESTART write that completes while ``rst_n`` is low              clears, the restart itself has no effect
+RESTART write set up while ``rst_n`` is low that completes       clears, and the port restarts again after
+after it rises                                                   the core reset (section 7.1)
+RESTART write set up while ``presetn`` is low                    clears nothing, the restart applies after the
+                                                                 release (section 7.2)
+RESTART write of 1 to a disabled port                            clears the bit, the port takes the start state
+                                                                 when it is enabled again
+first transfer after the core reset                              no wait state beyond those of its register
+first RESTART write after the APB reset, set up at ``f+3``       completes after the handshake, clears nothing
+RESTART write set up at ``f+4`` or ``f+10``                      meets a handshake of held events, whose bits
+                                                                 stay set (section 7.2)
+CTRL or RESTART write and the port's sample                      applies to the port's next sample after the
+                                                                 write reaches clk, order free within the write
+first valid sample at edge ``e+4`` after the core reset          taken by the search step
+APB transfer completing at ``f+4`` after the APB reset           completes normally
+history write and traceback reads                                different banks, no conflict
+reorder write and read                                           different macros, no conflict
+===============================================================  ==============================================
 
 9 Scan
 ======
