@@ -213,19 +213,199 @@ gds: $(LAYOUT_DIR)/dfse_final.def
 # then run on the same layout. Both must pass; an open sign-off item stands in
 # signoff/pending. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv,
 # in a run of its own, and signoff-release runs the release bars, with nothing
-# open and the figures compared with that record.
+# open and the figures compared with that record. The release is the ECO
+# layout (make eco); signoff-base judges the full layout of the frozen RTL,
+# which make gds builds.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release
+.PHONY: signoff-release signoff-base
 
-signoff: gds
+signoff: eco
+	status=0; \
+	$(SIGNOFF) run signoff/dfse_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+
+signoff-base: gds
 	status=0; \
 	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v || status=1; \
 	exit $$status
 
-signoff-release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+# -----------------------------------------------------------------------------
+# ECO on the routed layout of release 1.1
+# -----------------------------------------------------------------------------
+
+# make eco rebuilds release 1.1 from its commit in a folder of its own,
+# checks it against that release's routed DEF, and changes it as the patches
+# in eco/ change the RTL. The change set comes from comparing the two
+# synthesized netlists. Every step runs at ECO_CORES threads, at which the
+# result repeats byte for byte.
+ECO_BASE_COMMIT  := 31878cc7e598ece877266fc5dab34c660fc338c7
+ECO_BASE_DEF_SHA := 028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b
+ECO_CORES        := 4
+
+ECO_DIR          := $(BUILD)/eco
+ECO_BASE_TREE    := $(ECO_DIR)/base/src
+ECO_BASE_RESULTS := $(ECO_BASE_TREE)/build/flow/results/asap7/dfse/base
+ECO_BASE_DEF     := $(ECO_DIR)/base/dfse_final.def
+ECO_SOURCE       := $(ECO_DIR)/src
+ECO_SYN_DIR      := $(ECO_DIR)/syn
+ECO_WORK         := $(CURDIR)/$(ECO_DIR)/flow
+ECO_RESULTS      := $(ECO_WORK)/results/asap7/dfse/eco
+ECO_LAYOUT_DIR   := $(ECO_DIR)/layout
+ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
+ECO_COPIED       := rtl model tb sim design.json
+
+.PHONY: eco eco-base eco-source eco-synth eco-report
+
+$(STAMPS)/eco_base.sum: FORCE
+	$(call update-stamp,/dev/null,$(ECO_BASE_COMMIT) $(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
+
+$(ECO_BASE_DEF): $(STAMPS)/eco_base.sum
+	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "eco: release 1.1 (commit $(ECO_BASE_COMMIT)) is not in this clone's history."; \
+	  echo "eco: the ECO starts from that release's layout, rebuilt from its commit; fetch the full history (git fetch --unshallow) and run make eco again."; \
+	  exit 1; }
+	rm -rf $(ECO_DIR)/base
+	mkdir -p $(ECO_BASE_TREE)
+	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_TREE)
+	$(MAKE) -C $(ECO_BASE_TREE) gds NUM_CORES=$(ECO_CORES) > $(ECO_DIR)/base/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/base/gds.log; echo "eco: release 1.1 did not rebuild, see $(ECO_DIR)/base/gds.log"; exit 1; }
+	echo "$(ECO_BASE_DEF_SHA)  $(ECO_BASE_TREE)/build/layout/dfse_final.def" | sha256sum --check --quiet \
+	  || { echo "eco: the rebuilt release 1.1 layout is not the released one (routed DEF checksum differs)"; exit 1; }
+	cp $(ECO_BASE_TREE)/build/layout/dfse_final.def $@
+
+eco-base: $(ECO_BASE_DEF)
+
+# The patched copy of the sources, with a design description of its own
+ECO_SOURCE_INPUTS = $(sort $(shell find rtl model tb sim -type f 2>/dev/null)) design.json $(ECO_PATCHES) scripts/eco_design.py
+
+$(STAMPS)/eco_source.sum: FORCE
+	$(call update-stamp,$(ECO_SOURCE_INPUTS),)
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -d $(ECO_SOURCE) --forward --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SOURCE); exit 1; }; \
+	done
+	python3 scripts/eco_design.py $(ECO_SOURCE)
+
+eco-source: $(ECO_SOURCE)/design.json
+
+.PHONY: eco-lint
+eco-lint: $(ECO_SOURCE)/design.json $(LINT_CELLS)
+	$(LINT) $(ECO_RTL_FILES)
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))' 2>/dev/null)
+
+$(STAMPS)/eco_synth.sum: FORCE $(ECO_SOURCE)/design.json $(RELEASE_DIR)/macros.tcl
+	$(call update-stamp,$(ECO_SOURCE)/design.json $(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(RELEASE_DIR)/macros.tcl,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
+
+$(ECO_SYN_DIR)/dfse.v: $(STAMPS)/eco_synth.sum
+	rm -rf $(ECO_SYN_DIR)
+	mkdir -p $(ECO_SYN_DIR)
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYN_DIR)/rtl.f
+	$(ECO_SYNTHESIZE) > $(ECO_SYN_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYN_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYN_DIR)/mix.txt
+
+eco-synth: $(ECO_SYN_DIR)/dfse.v
+
+# The registers and outputs whose function differs, and the cones that feed
+# them in the new netlist
+$(STAMPS)/eco_change_set.sum: FORCE $(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v
+	$(call update-stamp,$(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v scripts/eco_change_set.py tools/eco_compare.sh,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/change_set.tcl: $(STAMPS)/eco_change_set.sum
+	$(ECO_COMPARE) $(ECO_DIR)/compare $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_SYN_DIR)/dfse.v $(ECO_DIR)/points.txt $(call view_libs,SS)
+	python3 scripts/eco_change_set.py $(addprefix --lib ,$(call view_libs,SS)) \
+	  $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_SYN_DIR)/dfse.v $(ECO_DIR)/points.txt $(ECO_DIR)/change_set.json --tcl $@
+
+# The layout step edits a copy of the release's routed database; the flow's
+# final report, extraction and GDS merge then run on it as on any layout.
+$(STAMPS)/eco_layout.sum: FORCE $(ECO_DIR)/change_set.tcl
+	$(call update-stamp,$(ECO_DIR)/change_set.tcl eco/layout.tcl $(FLOW_FILES) tools/export_layout.tcl tools/tools.mk,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
+
+$(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_LAYOUT_DIR)/dfse_final.v &: $(STAMPS)/eco_layout.sum
+	rm -rf $(ECO_WORK) $(ECO_LAYOUT_DIR) $(ECO_DIR)/log
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR) $(ECO_DIR)/log
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+	  ECO_CHANGE_SET=$(CURDIR)/$(ECO_DIR)/change_set.tcl ECO_LOG_DIR=$(CURDIR)/$(ECO_DIR)/log > $(ECO_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/layout.log; echo "eco: the layout step failed, see $(ECO_DIR)/layout.log"; exit 1; }
+	$(ORFS_ECO) do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/finish.log; echo "eco: the final report or GDS failed, see $(ECO_DIR)/finish.log"; exit 1; }
+	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO_LAYOUT_DIR)/dfse_final.def \
+	LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/dfse_final.v $(EXPORT_LAYOUT)
+
+$(ECO_DIR)/report.txt: $(ECO_LAYOUT_DIR)/dfse_final.def scripts/eco_report.py
+	python3 scripts/eco_report.py $(ECO_BASE_DEF) $(ECO_LAYOUT_DIR)/dfse_final.def \
+	  --log-dir $(ECO_DIR)/log \
+	  --before $(ECO_BASE_TREE)/build/flow/logs/asap7/dfse/base/6_report.log \
+	  --after $(ECO_WORK)/logs/asap7/dfse/eco/6_report.log > $@.new
+	mv $@.new $@
+	cat $@
+
+eco: $(ECO_DIR)/report.txt eco-self-test
+
+# The comparison must refuse two equal netlists, and the report must fail on
+# a copy of the ECO layout with one start cell moved.
+.PHONY: eco-self-test
+
+eco-self-test: $(ECO_DIR)/report.txt
+	@mkdir -p $(ECO_DIR)/self_test
+	@if $(ECO_COMPARE) $(ECO_DIR)/self_test/compare $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_BASE_TREE)/build/syn/dfse.v \
+	    $(ECO_DIR)/self_test/points.txt $(call view_libs,SS) > $(ECO_DIR)/self_test/compare.log 2>&1; then \
+	  echo "eco-self-test: two equal netlists gave a change set"; exit 1; fi
+	@grep -m1 "there is no change set" $(ECO_DIR)/self_test/compare.log | sed 's/^/eco-self-test: equal netlists refused: /' | grep . \
+	  || { echo "eco-self-test: equal netlists failed without the expected message"; exit 1; }
+	@awk -f tests/cases/eco_moved_cell.awk $(ECO_LAYOUT_DIR)/dfse_final.def > $(ECO_DIR)/self_test/moved.def
+	@if cmp -s $(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_DIR)/self_test/moved.def; then echo "eco-self-test: the move changed nothing"; exit 1; fi
+	@if python3 scripts/eco_report.py $(ECO_BASE_DEF) $(ECO_DIR)/self_test/moved.def --log-dir $(ECO_DIR)/log \
+	    --before $(ECO_BASE_TREE)/build/flow/logs/asap7/dfse/base/6_report.log \
+	    --after $(ECO_WORK)/logs/asap7/dfse/eco/6_report.log > $(ECO_DIR)/self_test/moved.log 2>&1; then \
+	  echo "eco-self-test: a moved start cell was not caught"; exit 1; fi
+	@grep -m1 "start cells moved" $(ECO_DIR)/self_test/moved.log | sed 's/^/eco-self-test: moved cell caught: /' | grep . \
+	  || { echo "eco-self-test: the moved cell failed without the expected message"; exit 1; }
+
+# The own checks on the ECO layout: floorplan with the pin plan, scan shift,
+# SLVT share, clock tree and constant flops
+.PHONY: eco-checks
+
+eco-checks: $(ECO_LAYOUT_DIR)/dfse_final.def
+	python3 scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/dfse_final.def
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_LAYOUT_DIR)/dfse_final.v CHECKS_DIR=$(ECO_DIR)/checks
+	python3 scripts/check_vt_share.py $(ECO_LAYOUT_DIR)/dfse_final.def
+	python3 scripts/check_clock_tree.py $(ECO_WORK)/reports/asap7/dfse/eco/clock_tree.txt
+	$(CONSTANT_FLOPS) $(ECO_LAYOUT_DIR)/dfse_final.v
+
+# Views of the ECO layout, checked and compared as the main layout's are,
+# and their abstract's pins against those of release 1.1
+.PHONY: eco-views
+
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_VIEW_ARGS  = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_GDS=$(ECO_RESULTS)/6_final.gds \
+                 VIEW_DEF=$(ECO_LAYOUT_DIR)/dfse_final.def VIEW_STAMP=$(STAMPS)/eco_views.sum \
+                 VIEWS_DAMAGED_DIR=$(ECO_DIR)/views_damaged
+
+$(ECO_BASE_TREE)/build/views/dfse.lef: $(ECO_BASE_DEF)
+	$(MAKE) -C $(ECO_BASE_TREE) views NUM_CORES=$(ECO_CORES) > $(ECO_DIR)/base/views.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/base/views.log; echo "eco: the views of release 1.1 failed"; exit 1; }
+
+eco-views: eco $(ECO_BASE_TREE)/build/views/dfse.lef
+	$(MAKE) --no-print-directory views check-views compare-views $(ECO_VIEW_ARGS)
+	python3 scripts/lef_pins_compare.py $(ECO_BASE_TREE)/build/views/dfse.lef $(ECO_VIEWS_DIR)/dfse.lef
+	awk -f tests/cases/views_lef_swapped_bits.awk $(ECO_VIEWS_DIR)/dfse.lef $(ECO_VIEWS_DIR)/dfse.lef > $(ECO_DIR)/views_swapped.lef
+	@if python3 scripts/lef_pins_compare.py $(ECO_BASE_TREE)/build/views/dfse.lef $(ECO_DIR)/views_swapped.lef > $(ECO_DIR)/views_swapped.log 2>&1; then \
+	  echo "eco-views: a copy with two pins swapped was not caught"; exit 1; fi
+	@grep -m1 "differs" $(ECO_DIR)/views_swapped.log | sed 's/^/eco-views: swapped copy caught: /'
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -250,7 +430,15 @@ VIEW_FILES        := $(addprefix $(VIEWS_DIR)/,dfse.gds dfse.v dfse.pg.v dfse.le
 view_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS_SS)) \
             $(foreach macro,$(SRAMS),$(filter %/$(macro).lib,$(RELEASE_LIBS_$(1))))
 
-VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DEF=$(LAYOUT_DIR)/dfse_final.def \
+# The views read the main layout unless a caller names another one, as the
+# ECO's views do.
+VIEW_DB    ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_GDS   ?= $(FLOW_RESULTS)/6_final.gds
+VIEW_DEF   ?= $(LAYOUT_DIR)/dfse_final.def
+VIEW_STAMP ?= $(STAMPS)/views.sum
+VIEWS_DAMAGED_DIR ?= $(BUILD)/views_damaged
+
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEW_DB) VIEWS_DEF=$(VIEW_DEF) \
            VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) \
            $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call view_libs,$(corner))")
 
@@ -268,17 +456,17 @@ define view-session
 	  || { tail -20 $(VIEWS_DIR)/logs/$(2).log; rm -f $@; echo "views: $(2) failed, see $(VIEWS_DIR)/logs/$(2).log"; exit 1; }
 endef
 
-VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(CONSTRAINTS) \
+VIEW_INPUTS = $(VIEW_DB) $(VIEW_GDS) $(CONSTRAINTS) \
               scripts/views.tcl tools/tools.mk
 
-$(STAMPS)/views.sum: FORCE $(LAYOUT_DIR)/dfse_final.def
+$(VIEW_STAMP): FORCE $(VIEW_DEF)
 	$(call update-stamp,$(VIEW_INPUTS),$(TOOL_VERSIONS) $(VIEW_CORNERS) $(VIEW_MODES) $(VIEW_SUPPLY_LAYER))
 
-$(VIEWS_DIR)/dfse.gds: $(STAMPS)/views.sum
+$(VIEWS_DIR)/dfse.gds: $(VIEW_STAMP)
 	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(VIEW_GDS) $@
 
-$(VIEWS_DIR)/dfse.v $(VIEWS_DIR)/dfse.pg.v $(VIEWS_DIR)/dfse.lef $(VIEWS_DIR)/dfse.spef &: $(STAMPS)/views.sum
+$(VIEWS_DIR)/dfse.v $(VIEWS_DIR)/dfse.pg.v $(VIEWS_DIR)/dfse.lef $(VIEWS_DIR)/dfse.spef &: $(VIEW_STAMP)
 	$(call view-session,VIEW_STEP=layout $(VIEWS_SESSION),layout)
 
 # Each mode's SDC is read back with the hand-off netlist and parasitics at
@@ -365,10 +553,10 @@ VIEW_DAMAGES := func_corner:models:func:at.FF.is.not.below.TT \
                 swapped:abstract::pin.smp_data.[34]..of.dfse.lef.lies.at
 
 check-views: views
-	@rm -rf $(BUILD)/views_damaged && mkdir -p $(BUILD)/views_damaged
+	@rm -rf $(VIEWS_DAMAGED_DIR) && mkdir -p $(VIEWS_DAMAGED_DIR)
 	@failed=0; for case in $(VIEW_DAMAGES); do \
 	  IFS=: read damage step mode expect <<< "$$case"; \
-	  folder=$(BUILD)/views_damaged/$$damage; mkdir -p $$folder; \
+	  folder=$(VIEWS_DAMAGED_DIR)/$$damage; mkdir -p $$folder; \
 	  cp $(VIEWS_DIR)/dfse.v $(VIEWS_DIR)/dfse.lef $(VIEWS_DIR)/dfse_*.lib $$folder; \
 	  case $$damage in \
 	    func_corner|shift_corner) \
@@ -455,12 +643,13 @@ checks-self-test: check-scan-self-test check-reset-self-test
 # -----------------------------------------------------------------------------
 
 # The picture is drawn by OpenROAD itself from the DEF, offscreen.
-PICTURE_DEF ?= $(LAYOUT_DIR)/dfse_placed.def
-PICTURE_PNG ?= $(LAYOUT_DIR)/dfse_placed.png
+PICTURE_DEF  ?= $(LAYOUT_DIR)/dfse_placed.def
+PICTURE_PNG  ?= $(LAYOUT_DIR)/dfse_placed.png
+PICTURE_MARK ?=
 
 .PHONY: picture
 picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen $(ORFS_AFTER_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=openroad \
-	  PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG:.png=_full.png) RUN_LOG_NAME_STEM=picture
+	  PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG:.png=_full.png) PICTURE_MARK='$(PICTURE_MARK)' RUN_LOG_NAME_STEM=picture
 	pngquant --force --output $(PICTURE_PNG) 16 $(PICTURE_PNG:.png=_full.png)
 	test -s $(PICTURE_PNG)

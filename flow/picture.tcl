@@ -41,6 +41,46 @@ if {![gui::enabled]} {
     gui::set_display_controls "Layers/$layer" visible false
   }
 
+  # Cells named by PICTURE_MARK (a glob) are highlighted and boxed, since a
+  # few dozen cells are smaller than a pixel at this scale.
+  if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set marked {}
+    foreach inst [$block getInsts] {
+      if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+        lappend marked $inst
+      }
+    }
+    if {![llength $marked]} {
+      error "picture.tcl: no instance matches $::env(PICTURE_MARK)"
+    }
+    select -type Inst -name $::env(PICTURE_MARK) -highlight 0
+    gui::set_display_controls "Rulers" visible true
+    set box [[lindex $marked 0] getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach inst $marked {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set margin 2.0
+    set x0 [expr {$x0 / double($dbu) - $margin}]
+    set y0 [expr {$y0 / double($dbu) - $margin}]
+    set x1 [expr {$x1 / double($dbu) + $margin}]
+    set y1 [expr {$y1 / double($dbu) + $margin}]
+    gui::add_ruler $x0 $y0 $x1 $y0 "" mark_south
+    gui::add_ruler $x1 $y0 $x1 $y1 "" mark_east
+    gui::add_ruler $x1 $y1 $x0 $y1 "" mark_north
+    gui::add_ruler $x0 $y1 $x0 $y0 "" mark_west
+    puts [format "Marked %d cells of %s in %.1f %.1f %.1f %.1f um" [llength $marked] $::env(PICTURE_MARK) $x0 $y0 $x1 $y1]
+  }
+
   gui::fit
   save_image -width 800 $image_file
 }
