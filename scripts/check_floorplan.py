@@ -262,15 +262,20 @@ def parse_blockage(design, words, where):
 def parse_net(design, words, where):
     name = unescape(words[1])
     terms = []
+    routed = False
     index = 2
     while index < len(words):
-        if words[index] == "(":
+        if words[index] == "(" and routed:
+            # Points and patches of the wiring, up to their closing bracket
+            index = words.index(")", index) + 1
+        elif words[index] == "(":
             terms.append((unescape(words[index + 1]), words[index + 2]))
             if words[index + 3] != ")":
                 raise CheckError(f"{where}: unparsed net term")
             index += 4
         elif words[index] == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
             design["signal_layers"].add(words[index + 2])
+            routed = True
             index += 3
         elif words[index] == "NEW":
             design["signal_layers"].add(words[index + 1])
@@ -387,8 +392,11 @@ def find_macros(layout):
 
 
 def check_utilization(layout, settings, failures, figures):
+    # Fill and decaps of a routed layout take no part in the utilization
     area = 0.0
     for component in layout.design["components"].values():
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
         width, height = layout.masters[component["master"]]["size"]
         area += width * height
     core_width = layout.um(layout.core[2] - layout.core[0])
