@@ -299,9 +299,12 @@ $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sum
 
 eco-source: $(ECO_SOURCE)/design.json
 
-.PHONY: eco-lint
+.PHONY: eco-lint eco-model
 eco-lint: $(ECO_SOURCE)/design.json $(LINT_CELLS)
 	$(LINT) $(ECO_RTL_FILES)
+
+eco-model: $(ECO_SOURCE)/design.json
+	$(MAKE) -C $(ECO_SOURCE)/model test BUILD_DIR=$(CURDIR)/$(ECO_DIR)/model
 
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))' 2>/dev/null)
 

@@ -244,7 +244,7 @@ which each reset takes effect and ends are given in the interface specification,
 section 7.
 
 The design needs no order between the two resets, and either can be asserted alone at
-any time. At power-up both are asserted, and each is held until both clocks have given
+any time, held low for at least 30 ns (three pclk periods). At power-up both are asserted, and each is held until both clocks have given
 at least two edges, so that the reset values are taken as the interface
 specification, section 7, gives. The next table summarizes what the block does when
 only one domain is reset.
@@ -443,3 +443,37 @@ README, as they bear on the chip.
   the bench's own build, not in the sign-off run.
 - The equivalence checks compare the netlist with ``scan_en`` at 0. The scan chains
   are checked by the project's own shift simulation through all nine chains.
+
+10 Register change of release 1.2
+=================================
+
+Release 1.2 changes the register interface and nothing else. The clk-domain logic,
+the latencies, the pins, the outline and the timing views' arcs are those of release
+1.1. The next table gives the change, which the interface specification, section 6,
+specifies in full.
+
+==========  ======================  ==================================================
+Register    Release 1.1             Release 1.2
+==========  ======================  ==================================================
+ID          0xDF5E0802 (rev. 2)     0xDF5E0803 (rev. 3)
+RESTART     write 1 restarts the    write 1 restarts the port and clears its
+            port                    STATUS.TAG_ERR bit, at the write's setup edge
+STATUS      RW1C                    RW1C, and cleared by a RESTART write of 1
+==========  ======================  ==================================================
+
+To restart port ``s`` with a clean tag error bit, software does the following.
+
+1. It makes sure that no tag error of the port can still be in flight: the port's
+   slots carry no wrong tag for at least 12 pclk cycles (120 ns) before the next
+   step. Events from earlier slots have then reached STATUS.
+2. It writes RESTART with bit ``s`` set. ``pready`` stays low until the clk domain
+   has taken the restart, at most 12 pclk cycles. The bit is cleared at the edge
+   that captures the write's setup phase.
+3. STATUS.TAG_ERR[s] then holds only events from slots captured at that edge or
+   later, and none of them is lost.
+
+Software written for revision 2, which writes RESTART and then clears STATUS, still
+works, and the STATUS write is no longer needed for a stale error. A RESTART write
+clears nothing while the APB registers are in reset, and events held through an APB
+reset arrive at ``f+4`` and ``f+10`` (interface specification, section 7.2). Each reset
+must be held low for at least 30 ns.
