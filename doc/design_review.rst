@@ -316,8 +316,9 @@ with the change applied to a copy.
      - S
      - The specification gives both edges and what a RESTART write set up at
        ``f+4``, ``f+5`` to ``f+10`` and ``f+11`` clears (interface, section 7.2).
-     - Bench run ``restart_clear``, with two events held through the APB reset
-       and RESTART writes set up at ``f+3`` to ``f+11``.
+     - Bench run ``tags``, case ``restart_resets``: two events held through the
+       APB reset, STATUS read at ``f+5`` and ``f+11``, and RESTART writes set up
+       at ``f-2``, ``f+3``, ``f+4``, ``f+5``, ``f+10`` and ``f+11``.
    * - DR-35
      - Reading STATUS once the RESTART write completes and clearing what it holds
        leaves a tag error raised 16 ns before the write's setup phase, which
@@ -326,8 +327,9 @@ with the change applied to a copy.
      - The 12-cycle bound counts from the clk edge that captures the slot, and
        software keeps the port's slots idle for 12 pclk cycles before it sets up
        the RESTART write (interface, section 6).
-     - Bench run ``restart_clear``, idle for 12 pclk cycles, then RESTART, then
-       a STATUS read that holds only later events.
+     - Bench run ``apb``, case ``restart_clear``: the port idle for 12 pclk
+       cycles while another port keeps the event handshake busy, then RESTART,
+       then a STATUS read that holds only the later event.
    * - DR-36
      - The order-free rule covered events from slots captured after the setup
        edge ``P``, which the RTL always keeps, so a bench written from it could not
@@ -336,8 +338,9 @@ with the change applied to a copy.
      - The outcome is given by the edge that captured the event's slot: kept at
        ``P`` or later, cleared more than 12 pclk cycles before ``P``, free between
        (interface, section 6).
-     - Bench run ``restart_clear``, with a tag error in the port's slot just after
-       ``P`` and before the restart reaches clk.
+     - Bench run ``apb``, case ``restart_clear``: six sweeps of tag errors from
+       about 300 ns before ``P`` to 60 ns after it, the first slot after ``P``
+       among them, which must be kept.
    * - DR-37
      - A ``rst_n`` pulse of 1 to 9 ns loses a tag error raised after the core
        reset ends, and a ``presetn`` pulse of 3 to 25 ns during a RESTART
@@ -345,8 +348,9 @@ with the change applied to a copy.
        release 1.2.
      - m
      - Each reset is held low for at least 30 ns (interface, section 7.3).
-     - Bench run ``restart_clear``, with each reset alone for 30 ns in
-       mid-traffic and an access in the first cycle after it ends.
+     - Bench run ``resets``, case ``reset_pulses``: each reset alone for exactly
+       30 ns in mid-traffic, with an event or a RESTART handshake in flight and
+       an access in the first cycle after it ends.
    * - DR-38
      - A RESTART write set up just before ``rst_n`` rises reaches clk after the
        port's first sample, so the port takes the start state twice, against
@@ -355,8 +359,9 @@ with the change applied to a copy.
      - Only a RESTART write that completes while ``rst_n`` is low has no further
        effect, and one that completes after restarts the port again (interface,
        section 7.1).
-     - Bench run ``restart_clear``, with a RESTART write completing before and one
-       completing after ``rst_n`` rises.
+     - Bench run ``tags``, case ``restart_resets``: a RESTART write completing
+       while ``rst_n`` is low and one set up at the last pclk edge before it
+       rises, with decisions against the model.
 
 2 Results of the covering tests and runs
 ========================================

@@ -27,3 +27,43 @@ except = ["_44852_", "_44856_", "_44860_", "_44920_", "_44923_", "_44924_",
            "_45270_", "_45278_", "_45279_", "_45281_", "_45282_", "_45307_",
            "_45308_", "_45310_", "_45311_"]
 reason = "the old cones of STATUS.TAG_ERR[7:0] and of ID bit 0 in the read data register drive nothing after the ECO and are removed"
+
+# -----------------------------------------------------------------------------
+# Targets of the ECO
+# -----------------------------------------------------------------------------
+
+# No start cell moves, and none is resized, so the layout around the change is
+# the release's own.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The change set is held to 1% of the release's 47,125 placed cells.
+[[goal]]
+figure = "cells_added"
+max    = 470
+
+# -----------------------------------------------------------------------------
+# Faults of the project
+# -----------------------------------------------------------------------------
+
+# Each fault is planted in the sources or the patches, and the patched copy
+# is made again before the checks run.
+[[fault]]
+patch   = "tests/faults/restart_clear_at_completion.patch"
+build   = "make eco-source"
+fails   = "bench:run/test=apb,seed=7"
+
+[[fault]]
+patch   = "tests/faults/duplicate_compare_bit.patch"
+build   = "make eco-source"
+fails   = "bench:run/test=duplicates,seed=11,case=duplicate_bit.txt"
+
+[[fault]]
+patch   = "tests/faults/release_keeps_withdrawn.patch"
+command = "make check-release"
+says    = "accepted fakeram_256x128"
