@@ -223,7 +223,7 @@ SIGNOFF_ARGS ?=
 signoff: eco
 	status=0; \
 	$(SIGNOFF) run signoff/dfse_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-drc || status=1; \
 	exit $$status
 
 signoff-release:
@@ -388,6 +388,20 @@ eco-checks: $(ECO_LAYOUT_DIR)/dfse_final.def
 	python3 scripts/check_vt_share.py $(ECO_LAYOUT_DIR)/dfse_final.def
 	python3 scripts/check_clock_tree.py $(ECO_WORK)/reports/asap7/dfse/eco/clock_tree.txt
 	$(CONSTANT_FLOPS) $(ECO_LAYOUT_DIR)/dfse_final.v
+
+# The platform's DRC deck on the region of the new cells, in both layouts,
+# since the sign-off draw may miss the windows that hold them; a damaged copy
+# of the ECO region must fail.
+.PHONY: eco-drc
+
+PYTHON_EXE ?= python3
+
+ECO_DRC = $(PYTHON_EXE) scripts/eco_drc_region.py $(ECO_BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+          $(ECO_LAYOUT_DIR)/dfse_final.def --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+
+eco-drc: $(ECO_LAYOUT_DIR)/dfse_final.def
+	$(ECO_DRC) --work $(ECO_DIR)/drc/region
+	$(ECO_DRC) --work $(ECO_DIR)/drc/damaged --self-test
 
 # Views of the ECO layout, checked and compared as the main layout's are,
 # and their abstract's pins against those of release 1.1
