@@ -434,4 +434,21 @@ DR-32    The pin script reads the M5 spacing and width from the technology and
 DR-33    Port registers of the fenced interfaces at most 20.6 um from their pins,
          against 186.6 um; over all port registers worst 127.0 and mean 14.1 um,
          against 210.6 and 82.5 um (runs r08 and r12).
+DR-34    Bench run ``tags`` passes on the RTL of release 1.2: STATUS read at ``f+5``
+         holds the first handshake's bits and at ``f+11`` both, a RESTART write set
+         up at ``f+4`` or ``f+10`` leaves the meeting bits set, one at ``f+5`` clears
+         the first handshake's and one at ``f+11`` both (run r16).
+DR-35    Bench run ``apb`` passes: with the port idle for 12 pclk cycles and the
+         handshake kept busy by another port, the stale error is cleared and the
+         later one kept (run r16).
+DR-36    Bench run ``apb`` passes, with six sweeps of tag errors from about 300 ns
+         before ``P`` to 60 ns after it. The sign-off fault that clears at the
+         completing edge instead fails that run (run r16).
+DR-37    Bench run ``resets`` passes with each reset low for 30 ns. A scratch run
+         with ``presetn`` low for 3 to 8 ns fails it. A short ``rst_n`` pulse was
+         not shown to fail.
+DR-38    Bench run ``tags`` passes: decisions after a RESTART write that completes
+         while ``rst_n`` is low equal the model's without a further restart, and
+         one set up at the last pclk edge before the rise restarts the port again
+         (run r16).
 =======  ==========================================================================

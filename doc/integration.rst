@@ -407,6 +407,14 @@ scan_out[0]   latest output   302.6  317.4  302.3
               (mode shift)
 ============  ==============  =====  =====  ====================
 
+For release 1.2, ``make eco-views`` writes the same views of the ECO layout into
+``build/eco/views``, checks them with the same damaged copies and compares them with
+the block. The abstract's 212 pins equal those of release 1.1 shape by shape, and a
+copy with two pins swapped fails that comparison. The arcs of the table above are
+unchanged but those of the APB inputs, which now also feed the new cells of the
+RESTART clear: ``paddr[2]`` at SS has 370.0 ps of setup and -60.9 ps of hold in the
+model, against 368.8 and -55.7 ps in release 1.1 (run r15).
+
 9 Known limitations
 ===================
 

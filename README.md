@@ -181,8 +181,9 @@ drop) are estimates.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, interface, bank map, survivor count, design review and integration notes |
-| `rtl/` | the SystemVerilog RTL, one module per file |
+| `doc/` | the specification, interface, bank map, survivor count, design review, integration notes and flow notes |
+| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file, frozen |
+| `eco/` | the patches of release 1.2 (RTL, model and bench) and the ECO's layout script |
 | `model/` | the bit-exact reference model and its own test |
 | `tb/` | the self-checking testbench |
 | `sim/` | behavioural models of the two SRAM macros for simulation |
@@ -190,7 +191,7 @@ drop) are estimates.
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, placement, clock-tree and routing scripts |
 | `tools/` | the make include, synthesis script and tool notes (see `tools/README.rst`) |
 | `scripts/` | the release set-up and the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (full layout and ECO), the locked limits and the pending list |
 | `tests/` | test inputs (`tests/cases/`), fault patches and the own checks' test tops |
 | `runs/` | the runs table, run records, sign-off excerpts and the layout pictures |
 
@@ -203,12 +204,16 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 
 ## Building and testing
 
-    make synth place           # synthesis and the flow through detailed placement
-    make gds                   # clock tree, routing, fill and the merged GDS
-    make signoff               # the whole sign-off run, then the own checks
+    make synth place           # synthesis and the flow through detailed placement of the frozen RTL
+    make gds                   # clock tree, routing, fill and the merged GDS of the frozen RTL
+    make eco                   # release 1.2: release 1.1 rebuilt from its commit, and the ECO on it
+    make signoff               # the whole sign-off run on the ECO layout, then the own checks
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
-    make checks                # the own checks alone
+    make signoff-base          # the whole sign-off run on the full layout of make gds
+    make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
+    make eco-views             # the ECO layout's views, checked, compared and held to release 1.1's pins
+    make checks                # the own checks alone, on the full layout
     make check-pin-plan        # the pin plan against a copy with two bits swapped, and its table
     make port-distances        # distance from each pin to its port registers
     make integration-figures   # clock insertion, skew and reference arrival of the routed block
@@ -221,8 +226,10 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It installs its Debian packages, runs the bench with coverage and mutants, the
-bench's own build with the assertion on the internal resets, the flow through
+It installs its Debian packages, runs the bench on the frozen RTL, applies the
+patches of release 1.2 to a copy and runs its lint, model test and bench with
+coverage and mutants, the bench's own build with the assertion on the internal
+resets, the flow through
 placement with its gate, the own checks and their self-tests, the pin plan's check,
 the equivalence check of the placed netlist against the RTL and the early sign-off
 run, and ends with a line `ci: N passed, N failed`.
