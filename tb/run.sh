@@ -18,8 +18,17 @@ elif [[ -f $design ]]; then
   mapfile -t rtl < <(python3 - "$design" signoff/dfse.toml <<'PY'
 import json, sys, tomllib
 files = json.load(open(sys.argv[1]))["files"]
-with open(sys.argv[2], "rb") as config:
-    models = [path for macro in tomllib.load(config).get("macro", []) for path in macro.get("model", [])]
+def macros(path):
+    with open(path, "rb") as config:
+        settings = tomllib.load(config)
+    included = settings.get("include", [])
+    found = settings.get("macro", [])
+    for name in [included] if isinstance(included, str) else included:
+        found += macros(name)
+    return found
+models = [path for macro in macros(sys.argv[2]) for path in macro.get("model", [])]
+if not models:
+    sys.exit("run.sh: the sign-off configuration names no macro model")
 print("\n".join(models + files))
 PY
 )
