@@ -13,8 +13,12 @@ east. The APB, scan, clock and reset pins are on the south edge.
 The ports and their function are specified in the interface specification, and the
 detector itself in the detector specification.
 
-Every figure names the run that made it. Run r12 is the sign-off run of the routed
-layout of release 1.1, which is handed off, and its clock figures were measured on
+Every figure names the run that made it. Release 1.2, which is handed off, is an
+ECO on the routed layout of release 1.1 that changes the register interface only
+(section 10). Its layout keeps the pins, outline, placement and clock tree of
+release 1.1, so the figures of sections 2 to 8 hold for it unless a section gives
+its own, as run r16 found. Run r12 is the sign-off run of the routed layout of
+release 1.1, and its clock figures were measured on
 that layout with ``scripts/integration_figures.tcl``. Run r14 rebuilt the same layout
 from a clean checkout for release 1.1, signed it off with the release bars and wrote
 the views. Release 1.0 (runs r08 and r11) had the same outline, macros and grid, with
@@ -431,7 +435,9 @@ README, as they bear on the chip.
 - The DRC check runs on 52 of the die's 260 windows a run. Over 40 draws it reached
   197 windows and passed on all of them (run r13); the other 63, over the macros,
   along the east column and at a few edges, hold few or no logic cells and were
-  never drawn. ASAP7 has no LVS deck, so LVS traced the metal to
+  never drawn. On the ECO layout of release 1.2 it drew one of the four windows
+  that hold the new cells, and the platform's deck on the box of the new cells
+  found no rule broken that release 1.1 does not break (runs r15 and r16). ASAP7 has no LVS deck, so LVS traced the metal to
   the cells' pins and extracted no device.
 - A few faults of the RTL change nothing at the ports, by reasoning and not by proof
   (run r09), so the bench cannot catch them: enables of the reorder and history

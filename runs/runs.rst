@@ -162,3 +162,34 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,604 (55.0%)
      - 47,125 placed
+   * - r15
+     - ``1421c4a`` to ``9ca754c``
+     - ECO stage on release 1.1 (register change of release 1.2), sign-off checks
+       in runs of their own, region DRC
+     - +51.4
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 6,606 (55.1%)
+     - 47,163 placed
+   * - r16
+     - ``116dfb1``
+     - whole sign-off of the ECO layout, record renewed (``dfse_eco``)
+     - +51.4
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 6,606 (55.1%)
+     - 47,163 placed
+   * - r17
+     - ``73ddb37``
+     - clean checkout, release bars, ECO from scratch, views of release 1.2
+     - +51.4
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 6,606 (55.1%)
+     - 47,163 placed

@@ -11,35 +11,98 @@ bank pairs and two 256x32 reorder macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 1.1 (run r12). The recursion sits in
+The picture shows the routed block of release 1.2 (run r16). The recursion sits in
 the west and center, and the two macro rows lie on the north and south edges in the
 east, each bank's two macros facing each other across their channel. The pins stand
 where the pin plan puts them: samples, coefficients and tentative decisions in the
 middle of the west edge, decisions on the east edge, APB, clocks, resets and scan on
-the south edge.
+the south edge. The 59 cells that the ECO of release 1.2 added are highlighted in the
+box at the bottom left, next to the APB pins.
 
 ## Status
 
-The block is **signed off** and released as **1.1**. The whole sign-off run with the
-release bars gave SIGNOFF PASS in a clean checkout of commit `31878cc` (run r14),
-against the record of run r12 on the same layout, and the project's own checks
-passed. The pending list is empty.
+The block is **signed off** and released as **1.2**. Release 1.2 is an ECO on the
+routed layout of release 1.1: a RESTART write of 1 also clears that port's
+STATUS.TAG_ERR, and ID reads revision 3. Its whole sign-off run with the release
+bars gave SIGNOFF PASS in a clean checkout of commit `73ddb37` (run r17), against
+the record of run r16 on the same layout, with the frozen check holding it to
+release 1.1, and the project's own checks passed. The pending list is empty.
 
-Release 1.1 keeps the RTL, the outline and the locked limits of release 1.0, and
-changes the pins and the placement around them. Every signal pin now stands at the
-place that the pin plan gives it (specification, section 6.1), each bus contiguous
-and in index order, and the port registers of the functional interfaces are held
-next to their pins. The layout was closed again from the frozen RTL (run r12).
+The RTL, constraints and scripts of release 1.1 stay as they are in `rtl/`,
+`constraints/` and `flow/`, so `make gds` still builds the full layout of the
+frozen RTL. The change is a patch in `eco/`, and `make eco` applies it to a copy
+and changes the routed layout of release 1.1 to match it (flow notes, section 2).
+The ECO layout is release 1.2.
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
 of the design review, and after the second (run r06) for DR-24: the select network
 no longer keeps flops for key bits that are constant by their place. The power grid
 was strengthened for DR-25, with M8 straps twice as dense. The pin plan was reviewed
-before its script was written (DR-26 to DR-33). The outline stayed frozen: die
+before its script was written (DR-26 to DR-33), and the register change of release
+1.2 before its RTL was written (DR-34 to DR-38). The outline stayed frozen: die
 198.969 x 125.856 um, core 194.886 x 121.500 um, derived in the specification,
 section 6. The survivor count stays at M = 8. The survivor count document, section
 5, gives the count, both readings of the sizing rule and the review of the change
 to M = 9.
+
+## Release 1.2
+
+Release 1.2 is the ECO layout of commit `73ddb37`, signed off by run r17
+(`make signoff-release` in a clean checkout, which ran the ECO stage from scratch)
+against the record of run r16. It changes the register interface only (interface
+specification, section 6, and integration notes, section 10):
+
+| Register | Release 1.1 | Release 1.2 |
+|---|---|---|
+| ID | 0xDF5E0802 (revision 2) | 0xDF5E0803 (revision 3) |
+| RESTART | a write of 1 restarts the port | a write of 1 restarts the port and clears its STATUS.TAG_ERR at the write's setup edge |
+
+To restart a port with a clean tag error bit, software keeps the port's slots free
+of wrong tags for 12 pclk cycles and writes RESTART. The clk-domain logic, the
+latencies, the pins, the outline and the locked limits are those of release 1.1.
+
+The ECO stage (`make eco`) rebuilds release 1.1 from its commit and checks its
+routed DEF checksum, synthesizes the patched RTL, takes the nine registers whose
+next state differs as the change set, copies their cones into the routed database,
+removes the gates that then drive nothing, places the new cells in the fill next to
+their pins with every start cell locked, repairs and routes only the touched nets,
+and runs the final report and GDS. The next table gives its figures (runs r15 and
+r16).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Cells added, removed (fill apart) | | 59, 21 |
+| Start cells resized, moved | | 0, 0 |
+| Nets rerouted (new, removed, changed) | | 149 |
+| Setup slack at SS, FF (ps) | +51.4, +338.9 | +51.4, +338.9 |
+| Hold slack at SS, FF (ps) | +19.2, +8.6 | +19.2, +8.6 |
+| Shift setup, hold (ps) | +840.0, +8.6 | +829.1, +8.6 |
+| Placed cells | 47,125 | 47,163 |
+| Wire length (um) | 298,407 | 298,639 |
+| Power at TT (mW), an estimate | 72.37 | 72.37 |
+| IR drop VDD, VSS (%), an estimate | 1.15, 1.41 | 1.15, 1.41 |
+
+The shift loss is the new cone on the TAG_ERR flops' data inputs, on a path that
+only mode shift times (run r16). The record run ended (`runs/r16_record.txt`):
+
+    PASS  faults       3 of 3 items passed, 615 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 158 s
+    SIGNOFF PASS dfse_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Each release rebuilds from its commit, in a clean checkout with an empty build
+folder, to the routed DEF whose SHA-256 is given:
+
+| Release | Commands | Routed DEF SHA-256 |
+|---|---|---|
+| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) |
+| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) |
+| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) |
+
+`make eco` needs the clone's history, since it rebuilds release 1.1 from commit
+`31878cc`, and it stops with a message in a shallow clone. `make eco-views` builds
+the views of release 1.2 in `build/eco/views`, checks them as `make check-views`
+does and holds the abstract's pins to those of release 1.1.
 
 ## Release 1.1
 
@@ -109,24 +172,25 @@ drop) are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +51.4 ps at SS, +296.2 at TT, +338.9 at FF (SRAM paths estimates) | r14, `31878cc` | met |
-| Hold at SS and FF, 8 ps uncertainty | +19.2 ps at SS, +8.6 ps at FF | r14, `31878cc` | met |
-| Mode shift at 10 ns | setup +840.0 ps, hold +8.6 ps | r14, `31878cc` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.9 ps from the mean clock | r14, `31878cc` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r14, `31878cc` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r14, `31878cc` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r14, `31878cc` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r14, `31878cc` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed | r14, `31878cc` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r14, `31878cc` | met |
-| SLVT at most 32% of cells | 17.9% | r14, `31878cc` | met |
-| Clock slew at most 60 ps at TT | 41.3 ps, skew 23.3 ps at SS | r14, `31878cc` | met |
-| Static IR drop at most 3% per rail | 1.15% VDD (8.1 mV), 1.41% VSS (9.9 mV), an estimate | r14, `31878cc` | met |
-| DRC, LVS, routing | 0 violations; drc on 197 of 260 windows, all that 40 draws reached (26 deck runs); lvs clean | r13 `2e51f0e`, r14 `31878cc` | met where drawn; 63 windows never drawn |
-| About 48,000 placed cells | 41,965 synthesized, 47,125 placed | r14, `31878cc` | M = 8 kept |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages | r14, `31878cc` | met |
-| Coverage 90% of lines and branches | 100% lines, 100% branches | r14, `31878cc` | met |
-| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (on the RTL, which 1.1 keeps) | r14, `31878cc`, r09 `3b4c0f8` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +51.4 ps at SS, +296.2 at TT, +338.9 at FF (SRAM paths estimates) | r17, `73ddb37` | met |
+| Hold at SS and FF, 8 ps uncertainty | +19.2 ps at SS, +8.6 ps at FF | r17, `73ddb37` | met |
+| Mode shift at 10 ns | setup +829.1 ps, hold +8.6 ps | r17, `73ddb37` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.9 ps from the mean clock | r17, `73ddb37` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r17, `73ddb37` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r17, `73ddb37` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r17, `73ddb37` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r17, `73ddb37` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.1's | r17, `73ddb37` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r17, `73ddb37` | met |
+| SLVT at most 32% of cells | 17.9% | r17, `73ddb37` | met |
+| Clock slew at most 60 ps at TT | 41.3 ps, skew 23.3 ps at SS | r17, `73ddb37` | met |
+| Static IR drop at most 3% per rail | 1.15% VDD (8.1 mV), 1.41% VSS (9.9 mV), an estimate | r17, `73ddb37` | met |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows drawn, one of the four that hold new cells, and the platform deck on the ECO region with no rule broken that release 1.1 keeps; lvs clean; release 1.1's layout: 197 of 260 windows over 40 draws | r17 `73ddb37`, r16 `116dfb1`, r13 `2e51f0e` | met where drawn; 63 windows never drawn on 1.1 |
+| About 48,000 placed cells | 41,778 synthesized from the patched RTL, 47,163 placed | r17, `73ddb37` | M = 8 kept |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages | r17, `73ddb37` | met |
+| ECO: frozen against release 1.1 | ports, pins, pin order, outline, clock tree and placement unchanged; 59 cells added, 21 removed, 0 resized, 0 moved, 149 nets rerouted | r17, `73ddb37` | met |
+| Coverage 90% of lines and branches | 100% lines, 100% branches | r17, `73ddb37` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20, on the RTL of release 1.2 | r17 `73ddb37`, r16 `116dfb1` | met |
 
 ## Open items and known weaknesses
 
@@ -143,6 +207,20 @@ drop) are estimates.
   windows, the interiors of the macros and a few windows along the edges, which
   hold few or no cells (run r13 lists them). ASAP7 has no LVS deck, so lvs traces
   metal to the cells' pins and extracts no device.
+- On the ECO layout of release 1.2 the drc check drew one of the four windows that
+  hold the new cells, and three more seeds drew none of the other three (run r15).
+  The project's own region check stands in for them: the platform's DRC deck on the
+  box of the new cells in both layouts, failing on a rule that the ECO breaks and
+  release 1.1 does not. The ECO adds 10 markers of M4.S.5 (parallel run length of
+  M4), a rule that release 1.1 breaks 14 times in the same box and that sign-off
+  counts among those that stock blocks break (run r16).
+- The ECO stage serves changes that keep every register and its name. A patch that
+  adds or removes a register would need the scan chains and the clock tree to take
+  it, which the stage does not do (flow notes, section 2.1).
+- The design check allows at most 12 bench runs, so the directed cases of release
+  1.2 run inside the runs `apb`, `tags` and `resets` rather than in runs of
+  their own. A `rst_n` pulse shorter than the specified 30 ns was not shown to
+  fail the bench (DR-37).
 - The layout flow repairs the scan inputs for hold against an input 25 ps earlier
   than sign-off's, because their routed wires from the scan pins to far chain heads
   gave up to 24 ps less hold than the global-route estimate. The value covers this
