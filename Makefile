@@ -260,7 +260,7 @@ ECO_LAYOUT_DIR   := $(ECO_DIR)/layout
 ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
 ECO_COPIED       := rtl model tb sim design.json
 
-.PHONY: eco eco-base eco-source eco-synth eco-report
+.PHONY: eco eco-base eco-source eco-synth
 
 $(STAMPS)/eco_base.sum: FORCE
 	$(call update-stamp,/dev/null,$(ECO_BASE_COMMIT) $(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))

@@ -29,8 +29,8 @@ proc write_list {path lines} {
 # Start state
 # -----------------------------------------------------------------------------
 
-# Every start cell with its place, for the report's moved count and to hand
-# each its status back after legalisation.
+# Each start cell's placement status, handed back after legalisation, and
+# the cells and nets that the release holds, which repair must leave held.
 set start_status {}
 set start_dont_touch {}
 foreach inst [$block getInsts] {
