@@ -99,6 +99,9 @@ The ECO layout has its own sign-off configuration, with the limits of the full
 layout, a ``[frozen]`` table against the release's routed DEF, the new netlist as
 the synthesized one and the patched RTL as the design. ``make signoff`` runs it and
 then the own checks on the ECO layout (``eco-checks``: floorplan with the pin plan,
-scan shift, SLVT share, clock tree and constant flops). ``make eco-views`` builds and
-checks the views of the ECO layout and holds their abstract's pins to those of
-release 1.1.
+scan shift, SLVT share, clock tree and constant flops) and ``eco-drc``. The latter
+runs the platform's DRC deck on the box of the new cells in both layouts and fails on
+a rule that the ECO breaks and the start does not, because the sign-off DRC draws
+its windows by content and may miss those of the new cells. ``make eco-views``
+builds and checks the views of the ECO layout and holds their abstract's pins to
+those of release 1.1.

@@ -93,11 +93,11 @@ only mode shift times (run r16). The record run ended (`runs/r16_record.txt`):
 Each release rebuilds from its commit, in a clean checkout with an empty build
 folder, to the routed DEF whose SHA-256 is given:
 
-| Release | Commands | Routed DEF SHA-256 |
-|---|---|---|
-| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) |
-| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) |
-| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) |
+| Release | Commands | Routed DEF SHA-256 | Rebuilt in |
+|---|---|---|---|
+| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) | r11, r14 |
+| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) | r15 to r17 (ECO base) |
+| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) | r15 to r17 |
 
 `make eco` needs the clone's history, since it rebuilds release 1.1 from commit
 `31878cc`, and it stops with a message in a shallow clone. `make eco-views` builds
