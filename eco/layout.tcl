@@ -17,6 +17,10 @@ proc is_fill {inst} {
   return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
 }
 
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
 proc write_list {path lines} {
   set channel [open $path w]
   foreach line $lines {
@@ -264,7 +268,7 @@ set count 0
 foreach net [dict values $touched_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[lsearch -exact $added_cells $inst] < 0} {
+    if {[dict exists $start_status [$inst getName]]} {
       lassign [$inst getLocation] x y
       set all_x [expr {$all_x + $x}]
       set all_y [expr {$all_y + $y}]
@@ -317,8 +321,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach added $added_cells {
     lassign [dict get $positions [$added getName]] x y
-    if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x
-        && [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
+    if {[overlaps $box [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]} {
       dict set lifted [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
       break
     }
@@ -329,7 +332,7 @@ foreach name [dict keys $lifted] {
 }
 
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $added_cells $inst] < 0} {
+  if {[dict exists $start_status [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -401,8 +404,7 @@ proc overlaps_added {box} {
   global added_cells
   foreach inst $added_cells {
     set other [$inst getBBox]
-    if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax]
-        && [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
+    if {[overlaps $box [$other xMin] [$other yMin] [$other xMax] [$other yMax]]} {
       return 1
     }
   }

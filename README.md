@@ -66,8 +66,9 @@ routed DEF checksum, synthesizes the patched RTL, takes the nine registers whose
 next state differs as the change set, copies their cones into the routed database,
 removes the gates that then drive nothing, places the new cells in the fill next to
 their pins with every start cell locked, repairs and routes only the touched nets,
-and runs the final report and GDS. The next table gives its figures (runs r15 and
-r16).
+and runs the final report and GDS. The next table gives its figures (run r15 at
+`1421c4a` to `9ca754c` and run r16 at `116dfb1`, against runs r12 and r14 at
+`31878cc` for release 1.1).
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
