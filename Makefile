@@ -211,28 +211,27 @@ gds: $(LAYOUT_DIR)/dfse_final.def
 
 # The sign-off command judges the routed layout, and the project's own checks
 # then run on the same layout. Both must pass; an open sign-off item stands in
-# signoff/pending. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv,
-# in a run of its own, and signoff-release runs the release bars, with nothing
-# open and the figures compared with that record. The release is the ECO
-# layout (make eco); signoff-base judges the full layout of the frozen RTL,
-# which make gds builds.
+# tb/pending. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv, in
+# a run of its own, and signoff-release runs the release bars, with nothing
+# open and the figures compared with that record. signoff-eco judges the ECO
+# layout that make eco builds, against its start release.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-base
+.PHONY: signoff-release signoff-eco
 
-signoff: eco
+signoff: gds
 	status=0; \
-	$(SIGNOFF) run signoff/dfse_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-drc || status=1; \
+	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v || status=1; \
 	exit $$status
 
 signoff-release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
-signoff-base: gds
+signoff-eco: eco
 	status=0; \
-	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v || status=1; \
+	$(SIGNOFF) run signoff/dfse_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-drc || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

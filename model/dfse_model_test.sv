@@ -123,6 +123,7 @@ module dfse_model_test;
       check_restart_decisions();
       check_duplicates();
       check_saturation();
+      check_registers();
     endfunction
 
     // -------------------------------------------------------------------------
@@ -836,6 +837,112 @@ module dfse_model_test;
       end
       check_log::check(model.survivor_metric(port, 0) == 0,
                        $sformatf("M=%0d slot %0d: survivor 0 metric %0d", M, n, model.survivor_metric(port, 0)));
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // APB registers
+    // -------------------------------------------------------------------------
+
+    function void check_register_read(dfse_registers #(M) registers, logic [11:0] address,
+                                      logic [31:0] expected, bit expect_error, string step);
+      logic [31:0] data;
+
+      data = registers.read(address);
+      check_log::check(data == expected && registers.error(address, 1'b0) == expect_error,
+                       $sformatf("M=%0d registers, %s: read %03h gave %08h error %0b, expected %08h error %0b",
+                                 M, step, address, data, registers.error(address, 1'b0), expected, expect_error));
+    endfunction
+
+    function void check_registers();
+      localparam logic [11:0] ADDR_ID      = 12'h000;
+      localparam logic [11:0] ADDR_CTRL    = 12'h004;
+      localparam logic [11:0] ADDR_RESTART = 12'h008;
+      localparam logic [11:0] ADDR_STATUS  = 12'h00C;
+
+      // Every combination of old bit, clear and event, one per STATUS bit
+      localparam logic [7:0]  OLD_BITS     = 8'b1111_0000;
+      localparam logic [7:0]  CLEAR_BITS   = 8'b1100_1100;
+      localparam logic [7:0]  EVENT_BITS   = 8'b1010_1010;
+      localparam logic [7:0]  AFTER_BITS   = 8'b1011_1010;
+
+      dfse_registers #(M) registers;
+      logic [31:0]        id;
+
+      registers = new();
+      id        = {16'hDF5E, 8'(M), 8'h03};
+
+      // Reset values and decode
+      check_register_read(registers, ADDR_ID, id, 1'b0, "reset");
+      check_register_read(registers, ADDR_ID | 12'h003, id, 1'b0, "byte offset");
+      check_register_read(registers, ADDR_CTRL, 32'h0000_00FF, 1'b0, "reset");
+      check_register_read(registers, ADDR_RESTART, 32'h0, 1'b0, "reset");
+      check_register_read(registers, ADDR_STATUS, 32'h0, 1'b0, "reset");
+      check_register_read(registers, 12'h010, 32'h0, 1'b1, "unmapped");
+      check_register_read(registers, 12'hFFC, 32'h0, 1'b1, "unmapped");
+      check_log::check(registers.error(ADDR_ID, 1'b1) && !registers.error(ADDR_STATUS, 1'b1) && registers.error(12'h40C, 1'b1),
+                       $sformatf("M=%0d registers: write error responses", M));
+      check_log::check(registers.handshake(ADDR_CTRL, 1'b1) && registers.handshake(ADDR_RESTART, 1'b1) &&
+                       !registers.handshake(ADDR_CTRL, 1'b0) && !registers.handshake(ADDR_STATUS, 1'b1) &&
+                       !registers.handshake(ADDR_ID, 1'b1),
+                       $sformatf("M=%0d registers: writes with wait states", M));
+
+      // CTRL keeps its 8 bits, ID ignores writes
+      registers.write(ADDR_CTRL, 32'hFFFF_FF3C);
+      check_register_read(registers, ADDR_CTRL, 32'h0000_003C, 1'b0, "CTRL write");
+      registers.write(ADDR_ID, 32'h1234_5678);
+      check_register_read(registers, ADDR_ID, id, 1'b0, "ID write");
+
+      // STATUS write of 1 clears, of 0 and to unused bits nothing
+      registers.raise(8'hA5);
+      registers.write(ADDR_STATUS, 32'hFFFF_FF00);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_00A5, 1'b0, "STATUS write of 0");
+      registers.write(ADDR_STATUS, 32'h0000_000F);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_00A0, 1'b0, "STATUS write");
+
+      // RESTART clears the bits written 1 and reads zero
+      registers.raise(8'hFF);
+      registers.write(ADDR_RESTART, 32'h0000_0000);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_00FF, 1'b0, "RESTART of 0");
+      registers.write(ADDR_RESTART, 32'hFFFF_FF81);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_007E, 1'b0, "RESTART of 81");
+      check_register_read(registers, ADDR_RESTART, 32'h0, 1'b0, "RESTART");
+      check_register_read(registers, ADDR_CTRL, 32'h0000_003C, 1'b0, "CTRL after RESTART");
+
+      // An event wins over a clear at the same edge
+      registers.status = OLD_BITS;
+      registers.setup(ADDR_RESTART, 1'b1, {24'd0, CLEAR_BITS}, EVENT_BITS);
+      check_register_read(registers, ADDR_STATUS, {24'd0, AFTER_BITS}, 1'b0, "RESTART meets events");
+      registers.status = OLD_BITS;
+      registers.complete(ADDR_STATUS, 1'b1, {24'd0, CLEAR_BITS}, EVENT_BITS);
+      check_register_read(registers, ADDR_STATUS, {24'd0, AFTER_BITS}, 1'b0, "STATUS write meets events");
+
+      // RESTART clears at its setup edge, STATUS at its completing edge
+      registers.status = 8'h18;
+      registers.setup(ADDR_RESTART, 1'b1, 32'h18);
+      check_register_read(registers, ADDR_STATUS, 32'h0, 1'b0, "RESTART setup");
+      registers.raise(8'h08);
+      registers.complete(ADDR_RESTART, 1'b1, 32'h18);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_0008, 1'b0, "RESTART completion");
+      registers.setup(ADDR_STATUS, 1'b1, 32'h08);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_0008, 1'b0, "STATUS setup");
+      registers.setup(ADDR_RESTART, 1'b0, 32'h08);
+      registers.complete(ADDR_STATUS, 1'b0, 32'h08);
+      check_register_read(registers, ADDR_STATUS, 32'h0000_0008, 1'b0, "reads");
+      registers.complete(ADDR_STATUS, 1'b1, 32'h08);
+      check_register_read(registers, ADDR_STATUS, 32'h0, 1'b0, "STATUS completion");
+
+      // Events against a clear at 1000 ns, pclk at 10 ns
+      check_log::check(registers.outcome(1000.0, 1000.0, 10.0) == EVENT_KEPT &&
+                       registers.outcome(1004.5, 1000.0, 10.0) == EVENT_KEPT &&
+                       registers.outcome(999.5, 1000.0, 10.0) == EVENT_EITHER &&
+                       registers.outcome(880.0, 1000.0, 10.0) == EVENT_EITHER &&
+                       registers.outcome(879.5, 1000.0, 10.0) == EVENT_CLEARED,
+                       $sformatf("M=%0d registers: event outcomes against a clear", M));
+
+      registers.reset();
+      check_register_read(registers, ADDR_CTRL, 32'h0000_00FF, 1'b0, "reset again");
+      check_register_read(registers, ADDR_STATUS, 32'h0, 1'b0, "reset again");
+      $display("M=%-2d registers:     ID %08h, CTRL, RESTART clear at setup, STATUS events win", M, id);
     endfunction
 
   endclass

@@ -23,3 +23,7 @@ says    = "accepted fakeram_256x128"
 [[fault]]
 patch   = "tests/faults/duplicate_compare_bit.patch"
 fails   = "bench:run/test=duplicates,seed=11,case=duplicate_bit.txt"
+
+[[fault]]
+patch   = "tests/faults/restart_clear_at_completion.patch"
+fails   = "bench:run/test=apb,seed=7"

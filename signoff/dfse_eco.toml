@@ -51,8 +51,8 @@ max    = 470
 # Faults of the project
 # -----------------------------------------------------------------------------
 
-# Each fault is planted in the sources or the patches, and the patched copy
-# is made again before the checks run.
+# Each fault is planted in the sources, and the ECO stage's copy is made
+# again before the checks run.
 [[fault]]
 patch   = "tests/faults/restart_clear_at_completion.patch"
 build   = "make eco-source"
