@@ -235,16 +235,19 @@ signoff-eco: eco
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# ECO on the routed layout of release 1.1
+# ECO on the routed layout of the start release
 # -----------------------------------------------------------------------------
 
-# make eco rebuilds release 1.1 from its commit in a folder of its own,
-# checks it against that release's routed DEF, and changes it as the patches
-# in eco/ change the RTL. The change set comes from comparing the two
-# synthesized netlists. Every step runs at ECO_CORES threads, at which the
-# result repeats byte for byte.
-ECO_BASE_COMMIT  := 31878cc7e598ece877266fc5dab34c660fc338c7
-ECO_BASE_DEF_SHA := 028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b
+# make eco rebuilds the start release from its commit in a folder of its own,
+# checks it against that release's routed DEF, and changes it as the sources
+# (with any patches in eco/) change the RTL. The change set comes from
+# comparing the two synthesized netlists. Every step runs at ECO_CORES
+# threads, at which the result repeats byte for byte. Another start is given
+# on the command line, for example
+#   make eco ECO_BASE_RELEASE=1.2 ECO_BASE_COMMIT=<commit> ECO_BASE_DEF_SHA=<SHA-256>
+ECO_BASE_RELEASE ?= 1.1
+ECO_BASE_COMMIT  ?= 31878cc7e598ece877266fc5dab34c660fc338c7
+ECO_BASE_DEF_SHA ?= 028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b
 ECO_CORES        := 4
 
 ECO_DIR          := $(BUILD)/eco
@@ -262,20 +265,20 @@ ECO_COPIED       := rtl model tb sim design.json
 .PHONY: eco eco-base eco-source eco-synth
 
 $(STAMPS)/eco_base.sum: FORCE
-	$(call update-stamp,/dev/null,$(ECO_BASE_COMMIT) $(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
+	$(call update-stamp,/dev/null,$(ECO_BASE_COMMIT) $(ECO_BASE_DEF_SHA) $(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
 
 $(ECO_BASE_DEF): $(STAMPS)/eco_base.sum
 	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "eco: release 1.1 (commit $(ECO_BASE_COMMIT)) is not in this clone's history."; \
+	  echo "eco: start release $(ECO_BASE_RELEASE) (commit $(ECO_BASE_COMMIT)) is not in this clone's history."; \
 	  echo "eco: the ECO starts from that release's layout, rebuilt from its commit; fetch the full history (git fetch --unshallow) and run make eco again."; \
 	  exit 1; }
 	rm -rf $(ECO_DIR)/base
 	mkdir -p $(ECO_BASE_TREE)
 	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_TREE)
 	$(MAKE) -C $(ECO_BASE_TREE) gds NUM_CORES=$(ECO_CORES) > $(ECO_DIR)/base/gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/base/gds.log; echo "eco: release 1.1 did not rebuild, see $(ECO_DIR)/base/gds.log"; exit 1; }
+	  || { tail -20 $(ECO_DIR)/base/gds.log; echo "eco: start release $(ECO_BASE_RELEASE) did not rebuild, see $(ECO_DIR)/base/gds.log"; exit 1; }
 	echo "$(ECO_BASE_DEF_SHA)  $(ECO_BASE_TREE)/build/layout/dfse_final.def" | sha256sum --check --quiet \
-	  || { echo "eco: the rebuilt release 1.1 layout is not the released one (routed DEF checksum differs)"; exit 1; }
+	  || { echo "eco: the rebuilt layout of start release $(ECO_BASE_RELEASE) is not the released one (routed DEF checksum differs)"; exit 1; }
 	cp $(ECO_BASE_TREE)/build/layout/dfse_final.def $@
 
 eco-base: $(ECO_BASE_DEF)
@@ -355,10 +358,22 @@ $(ECO_DIR)/report.txt: $(ECO_LAYOUT_DIR)/dfse_final.def scripts/eco_report.py
 	mv $@.new $@
 	cat $@
 
-eco: $(ECO_DIR)/report.txt eco-self-test
+# The frozen table excepts exactly the start cells that the layout step
+# removed. It is written again after every run, and committed with the ECO,
+# since sign-off reads it from signoff/.
+.PHONY: eco-frozen
 
-# The comparison must refuse two equal netlists, and the report must fail on
-# a copy of the ECO layout with one start cell moved.
+ECO_FROZEN      := signoff/dfse_eco_frozen.toml
+ECO_FROZEN_ARGS := --start $(ECO_BASE_DEF) --release $(ECO_BASE_RELEASE) --commit $(ECO_BASE_COMMIT)
+
+eco-frozen: $(ECO_LAYOUT_DIR)/dfse_final.def
+	python3 scripts/eco_frozen.py $(ECO_DIR)/log/removed.txt $(ECO_FROZEN) $(ECO_FROZEN_ARGS)
+
+eco: $(ECO_DIR)/report.txt eco-frozen eco-self-test
+
+# The comparison must refuse two equal netlists, the report must fail on a
+# copy of the ECO layout with one start cell moved, and the frozen table must
+# not be written from a missing or malformed list of removed cells.
 .PHONY: eco-self-test
 
 eco-self-test: $(ECO_DIR)/report.txt
@@ -376,6 +391,18 @@ eco-self-test: $(ECO_DIR)/report.txt
 	  echo "eco-self-test: a moved start cell was not caught"; exit 1; fi
 	@grep -m1 "start cells moved" $(ECO_DIR)/self_test/moved.log | sed 's/^/eco-self-test: moved cell caught: /' | grep . \
 	  || { echo "eco-self-test: the moved cell failed without the expected message"; exit 1; }
+	@rm -f $(ECO_DIR)/self_test/removed_*.txt $(ECO_DIR)/self_test/frozen.toml
+	@if python3 scripts/eco_frozen.py $(ECO_DIR)/self_test/removed_missing.txt $(ECO_DIR)/self_test/frozen.toml $(ECO_FROZEN_ARGS) \
+	    > $(ECO_DIR)/self_test/frozen_missing.log 2>&1 || test -e $(ECO_DIR)/self_test/frozen.toml; then \
+	  echo "eco-self-test: a missing list of removed cells gave a frozen table"; exit 1; fi
+	@grep -m1 "cannot read" $(ECO_DIR)/self_test/frozen_missing.log | sed 's/^/eco-self-test: missing list refused: /' | grep . \
+	  || { echo "eco-self-test: the missing list failed without the expected message"; exit 1; }
+	@{ cat $(ECO_DIR)/log/removed.txt; echo "_99999_"; } > $(ECO_DIR)/self_test/removed_malformed.txt
+	@if python3 scripts/eco_frozen.py $(ECO_DIR)/self_test/removed_malformed.txt $(ECO_DIR)/self_test/frozen.toml $(ECO_FROZEN_ARGS) \
+	    > $(ECO_DIR)/self_test/frozen_malformed.log 2>&1 || test -e $(ECO_DIR)/self_test/frozen.toml; then \
+	  echo "eco-self-test: a malformed list of removed cells gave a frozen table"; exit 1; fi
+	@grep -m1 "unread line" $(ECO_DIR)/self_test/frozen_malformed.log | sed 's/^/eco-self-test: malformed list refused: /' | grep . \
+	  || { echo "eco-self-test: the malformed list failed without the expected message"; exit 1; }
 
 # The own checks on the ECO layout: floorplan with the pin plan, scan shift,
 # SLVT share, clock tree and constant flops
@@ -403,7 +430,7 @@ eco-drc: $(ECO_LAYOUT_DIR)/dfse_final.def
 	$(ECO_DRC) --work $(ECO_DIR)/drc/damaged --self-test
 
 # Views of the ECO layout, checked and compared as the main layout's are,
-# and their abstract's pins against those of release 1.1
+# and their abstract's pins against those of the start release
 .PHONY: eco-views
 
 ECO_VIEWS_DIR := $(ECO_DIR)/views
@@ -413,7 +440,7 @@ ECO_VIEW_ARGS  = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_DB=$(ECO_RESULTS)/6_final.odb V
 
 $(ECO_BASE_TREE)/build/views/dfse.lef: $(ECO_BASE_DEF)
 	$(MAKE) -C $(ECO_BASE_TREE) views NUM_CORES=$(ECO_CORES) > $(ECO_DIR)/base/views.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/base/views.log; echo "eco: the views of release 1.1 failed"; exit 1; }
+	  || { tail -20 $(ECO_DIR)/base/views.log; echo "eco: the views of start release $(ECO_BASE_RELEASE) failed"; exit 1; }
 
 eco-views: eco $(ECO_BASE_TREE)/build/views/dfse.lef
 	$(MAKE) --no-print-directory views check-views compare-views $(ECO_VIEW_ARGS)

@@ -43,7 +43,9 @@ The stage assumes the following.
   that release from its commit in ``build/eco/base``, with that commit's own
   scripts, and stops before any edit unless the routed DEF has the release's
   SHA-256 (028af9c8...0c0b at 4 threads). A shallow clone stops with a message that
-  asks for the full history.
+  asks for the full history. Another start release is given on the make command
+  line by ``ECO_BASE_RELEASE`` (its name in messages), ``ECO_BASE_COMMIT`` and
+  ``ECO_BASE_DEF_SHA``.
 - The patches change the function of registers and outputs only. Registers keep
   their names, and none is added or removed, so that the start and the new netlist
   pair register by register. A patch that adds a register needs the scan chain and
@@ -91,17 +93,21 @@ The stage runs these steps, each in a folder of its own under ``build/eco``.
    before and after from the two final reports. It fails if a start cell moved,
    if the pins or supply nets differ, or if the logic cells removed are not those
    that the layout step swept.
+9. ``scripts/eco_frozen.py`` writes the ``[frozen]`` table of the ECO's sign-off
+   (``signoff/dfse_eco_frozen.toml``) from the cells that the layout step removed,
+   each of which is excepted by name. The file is committed with the ECO. A
+   missing list of removed cells, or a line that cannot be read, fails the step.
 
 2.3 Sign-off
 ------------
 
 The ECO layout has its own sign-off configuration, with the limits of the full
-layout, a ``[frozen]`` table against the release's routed DEF, the new netlist as
-the synthesized one and the patched RTL as the design. ``make signoff`` runs it and
-then the own checks on the ECO layout (``eco-checks``: floorplan with the pin plan,
-scan shift, SLVT share, clock tree and constant flops) and ``eco-drc``. The latter
-runs the platform's DRC deck on the box of the new cells in both layouts and fails on
-a rule that the ECO breaks and the start does not, because the sign-off DRC draws
-its windows by content and may miss those of the new cells. ``make eco-views``
-builds and checks the views of the ECO layout and holds their abstract's pins to
-those of release 1.1.
+layout, the generated ``[frozen]`` table against the start release's routed DEF, the
+new netlist as the synthesized one and the patched RTL as the design.
+``make signoff`` runs it and then the own checks on the ECO layout (``eco-checks``:
+floorplan with the pin plan, scan shift, SLVT share, clock tree and constant flops)
+and ``eco-drc``. The latter runs the platform's DRC deck on the box of the new cells
+in both layouts and fails on a rule that the ECO breaks and the start does not,
+because the sign-off DRC draws its windows by content and may miss those of the new
+cells. ``make eco-views`` builds and checks the views of the ECO layout and holds
+their abstract's pins to those of release 1.1.
