@@ -228,6 +228,15 @@ signoff: gds
 signoff-release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
+# Power of the last sign-off run by kind of cell and by unit
+.PHONY: power-breakdown
+
+POWER_RUN ?= $(BUILD)/signoff/dfse
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	  $(POWER_RUN)/layout/final.v --report $(POWER_RUN)/report.json
+
 signoff-eco: eco
 	status=0; \
 	$(SIGNOFF) run signoff/dfse_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \

@@ -23,7 +23,11 @@ Findings DR-34 to DR-38 come from a reading of the register change of release 1.
 (interface specification, sections 6 to 8) before the RTL was changed, by a
 reviewer who had the requirements, the interface specification and the
 clock-crossing scheme, and who worked each case in a simulation of the whole block
-with the change applied to a copy.
+with the change applied to a copy. Findings DR-39 to DR-42 come from a reading of
+the history bank clock gates of release 1.3 (specification, section 8) before the
+RTL was changed, by a reviewer who had the requirements, the specification, the
+interface specification, the clock-tree scripts and the proposed change, and who
+ran the bench and the clock tree on a copy with the change applied.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +366,41 @@ with the change applied to a copy.
      - Bench run ``tags``, case ``restart_resets``: a RESTART write completing
        while ``rst_n`` is low and one set up at the last pclk edge before it
        rises, with decisions against the model.
+
+   * - DR-39
+     - The clock-tree scripts took every SRAM clock pin off its net and hung it on
+       a leaf of the ungated tree, so with the gates added the four gate outputs
+       drove no load and every history macro was clocked on every cycle.
+     - S
+     - The scripts leave a macro whose clock comes from a clock gate on that gate,
+       take off only the reorder macros' pins, and count both kinds.
+     - The history macros' power on the workload in the power run, and the macro
+       sinks behind the gates in the clock-tree report.
+   * - DR-40
+     - One ICGx2 driving both 25 fF macro clock pins gives about 200 ps of clock
+       slew at TT against 60 ps, and clocks the macros one gate late, which costs
+       about 50 ps of hold at their inputs.
+     - S
+     - The tree builder puts a buffer behind each gate, and the flow takes the
+       gates' clock from higher in the tree (specification, section 8.3).
+     - Sign-off clocks (slew at TT) and hold at FF on the routed layout, the
+       project's clock-tree check, and the hold-buffer count.
+   * - DR-41
+     - The saving of 5.4 mW holds in steady state only. On the 3,271-cycle
+       workload the pairs idle for 36.5% of the cycles, since nothing is read
+       before the third period, so the measured saving is about 7.9 mW.
+     - m
+     - Both figures are given (specification, section 8.3).
+     - The power run before and after the gates.
+   * - DR-42
+     - The gate is not closed from the first clock edge in reset. After power-up
+       its clock is unknown up to the fifth edge, and after ``rst_n`` falls at
+       edge ``d`` it passes accesses up to ``d+3``.
+     - m
+     - The specification gives those edges (section 8.3). The function does not
+       change, because no row is read before it is written again.
+     - The four-state reset check on RTL and netlist, and the bench run
+       ``resets``.
 
 2 Results of the covering tests and runs
 ========================================

@@ -468,7 +468,140 @@ reset synchronizers' own flops have an asynchronous clear and stay out of the ch
 and the two plain flops after each of them are on the chains. Clock gates take
 ``scan_en`` at their test input.
 
-8 Verification
+8 Power
+=======
+
+8.1 Breakdown
+-------------
+
+Power is judged at TT on the testbench's sustained workload (every slot valid, taps
+updated, 3,271 ns at 1.0 GHz) with extracted parasitics, as the sign-off command
+measures it. Release 1.2 draws 72.37 mW (run r18). The next table gives it by kind
+of cell, as ``make power-breakdown`` groups the sign-off command's instance table.
+
+==================================  =======  ========  =====
+Kind                                Cells    mW        Share
+==================================  =======  ========  =====
+History macros                      8        22.59     31%
+Reorder macros                      2        5.66      8%
+Fixed power per macro               10       14.00     19%
+Register clock pins (estimate)      7,245    8.07      11%
+Register data (estimate)            7,245    5.25      7%
+Combinational logic                 34,340   10.86     15%
+Clock-tree buffers                  329      2.97      4%
+Repair buffers                      2,246    1.74      2%
+Hold buffers                        2,523    1.15      2%
+Port buffers and clock gates        188      0.08      0%
+==================================  =======  ========  =====
+
+Each macro's clock pin draws 1.345 pJ on each clock edge in its timing model, which
+is 2.69 mW at 1.0 GHz whether the macro is accessed or not. The sign-off command
+adds the specification's 1.5 mW for each 256x64 macro and 1.0 mW for each 256x32
+macro, so the macros carry 42.25 mW and the standard cells 30.12 mW. The macro
+figures rest on typical-only views and are estimates. Leakage is 1.40 mW of the
+total. The split of register power takes the clock-pin part as 0.627 fJ for each
+clock edge of an SDFHx1 (the median over the registers whose outputs never change),
+so it is an estimate too. Of the 2,523 hold buffers, 756 feed SRAM inputs and draw
+0.72 mW, because their inputs switch with the history rows.
+
+The next table gives the standard-cell power by unit. Combinational cells go to the
+unit of the nearest register or macro that they feed.
+
+===============  =========  =========  ===========  ========  ========
+Unit             Registers  mW         Comb. cells  mW        Total mW
+===============  =========  =========  ===========  ========  ========
+u_extend         1,880      4.11       14,111       5.58      9.68
+u_path           2,285      4.98       4,923        1.34      6.32
+u_select         1,551      2.84       11,475       3.22      6.06
+u_history        280        0.51       901          0.41      0.92
+u_ingress        216        0.50       595          0.16      0.66
+u_coef           806        0.13       1,734        0.10      0.22
+u_reorder        70         0.12       140          0.04      0.16
+u_traceback      53         0.07       115          0.02      0.09
+Others           132        0.07       346          0.00      0.07
+===============  =========  =========  ===========  ========  ========
+
+8.2 Measures
+------------
+
+The breakdown leaves few registers that load less than every cycle. On the
+workload every pipeline stage of the recursion loads every cycle, the coefficient
+file is already gated per port, and the registers with an enable outside it (about
+190) draw 0.2 mW. The history macros, by contrast, are clocked in every cycle but
+accessed in three of four. In each period one bank pair is written, one is read by
+the merge engine and the decode reads move from one pair to the next at cycle Dd,
+so each pair idles for 256 of every 1,024 cycles.
+
+The next table gives the measures in the order in which they are tried, each with
+its expected saving and cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 12 43
+
+   * - Step
+     - Measure
+     - Saving, mW
+     - Cost
+   * - 1
+     - clock gate on each history bank pair, open in the cycles that access it
+     - 5.4
+     - 4 clock gates and a tree buffer behind each; the macros' clock comes later
+       unless the tree leads it
+   * - 2
+     - SRAM clocks taken from higher in the tree than the register leaves, so that
+       fewer hold buffers are needed at the macro inputs
+     - 0.5 to 1.0
+     - setup at the macro inputs, which have slack, and clock skew
+   * - 3
+     - cells downsized and moved to LVT on paths with slack, after global route
+     - 0.5 to 1.5
+     - setup slack at SS, never spent below 0
+   * - 4
+     - clock tree with fewer and smaller buffers
+     - 0.3 to 0.6
+     - skew and clock slew, held to their limits
+
+Clock gates on the register groups that load less than every cycle (history bank
+registers, traceback and reorder control) would save under 0.2 mW against a gate,
+its enable logic and its tree branch each, so they are not used. Reading one macro
+of a pair in a traceback step, which would halve the read power of the merge and
+decode reads, needs the next survivor's half before the read, inside the traceback
+loop of section 4, and is not used.
+
+8.3 History bank clock gates
+----------------------------
+
+Each bank pair has one clock gate in its wrapper, whose enable is the registered
+macro enable that also drives both macros' chip enables. The gate therefore passes
+exactly the clock edges at which the pair is read or written, and the macros keep
+their read data between accesses as before. The test enable is ``scan_en``, so the
+gate is open in shift, and no register is clocked by a gated macro clock, so the
+scan chains do not change. The schedule of section 4, and with it the latency of
+896 cycles, does not change.
+
+The enable register has no reset. It is loaded every cycle from the pair's access
+request, which is low while the core is in reset. After power-up with ``rst_n``
+low, the gated clock is unknown up to the fifth clock edge and stays low from the
+sixth on. After ``rst_n`` falls at a clock edge ``d``, the gate still passes the
+accesses that were requested before, up to edge ``d+3``, and is closed from ``d+4``.
+The function is not affected, because no row is read after the schedule restarts
+before it has been written again.
+
+A clock gate cannot drive the two 25 fF macro clock pins within the 60 ps clock
+slew limit (an ICGx2 gives about 200 ps at TT). The tree builder therefore puts a
+buffer of its own behind each gate, and the flow takes each gate's clock, and the
+clock of each reorder macro's leaf, from a point of the tree ``SRAM_CLOCK_LEAD``
+buffers above their register leaves. The macros are then clocked ahead of the
+registers that feed them, which saves hold buffers at their inputs and leaves their
+read paths more time.
+
+The pairs idle for 256 of every 1,024 cycles in steady state, which saves 5.4 mW.
+On the testbench's workload nothing is read before the schedule's third period and
+three pairs are busy only from cycle 893 on, so the pairs idle for 36.5% of its
+3,271 cycles and the measured saving is larger.
+
+9 Verification
 ==============
 
 A bit-exact reference model, parameterized in M, implements section 2 and serves the
