@@ -187,8 +187,10 @@ source [file join [file dirname [info script]] slack_report.tcl]
 # repaired here, and at global route, against 10 ps more hold uncertainty than
 # the registers. The sign-off constraints are not changed.
 set sram_hold_uncertainty 18
-foreach entry $::sram_clock_pins {
-  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins "[lindex $entry 0]/clk"]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins "[$inst getName]/clk"]
+  }
 }
 
 repair_timing_helper

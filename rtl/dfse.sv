@@ -305,6 +305,7 @@ module dfse
   dfse_history u_history (
     .clk             (clk),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .row_valid       (row_valid),
     .row_first       (row_first),
     .row_port        (row_port),

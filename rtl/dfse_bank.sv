@@ -5,6 +5,7 @@
 
 module dfse_bank (
   input  logic         clk,
+  input  logic         scan_en,
 
   // Access of the next cycle
   input  logic         access_enable,
@@ -49,8 +50,19 @@ module dfse_bank (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [119:0] read_row;
 
+  // The pair is clocked only at the edges that read or write it, since each
+  // macro clock edge costs the same power whether it accesses or not
+  logic macro_clock;
+
+  dfse_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   dfse_sram_256x64 u_lo (
-    .clk   (clk),
+    .clk   (macro_clock),
     .ce    (macro_enable),
     .we    (macro_write),
     .addr  (macro_address),
@@ -59,7 +71,7 @@ module dfse_bank (
   );
 
   dfse_sram_256x64 u_hi (
-    .clk   (clk),
+    .clk   (macro_clock),
     .ce    (macro_enable),
     .we    (macro_write),
     .addr  (macro_address),

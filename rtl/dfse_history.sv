@@ -6,6 +6,7 @@
 module dfse_history (
   input  logic         clk,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   // History row from stage 8
   input  logic         row_valid,
@@ -114,6 +115,7 @@ module dfse_history (
 
   dfse_bank u_bank0 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .access_enable  (access_enable[0]),
     .access_write   (writer[0]),
     .access_address (access_address[0]),
@@ -125,6 +127,7 @@ module dfse_history (
 
   dfse_bank u_bank1 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .access_enable  (access_enable[1]),
     .access_write   (writer[1]),
     .access_address (access_address[1]),
@@ -136,6 +139,7 @@ module dfse_history (
 
   dfse_bank u_bank2 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .access_enable  (access_enable[2]),
     .access_write   (writer[2]),
     .access_address (access_address[2]),
@@ -147,6 +151,7 @@ module dfse_history (
 
   dfse_bank u_bank3 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .access_enable  (access_enable[3]),
     .access_write   (writer[3]),
     .access_address (access_address[3]),
