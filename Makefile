@@ -645,7 +645,7 @@ clean:
 
 CLOCK_TREE_REPORTS ?= $(FLOW_WORK)/reports/asap7/dfse/base/clock_tree.txt
 
-.PHONY: check-vt check-clock-tree check-floorplan check-pin-plan check-constant-flops checks checks-self-test
+.PHONY: check-vt check-clock-tree check-floorplan check-pin-plan check-constant-flops check-spares checks checks-self-test
 
 CHECK_DEF ?= $(LAYOUT_DIR)/dfse_placed.def
 
@@ -682,7 +682,36 @@ CONSTANT_FLOPS    = python3 scripts/constant_flops.py $(addprefix --lib ,$(call 
 check-constant-flops: $(CONSTANT_NETLIST)
 	$(CONSTANT_FLOPS) $(CONSTANT_NETLIST)
 
-checks: check-floorplan check-pin-plan check-scan check-reset check-vt check-clock-tree check-constant-flops
+# The spare table of the documents must be the table of the layout checked,
+# and copies of that layout with a spare taken out or a line cut short, and
+# a missing layout, must fail.
+SPARE_LIST    = $(FLOW_RESULTS)/3_1_spare_cells.txt
+SPARE_TABLE   = python3 scripts/spare_table.py
+SPARE_DAMAGES = removed:lacks.1.of missing:missing.DEF garbled:unparsed.line
+
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(BUILD)/checks/spares
+	$(SPARE_TABLE) $(CHECK_DEF) $(SPARE_LIST) -o $(BUILD)/checks/spares/table.csv
+	diff doc/spare_cells.csv $(BUILD)/checks/spares/table.csv \
+	  || { echo "check-spares: doc/spare_cells.csv is not the table of $(CHECK_DEF)"; exit 1; }
+	@failed=0; for case in $(SPARE_DAMAGES); do \
+	  damage=$${case%%:*}; expect=$${case#*:}; copy=$(BUILD)/checks/spares/$$damage.def; rm -f $$copy; \
+	  [ $$damage = missing ] || awk -f tests/cases/spare_$$damage.awk $(CHECK_DEF) > $$copy; \
+	  if [ -f $$copy ] && cmp -s $(CHECK_DEF) $$copy; then echo "check-spares: $$damage changed nothing"; failed=1; continue; fi; \
+	  if $(SPARE_TABLE) $$copy $(SPARE_LIST) > $(BUILD)/checks/spares/$$damage.log 2>&1; then \
+	    echo "check-spares: $$damage not caught"; failed=1; \
+	  else \
+	    grep -E "$$expect" $(BUILD)/checks/spares/$$damage.log | sed "s/^/check-spares: $$damage caught: /" | grep . \
+	      || { echo "check-spares: $$damage failed without the expected message"; failed=1; }; \
+	  fi; \
+	done; exit $$failed
+
+# The table in doc/ is written from the routed layout.
+.PHONY: spare-table
+spare-table: $(LAYOUT_DIR)/dfse_final.def
+	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv
+
+checks: check-floorplan check-pin-plan check-scan check-reset check-vt check-clock-tree check-constant-flops check-spares
 
 checks-self-test: check-scan-self-test check-reset-self-test
 	python3 scripts/check_floorplan.py --self-test

@@ -13,7 +13,7 @@ that the next run relies on. The next table gives the stages.
 Target                Stage
 ====================  ===============================================================
 ``synth``             synthesis of the RTL of ``rtl/`` at SS, LVT and SLVT
-``place``             floorplan, pins, power grid, scan swap, placement and stitch
+``place``             floorplan, pins, power grid, scan swap, placement, stitch and spares
 ``gds``               clock tree, routing, fill, final report and the merged GDS
 ``eco``               the ECO on the routed layout of release 1.1 (section 2)
 ``signoff``           the sign-off command on the ECO layout, then the own checks
@@ -111,3 +111,118 @@ in both layouts and fails on a rule that the ECO breaks and the start does not,
 because the sign-off DRC draws its windows by content and may miss those of the new
 cells. ``make eco-views`` builds and checks the views of the ECO layout and holds
 their abstract's pins to those of release 1.1.
+
+3 Spare cells
+=============
+
+The full layout carries 29 clusters of spare cells, so that later ECOs can be made
+in metal alone. They hold 464 spare cells and 29 tie cells, 493 cells in all, about
+1% of the 46,500 standard cells of the routed block.
+
+3.1 Contents
+------------
+
+Each cluster holds the cells of the next table, in the sizes and threshold flavours
+that synthesis uses most in the netlist of the frozen RTL. Most are LVT, and the
+inverter, NAND2 and NOR2 have an SLVT twin for critical paths. The kit has no mux
+cell, and synthesis builds a 2:1 mux from an AO22 and an inverter, so the AO22 is
+the spare mux.
+
+=========================  =====  ==============================================
+Cell                       Count  Use
+=========================  =====  ==============================================
+``INVx1_ASAP7_75t_L``      2      inverter
+``INVx1_ASAP7_75t_SL``     1      inverter, SLVT
+``INVx4_ASAP7_75t_SL``     1      inverter of more drive, SLVT
+``BUFx2_ASAP7_75t_L``      1      buffer
+``BUFx3_ASAP7_75t_L``      1      buffer of more drive
+``NAND2x1_ASAP7_75t_L``    1      NAND
+``NAND2x1_ASAP7_75t_SL``   1      NAND, SLVT
+``NOR2x1_ASAP7_75t_L``     1      NOR
+``NOR2x1_ASAP7_75t_SL``    1      NOR, SLVT
+``AOI22x1_ASAP7_75t_L``    1      AND-OR-invert
+``OAI21x1_ASAP7_75t_L``    1      OR-AND-invert
+``OAI22x1_ASAP7_75t_L``    1      OR-AND-invert
+``AO22x1_ASAP7_75t_L``     1      2:1 mux with a spare inverter
+``SDFHx1_ASAP7_75t_L``     1      scan flop, as the scan swap makes them
+``ICGx2_ASAP7_75t_L``      1      clock gate, as the RTL instantiates it
+``TIELOx1_ASAP7_75t_L``    1      tie cell that holds the cluster's inputs low
+=========================  =====  ==============================================
+
+A cluster fills two rows, 3.618 um wide and 0.540 um tall (1.95 um2, 56.7 um2 for
+all 29).
+
+3.2 Placement
+-------------
+
+``flow/spare_cells.tcl`` makes the clusters after the first global placement. The
+stitch hook sources it at its end, so the chains are complete before any spare flop
+exists. The standard cells placed so far are counted in bins of about 20 um, 10
+across the core and 6 up it. The bins are walked row by row, turning at each end,
+and a bin gets a cluster each time the running share of placed cells passes the next
+whole cluster. Dense bins so get more clusters, and bins of equal density get them
+evenly spaced. The bins over the SRAMs hold few cells and get none.
+
+Each cluster is placed as one block at the free place nearest to its bin's centre,
+or to the centre of its share of the bin where a bin gets two. The block's west edge
+is on the site grid and each row takes its cells in the row's orientation. A place
+is free when it lies in a row, which the floorplan cuts around the SRAMs and their
+halos, and clear of taps, other clusters, placement blockages (the keep-outs along
+the SRAM pin faces) and the port fences. The clusters are fixed, so the later
+placement, legalization, clock tree, repair and fill all work around them. Every
+cluster of the current layout lies within 2.6 um of its target.
+
+3.3 Connections
+---------------
+
+Every input of a cluster is tied to the cluster's own tie cell on the net
+``spare_N_low``, the clock pins of the flop and the clock gate included, and every
+output is left open. The cells are named ``spare_N_M`` after the cluster N and a
+cell index M, and the tie cell ``spare_N_tie``.
+
+The combinational cells, buffers, tie cells and tie nets are dont_touch, so that
+repair and buffer removal leave them alone. The flop and the clock gate are left
+free, because the tree builder stops on a dont_touch flop. Their tied clock keeps
+them off the clock tree, and the flop is stitched into no chain.
+
+3.4 Checks
+----------
+
+Three of the project's own checks name the spares, each with its reason, as the next
+table gives. Nothing else is listed for them. The equivalence check proves the
+placed netlist with its spares equal to the RTL unaided, and sign-off's structure
+check passes them without an entry.
+
+================================  ==============================================
+Check                             Spares allowed
+================================  ==============================================
+floorplan and scan, scan shift    a scan flop or clock gate named ``spare_N_M``
+                                  whose clock comes from a tie cell is on no chain
+                                  and not on ``scan_en``. A flop so named on a real
+                                  clock still fails (``floorplan_bad_spare.def``,
+                                  ``scan_bad_spare.v`` in ``tests/cases``)
+constant flops                    ``spare_*`` in the allowance file, since every
+                                  input of a spare flop is tied low
+================================  ==============================================
+
+3.5 Table
+---------
+
+``doc/spare_cells.csv`` gives each cluster's centre in um and its cells by master,
+and a total. ``make spare-table`` writes it from the routed DEF and the list of the
+spares that the flow writes as it makes them (``3_1_spare_cells.txt`` among the
+flow's results). The script fails on a missing DEF, on a line of the components that
+it cannot parse, and on a listed spare that the DEF lacks. The clusters are fixed,
+so the placed DEF gives the same table.
+
+``make check-spares``, part of ``make checks``, writes the table again from the DEF
+checked and requires it to equal the committed one. It then requires the damaged
+inputs of the next table to fail with their messages.
+
+================  ==========================================================
+Input             Expected failure
+================  ==========================================================
+``removed``       the DEF without its first spare lacks 1 of the 493 spares
+``missing``       no DEF, missing DEF
+``garbled``       a spare's line cut before its end, unparsed line
+================  ==========================================================

@@ -379,3 +379,10 @@ foreach {buffer net} $::scan_enable_tree {
 global_connect
 
 utl::info FLW 767 "Scan enable tree: [llength $loads] loads, [llength $leaf_inputs] leaf and [llength $branch_inputs] branch buffers"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The spares come after the chains, so that their flop stays off them.
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -688,11 +688,23 @@ class Netlist:
         return found
 
 
+def is_spare(layout, netlist, name):
+    """A spare of an ECO cluster, named so and clocked from a tie cell. It stays
+    off the chains and scan_en until a metal-only change uses it."""
+    if not re.match(r"spare_\d+_\w+$", name):
+        return False
+    driver = netlist.driver.get(netlist.net_of.get((name, "CLK")))
+    return driver is not None and driver[0] != "PIN" \
+        and layout.design["components"][driver[0]]["master"].startswith("TIE")
+
+
 def check_chains(layout, failures, figures):
     netlist = Netlist(layout)
     flops = {}
     for name, component in layout.design["components"].items():
         master = component["master"]
+        if master.startswith("SDFH") and is_spare(layout, netlist, name):
+            continue
         if master.startswith("SDFH"):
             flops[name] = None
         elif re.match(r"(DFF|SDF|DHL|DLL)", master) and not master.startswith("DFFASRHQN"):
@@ -722,7 +734,9 @@ def check_chains(layout, failures, figures):
                 following.extend((driver[0], name) for name in netlist.inputs(driver[0]))
             frontier = following
 
-    for inst in list(flops) + [name for name, c in layout.design["components"].items() if c["master"].startswith("ICG")]:
+    gates = [name for name, component in layout.design["components"].items()
+             if component["master"].startswith("ICG") and not is_spare(layout, netlist, name)]
+    for inst in list(flops) + gates:
         net = netlist.net_of.get((inst, "SE"))
         source = netlist.source(net, False) if net else None
         if source != ("PIN", "scan_en"):

@@ -24,6 +24,8 @@ MACRO_MODELS = (ROOT / "sim" / "fakeram_256x64.sv", ROOT / "sim" / "fakeram7_256
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_(L|SL|R)$")
 REPEATER = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER = re.compile(r"(INV|CKINV)\w*$")
+TIE = re.compile(r"TIE(HI|LO)x1_ASAP7_75t_(L|SL|R)$")
+SPARE = re.compile(r"spare_\d+_\w+$")
 TIMEOUT_S = 1200
 
 
@@ -96,6 +98,18 @@ def trace_chain(connectivity, chain):
             raise CheckError(f"chain {chain} ends at {flop}, whose output is open")
 
 
+def is_spare(connectivity, name):
+    """A spare flop of an ECO cluster, named so and clocked from a tie cell.
+    Its clock stays tied until a metal-only change uses it, so it holds no
+    state that a chain could shift."""
+    if not SPARE.match(name):
+        return False
+    net = connectivity.net_of(name, "CLK")
+    instances = connectivity.module.instances
+    return net is not None and any(owner != "PORT" and TIE.match(instances[owner][0])
+                                   for owner, _ in connectivity.on_net(net))
+
+
 def trace_chains(netlist_path):
     module = read_netlist(netlist_path, TOP)
     connectivity = Connectivity(module)
@@ -108,7 +122,8 @@ def trace_chains(netlist_path):
                 raise CheckError(f"{flop} is on chains {owner[flop]} and {chain}")
             owner[flop] = chain
         chains.append((len(flops), inverted))
-    scan_flops = [name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
+    scan_flops = [name for name, (master, _) in module.instances.items()
+                  if SCAN_FLOP.match(master) and not is_spare(connectivity, name)]
     missing = [name for name in scan_flops if name not in owner]
     if missing:
         raise CheckError(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
