@@ -91,14 +91,18 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The SRAM clock pins are taken off before the tree and hung afterwards on
-# leaf buffers of their own. Skew is bounded so that the tree spends none on
-# data paths, and the register clock slew is held under the typical limit at
-# the slow corner. The port budgets are read again once the tree stands, so
-# the flow's repair after the tree is done in the hook.
+# The reorder SRAM clock pins are taken off before the tree and hung afterwards
+# on leaf buffers of their own, and the history SRAMs stay on their clock
+# gates. Each SRAM clock is then taken one buffer higher in the tree, which
+# saves hold buffers at the SRAM inputs and keeps the skew under 60 ps. Skew
+# is bounded so that the tree spends none on data paths, and the register
+# clock slew is held under the typical limit at the slow corner. The port
+# budgets are read again once the tree stands, so the flow's repair after the
+# tree is done in the hook.
 export PRE_CTS_TCL            = $(FLOW_DIR)/tree_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/tree_finish.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60
+export SRAM_CLOCK_LEAD        = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # -----------------------------------------------------------------------------
@@ -113,7 +117,11 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 # -----------------------------------------------------------------------------
 
+# Cells on paths with slack are downsized or moved to LVT after the repair on
+# the global routes, keeping 15 ps of setup slack there. Sign-off on the
+# extracted layout has read 8 to 34 ps more at SS than the global routes.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+export POWER_RECOVERY_MARGIN = 15
 
 # -----------------------------------------------------------------------------
 # Fill and final report

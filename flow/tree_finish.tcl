@@ -156,6 +156,55 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
+# -----------------------------------------------------------------------------
+# SRAM clock lead
+# -----------------------------------------------------------------------------
+
+# The SRAM inputs need 50 ps of hold at every corner, which their registers
+# meet only through chains of hold buffers that switch with the data. Each
+# SRAM clock driver (a leaf copy or a history pair's clock gate) is therefore
+# moved up the tree by SRAM_CLOCK_LEAD buffers, so that the SRAM clocks lead
+# the registers that feed them. Those registers stand beside the SRAMs and
+# have setup to spare.
+proc ::net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [driver_iterm $net]
+    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[single_input [$driver getInst]] getNet]
+  }
+  return [list $net $level]
+}
+
+set lead_levels $::env(SRAM_CLOCK_LEAD)
+# The driver of an SRAM clock is the first cell above its pin that is not a
+# buffer: a leaf copy of the step before, or a history pair's clock gate with
+# the buffers that the tree put below it.
+set sram_clock_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set driver [[driver_iterm [[$inst findITerm clk] getNet]] getInst]
+  while {[string match BUF* [[$driver getMaster] getName]] && [lsearch $::sram_clock_leaves $driver] < 0} {
+    set driver [[driver_iterm [[single_input $driver] getNet]] getInst]
+  }
+  if {[lsearch $sram_clock_drivers $driver] < 0} {
+    lappend sram_clock_drivers $driver
+  }
+}
+
+foreach driver $sram_clock_drivers {
+  set input [$driver findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [single_input $driver]
+  }
+  lassign [net_above [$input getNet] $lead_levels] net levels
+  $input connect $net
+  utl::info FLW 815 "[$driver getName]: clock taken $levels buffers up the tree, from [$net getName]"
+}
+
 # The copies are legalized with the rest, and kept from buffer removal.
 detailed_placement
 foreach buffer $::sram_clock_leaves {

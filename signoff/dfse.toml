@@ -12,6 +12,15 @@ def   = "build/layout/dfse_final.def"
 gds   = "build/flow/results/asap7/dfse/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Targets of the project
+# -----------------------------------------------------------------------------
+
+# Power at TT on the bench's workload, 10% below release 1.2's 72.37 mW
+[[goal]]
+figure = "power_mw"
+max    = 65.0
+
+# -----------------------------------------------------------------------------
 # Faults of the project
 # -----------------------------------------------------------------------------
 
