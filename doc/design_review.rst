@@ -484,10 +484,25 @@ DR-36    Bench run ``apb`` passes, with six sweeps of tag errors from about 300 
          before ``P`` to 60 ns after it. The sign-off fault that clears at the
          completing edge instead fails that run (run r16).
 DR-37    Bench run ``resets`` passes with each reset low for 30 ns. A scratch run
-         with ``presetn`` low for 3 to 8 ns fails it. A short ``rst_n`` pulse was
-         not shown to fail.
+         with ``presetn`` low for 3 to 8 ns fails it. A scratch copy of the bench
+         with the ``rst_n`` pulse cut to 3, 5 and 8 ns passed at 5 and 8 ns (seeds 2
+         and 12), and at 3 ns failed only because its APB access came too late to
+         be scheduled, so a short ``rst_n`` pulse is still not shown to fail
+         through the design (run r20).
 DR-38    Bench run ``tags`` passes: decisions after a RESTART write that completes
          while ``rst_n`` is low equal the model's without a further restart, and
          one set up at the last pclk edge before the rise restarts the port again
          (run r16).
+DR-39    The history macros draw 14.73 mW on the workload against 22.59 mW, and
+         the block 63.89 mW against the goal of 65.0 mW, which the sign-off run
+         holds (runs r19 and r20). With the gates bypassed the goal would fail.
+DR-40    Clock slew 42.3 ps at TT, hold +7.1 ps at FF, and clk skew 24.8 ps at SS
+         over all sinks in the project's clock tree check, with 2,267 hold buffers
+         against 2,523 (run r20). The macro clock pins lie 1 to 19 ps after the
+         registers' mean arrival at SS (run r19).
+DR-41    On the workload the gates saved 8.2 mW (run r19). The specification gives
+         5.4 mW for steady state.
+DR-42    The four-state reset check and bench run ``resets`` pass on RTL and
+         netlist with the gates (run r20). No committed check looks at the gated
+         clock itself in the first cycles after a reset.
 =======  ==========================================================================

@@ -601,6 +601,31 @@ On the testbench's workload nothing is read before the schedule's third period a
 three pairs are busy only from cycle 893 on, so the pairs idle for 36.5% of its
 3,271 cycles and the measured saving is larger.
 
+8.4 Results
+-----------
+
+The measures were judged one after the other at the routed layout (run r19), and the
+layout with those kept was signed off by run r20. The next table gives the outcome
+against release 1.2's 72.37 mW on the workload (run r18). Power rests on the
+typical-only SRAM views and is an estimate.
+
+=====================================  ===========  ==========  =====================
+Measure                                Expected mW  Measured    Outcome
+=====================================  ===========  ==========  =====================
+History bank clock gates               5.4          8.2         kept
+SRAM clocks one buffer higher          0.5 to 1.0   none        taken out
+SRAM clocks two buffers higher         0.5 to 1.0   0.15        taken out, skew 73 ps
+Power recovery on the global routes    0.5 to 1.5   0.12        kept
+Smaller clock tree                     0.3 to 0.6               not tried
+=====================================  ===========  ==========  =====================
+
+Release 1.3 draws 63.89 mW, 8.48 mW (11.7%) below release 1.2, with setup slack at
+SS of +36.6 ps against +51.4 ps. The history macros draw 14.73 mW against 22.59 mW.
+The gates save more on the workload than the 5.4 mW of steady state, as section 8.3
+explains. A clock tree with fewer buffers was not tried, because most of the tree's
+2.9 mW is the switching of the leaf nets, which carry the registers' clock pins and
+their wire.
+
 9 Verification
 ==============
 

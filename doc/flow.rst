@@ -14,10 +14,10 @@ Target                Stage
 ====================  ===============================================================
 ``synth``             synthesis of the RTL of ``rtl/`` at SS, LVT and SLVT
 ``place``             floorplan, pins, power grid, scan swap, placement, stitch and spares
-``gds``               clock tree, routing, fill, final report and the merged GDS
-``eco``               the ECO on the routed layout of release 1.1 (section 2)
-``signoff``           the sign-off command on the ECO layout, then the own checks
-``signoff-base``      the same on the full layout of ``gds``
+``gds``               clock tree, routing, power recovery, fill, final report and GDS
+``signoff``           the sign-off command on the layout of ``gds``, then the own checks
+``eco``               an ECO on the routed layout of a start release (section 2)
+``signoff-eco``       the sign-off command on the ECO layout, then its own checks
 ``views``             hand-off views of the full layout (``eco-views`` for the ECO's)
 ====================  ===============================================================
 
@@ -31,16 +31,17 @@ byte for byte at a given count. The ECO's steps run at 4 threads whatever
 2.1 Use
 -------
 
-``make eco`` takes the RTL of ``rtl/`` with the patches of ``eco/`` applied, and
-changes the routed layout of release 1.1 to match it. The RTL, constraints and
-scripts of the release stay as they are, so ``make gds`` still builds the full
-layout of the frozen RTL. The ECO layout is the release. The stage ends with the
-report ``build/eco/report.txt``.
+``make eco`` takes the RTL of ``rtl/``, with any patches of ``eco/`` applied, and
+changes the routed layout of a start release to match it. The start release's RTL,
+constraints and scripts come from its own commit, so the sources of the checkout can
+hold the change itself. Release 1.2 was made this way from release 1.1, with the
+change as patches, and release 1.3 holds that change in its sources. The stage ends
+with the report ``build/eco/report.txt``.
 
 The stage assumes the following.
 
-- The clone holds the history of release 1.1 (commit 31878cc). The stage rebuilds
-  that release from its commit in ``build/eco/base``, with that commit's own
+- The clone holds the history of the start release, by default release 1.1
+  (commit 31878cc). The stage rebuilds that release from its commit in ``build/eco/base``, with that commit's own
   scripts, and stops before any edit unless the routed DEF has the release's
   SHA-256 (028af9c8...0c0b at 4 threads). A shallow clone stops with a message that
   asks for the full history. Another start release is given on the make command
@@ -57,7 +58,7 @@ The stage assumes the following.
 
 The stage runs these steps, each in a folder of its own under ``build/eco``.
 
-1. Release 1.1 is rebuilt from its commit and checked against its DEF checksum.
+1. The start release is rebuilt from its commit and checked against its DEF checksum.
 2. ``rtl``, ``model``, ``tb``, ``sim`` and ``design.json`` are copied to
    ``build/eco/src`` and the patches of ``eco/`` applied in name order. The copy's
    ``design.json`` is pointed at the copy's own files.
@@ -104,13 +105,13 @@ The stage runs these steps, each in a folder of its own under ``build/eco``.
 The ECO layout has its own sign-off configuration, with the limits of the full
 layout, the generated ``[frozen]`` table against the start release's routed DEF, the
 new netlist as the synthesized one and the patched RTL as the design.
-``make signoff`` runs it and then the own checks on the ECO layout (``eco-checks``:
+``make signoff-eco`` runs it and then the own checks on the ECO layout (``eco-checks``:
 floorplan with the pin plan, scan shift, SLVT share, clock tree and constant flops)
 and ``eco-drc``. The latter runs the platform's DRC deck on the box of the new cells
 in both layouts and fails on a rule that the ECO breaks and the start does not,
 because the sign-off DRC draws its windows by content and may miss those of the new
 cells. ``make eco-views`` builds and checks the views of the ECO layout and holds
-their abstract's pins to those of release 1.1.
+their abstract's pins to those of the start release.
 
 3 Spare cells
 =============
@@ -226,3 +227,33 @@ Input             Expected failure
 ``missing``       no DEF, missing DEF
 ``garbled``       a spare's line cut before its end, unparsed line
 ================  ==========================================================
+
+4 Power in the flow
+===================
+
+The history macros are clocked through the clock gates of their bank pairs
+(specification, section 8.3). ``flow/tree_prepare.tcl`` leaves a macro whose clock
+net is driven by a clock gate on that gate, which the tree builder then treats as a
+sink and drives through a buffer of its own, and takes off only the two reorder
+macros' clock pins, which ``flow/tree_finish.tcl`` hangs on leaf copies after the
+tree. Every macro clock pin is repaired for hold with 18 ps of uncertainty, 10 ps
+more than sign-off's, because the macros' timing views are typical only.
+
+``SRAM_CLOCK_LEAD`` takes each macro's clock driver (the clock gate or the leaf copy)
+that many buffers higher in the tree after it is built, so that the macros are
+clocked ahead of the registers that feed them. It is 0. The next table gives the
+trials at the routed layout (run r19).
+
+=====  =================  ===========  ======================  ===========
+Lead   Hold buffers       Power (mW)   clk skew, SS (ps)       Verdict
+=====  =================  ===========  ======================  ===========
+0      2,559              64.14        25.0                    taken
+1      2,445              64.16        40.3                    no gain
+2      1,932              63.99        73.5                    over 60 ps
+=====  =================  ===========  ======================  ===========
+
+After the repair on the global routes, ``flow/global_route_report.tcl`` runs power
+recovery on paths with slack, which downsizes cells or moves them to LVT while it
+keeps ``POWER_RECOVERY_MARGIN`` (15 ps) of setup slack on the global routes. The
+flow's own recovery step cannot be used, because it reports power without naming a
+corner and stops with two corners loaded.

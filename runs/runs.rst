@@ -193,3 +193,44 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,606 (55.1%)
      - 47,163 placed
+   * - r18
+     - ``cfaef55``
+     - power of the release 1.2 layout, grouped by kind and unit
+     -
+     -
+     -
+     -
+     -
+     - 6,606 (55.1%)
+     - 47,163 placed
+   * - r19
+     - ``cfaef55`` to ``7ef45bf``
+     - power measures at the routed layout in scratch clones: bank clock gates,
+       SRAM clock lead, power recovery
+     - +27.3 to +34.4
+     - 0
+     - +7.6 to +8.0 (FF)
+     -
+     -
+     -
+     - 45,782 to 46,328 routed
+   * - r20
+     - ``3830abf``
+     - whole sign-off of release 1.3, record renewed; mutants at seeds 2 and 3
+     - +36.6
+     - 0
+     - +7.1 (FF)
+     -
+     - 0
+     - 6,595
+     - 46,556 placed
+   * - r21
+     - ``3830abf``
+     - drc draws of seeds 1 to 40 on the layout of r20, clips only
+     -
+     -
+     -
+     -
+     -
+     -
+     -

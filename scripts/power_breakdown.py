@@ -33,6 +33,7 @@ FIGURE_TOLERANCE_MW = 1e-6
 PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 TIE_MASTER = re.compile(r"TIE(HI|LO)")
 SRAM_MASTER = re.compile(r"fakeram")
+SPARE_NAME = re.compile(r"spare_\d+_\d+$")
 
 KINDS = (
     ("sram",     "SRAMs"),
@@ -45,6 +46,7 @@ KINDS = (
     ("repair",   "repair buffers"),
     ("port",     "port buffers"),
     ("scan",     "scan-enable tree"),
+    ("spare",    "spare cells"),
     ("physical", "tie, fill, tap and decap"),
     ("logic",    "combinational logic"),
 )
@@ -305,7 +307,9 @@ def classify(design, table):
     kind = {}
     for name, row in table.items():
         master = row["master"]
-        if PHYSICAL_MASTER.match(master) or TIE_MASTER.match(master):
+        if SPARE_NAME.match(name):
+            kind[name] = "spare"
+        elif PHYSICAL_MASTER.match(master) or TIE_MASTER.match(master):
             kind[name] = "physical"
         elif SRAM_MASTER.match(master):
             kind[name] = "sram"
@@ -740,12 +744,23 @@ def main():
     print()
 
     # Sign-off groups next to the kinds
+    # Spare cells count where sign-off counts their masters
+    spare_group = {"clock": [], "sequential": [], "combinational": []}
+    for name, found in kind.items():
+        if found == "spare":
+            master = table[name]["master"]
+            if design.cells[master].gating or master.startswith("ICG"):
+                spare_group["clock"].append(table[name]["total"])
+            elif design.cells[master].sequential:
+                spare_group["sequential"].append(table[name]["total"])
+            else:
+                spare_group["combinational"].append(table[name]["total"])
     groups = (
-        ("clock", math.fsum(shares["gate"] + shares["tree"])),
-        ("sequential", math.fsum(table[name]["total"] for name in registers)),
+        ("clock", math.fsum(shares["gate"] + shares["tree"] + spare_group["clock"])),
+        ("sequential", math.fsum([table[name]["total"] for name in registers] + spare_group["sequential"])),
         ("macro", sram_power + fixed / 1e3),
-        ("combinational", math.fsum(value for key in ("hold", "repair", "port", "scan", "physical", "logic")
-                                    for value in shares[key])),
+        ("combinational", math.fsum([value for key in ("hold", "repair", "port", "scan", "physical", "logic")
+                                     for value in shares[key]] + spare_group["combinational"])),
     )
     print("Sign-off groups against the kinds (clock: gates and tree, sequential: registers)")
     print_rule(width)

@@ -11,39 +11,103 @@ bank pairs and two 256x32 reorder macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 1.2 (run r16). The recursion sits in
+The picture shows the routed block of release 1.3 (run r20). The recursion sits in
 the west and center, and the two macro rows lie on the north and south edges in the
 east, each bank's two macros facing each other across their channel. The pins stand
 where the pin plan puts them: samples, coefficients and tentative decisions in the
 middle of the west edge, decisions on the east edge, APB, clocks, resets and scan on
-the south edge. The 59 cells that the ECO of release 1.2 added are highlighted in the
-box at the bottom left, next to the APB pins.
+the south edge.
 
 ## Status
 
-The block is **signed off** and released as **1.2**. Release 1.2 is an ECO on the
-routed layout of release 1.1: a RESTART write of 1 also clears that port's
-STATUS.TAG_ERR, and ID reads revision 3. Its whole sign-off run with the release
-bars gave SIGNOFF PASS in a clean checkout of commit `73ddb37` (run r17), against
-the record of run r16 on the same layout, with the frozen check holding it to
-release 1.1, and the project's own checks passed. The pending list is empty.
+The block is **signed off** as **release 1.3**, a power release laid out again from
+its sources. The whole sign-off run of the full layout gave SIGNOFF PASS with the
+record renewed (run r20, commit `3830abf`), with the new goal of at most 65.0 mW met
+at 63.89 mW, and the project's own checks passed. The release run from a clean
+checkout follows in run r22. The pending list (`tb/pending`) holds no item.
 
-The RTL, constraints and scripts of release 1.1 stay as they are in `rtl/`,
-`constraints/` and `flow/`, so `make gds` still builds the full layout of the
-frozen RTL. The change is a patch in `eco/`, and `make eco` applies it to a copy
-and changes the routed layout of release 1.1 to match it (flow notes, section 2).
-The ECO layout is release 1.2.
+The sources in `rtl/`, `model/` and `tb/` hold the register change of release 1.2,
+which that release made as an ECO, and the power measures of release 1.3. The bench,
+its reference model and its case files are held to the locked copies of release 1.2.
+The ECO stage stays ready for the next ECO (flow notes, section 2).
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
-of the design review, and after the second (run r06) for DR-24: the select network
-no longer keeps flops for key bits that are constant by their place. The power grid
-was strengthened for DR-25, with M8 straps twice as dense. The pin plan was reviewed
-before its script was written (DR-26 to DR-33), and the register change of release
-1.2 before its RTL was written (DR-34 to DR-38). The outline stayed frozen: die
-198.969 x 125.856 um, core 194.886 x 121.500 um, derived in the specification,
-section 6. The survivor count stays at M = 8. The survivor count document, section
-5, gives the count, both readings of the sizing rule and the review of the change
-to M = 9.
+of the design review, and after the second (run r06) for DR-24. The power grid was
+strengthened for DR-25. The pin plan was reviewed before its script was written
+(DR-26 to DR-33), the register change of release 1.2 before its RTL was written
+(DR-34 to DR-38), and the bank clock gates of release 1.3 before theirs (DR-39 to
+DR-42). The outline stayed frozen: die 198.969 x 125.856 um, core 194.886 x 121.500
+um, derived in the specification, section 6. The survivor count stays at M = 8.
+
+## Release 1.3
+
+Release 1.3 brings the power at TT on the bench's workload from 72.37 mW (release
+1.2, run r18) to 63.89 mW (run r20), below the goal of 65.0 mW, with every other
+target held. The plan, its breakdown and the outcome of each measure are in the
+specification, section 8. The changes are:
+
+- a clock gate on each history bank pair, which passes only the clock edges at which
+  the pair is read or written, since each macro clock edge costs the same power in
+  the macros' timing views whether it accesses or not (specification, section 8.3);
+- power recovery after the repair on the global routes, with 15 ps of setup slack in
+  hand (flow notes, section 4);
+- 29 clusters of spare cells for metal-only ECOs, 493 cells with their tie cells,
+  about 1% of the cells, listed in `doc/spare_cells.csv` (flow notes, section 3).
+
+Taking the SRAM clocks higher in the tree, to save the SRAM inputs' hold buffers, was
+tried and taken out again: one buffer saved no power and two broke the clock tree
+check's 60 ps skew bound (run r19). The next table gives the power by group before
+and after. Power rests on the SRAMs' typical-only views and is an estimate.
+
+| Group | Release 1.2 (r18), mW | Release 1.3 (r20), mW |
+|---|---|---|
+| History macros (8) | 22.59 | 14.73 |
+| Reorder macros (2) | 5.66 | 5.65 |
+| Fixed power per macro (specification's figures) | 14.00 | 14.00 |
+| Registers | 13.32 | 13.36 |
+| Combinational logic | 10.86 | 10.68 |
+| Clock-tree buffers and gates | 2.97 | 2.95 |
+| Repair buffers | 1.74 | 1.39 |
+| Hold buffers | 1.15 (2,523) | 1.05 (2,267) |
+| Port buffers, scan enable, spare cells | 0.08 | 0.08 |
+| Total | 72.37 | 63.89 |
+| of it leakage | 1.40 | 1.37 |
+
+The next table gives the other figures against release 1.2 (runs r16 and r20). Setup
+at SS fell by 14.8 ps, which is slack spent for power and stays above 0.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Setup slack at SS, TT, FF (ps) | +51.4, +296.2, +338.9 | +36.6, +297.3, +341.7 |
+| Hold slack at SS, FF (ps) | +19.2, +8.6 | +26.6, +7.1 |
+| Shift setup at SS (ps) | +829.1 | +839.1 |
+| Clock slew at TT (ps) | 41.3 | 42.3 |
+| clk skew, insertion at SS (ps), own clock tree report | 23.3, 210.7 | 24.8, 197.1 |
+| IR drop VDD, VSS (%), an estimate | 1.15, 1.41 | 1.11, 1.32 |
+| Synthesized cells (ceiling 96,000) | 41,778 | 41,640 |
+| Placed cells | 47,163 | 46,556 |
+| SLVT share | 17.9% | 9.5% |
+| Wire length (um) | 298,639 | 292,040 |
+
+The record run ended (`runs/r20_record.txt`):
+
+    PASS  power        4 of 4 items passed, 1559 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 593 s
+    SIGNOFF PASS dfse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Each release rebuilds from its commit, in a clean checkout with an empty build
+folder, to the routed DEF whose SHA-256 is given:
+
+| Release | Commands | Routed DEF SHA-256 | Rebuilt in |
+|---|---|---|---|
+| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) | r11, r14 |
+| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) | r15 to r17 (ECO base) |
+| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) | r15 to r17 |
+| 1.3 | `make gds NUM_CORES=4` at the release commit | `a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8` (`build/layout/dfse_final.def`) | r20 |
+
+`make eco` needs the clone's history, since it rebuilds its start release from that
+release's commit, and it stops with a message in a shallow clone.
 
 ## Release 1.2
 
@@ -91,19 +155,9 @@ only mode shift times (run r16). The record run ended (`runs/r16_record.txt`):
     PASS  frozen       7 of 7 items passed, 158 s
     SIGNOFF PASS dfse_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Each release rebuilds from its commit, in a clean checkout with an empty build
-folder, to the routed DEF whose SHA-256 is given:
-
-| Release | Commands | Routed DEF SHA-256 | Rebuilt in |
-|---|---|---|---|
-| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) | r11, r14 |
-| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) | r15 to r17 (ECO base) |
-| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) | r15 to r17 |
-
-`make eco` needs the clone's history, since it rebuilds release 1.1 from commit
-`31878cc`, and it stops with a message in a shallow clone. `make eco-views` builds
-the views of release 1.2 in `build/eco/views`, checks them as `make check-views`
-does and holds the abstract's pins to those of release 1.1.
+`make eco-views` at commit `73ddb37` builds the views of release 1.2 in
+`build/eco/views`, checks them as `make check-views` does and holds the abstract's
+pins to those of release 1.1.
 
 ## Release 1.1
 
@@ -173,25 +227,26 @@ drop) are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +51.4 ps at SS, +296.2 at TT, +338.9 at FF (SRAM paths estimates) | r17, `73ddb37` | met |
-| Hold at SS and FF, 8 ps uncertainty | +19.2 ps at SS, +8.6 ps at FF | r17, `73ddb37` | met |
-| Mode shift at 10 ns | setup +829.1 ps, hold +8.6 ps | r17, `73ddb37` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.9 ps from the mean clock | r17, `73ddb37` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r17, `73ddb37` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r17, `73ddb37` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r17, `73ddb37` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r17, `73ddb37` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.1's | r17, `73ddb37` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r17, `73ddb37` | met |
-| SLVT at most 32% of cells | 17.9% | r17, `73ddb37` | met |
-| Clock slew at most 60 ps at TT | 41.3 ps, skew 23.3 ps at SS | r17, `73ddb37` | met |
-| Static IR drop at most 3% per rail | 1.15% VDD (8.1 mV), 1.41% VSS (9.9 mV), an estimate | r17, `73ddb37` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows drawn, one of the four that hold new cells, and the platform deck on the ECO region with no rule broken that release 1.1 keeps; lvs clean; release 1.1's layout: 197 of 260 windows over 40 draws | r17 `73ddb37`, r16 `116dfb1`, r13 `2e51f0e` | met where drawn; 63 windows never drawn on 1.1 |
-| About 48,000 placed cells | 41,778 synthesized from the patched RTL, 47,163 placed | r17, `73ddb37` | M = 8 kept |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages | r17, `73ddb37` | met |
-| ECO: frozen against release 1.1 | ports, pins, pin order, outline, clock tree and placement unchanged; 59 cells added, 21 removed, 0 resized, 0 moved, 149 nets rerouted | r17, `73ddb37` | met |
-| Coverage 90% of lines and branches | 100% lines, 100% branches | r17, `73ddb37` | met |
-| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20, on the RTL of release 1.2 | r17 `73ddb37`, r16 `116dfb1` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +36.6 ps at SS, +297.3 at TT, +341.7 at FF (SRAM paths estimates) | r20, `3830abf` | met |
+| Hold at SS and FF, 8 ps uncertainty | +26.6 ps at SS, +7.1 ps at FF | r20, `3830abf` | met |
+| Mode shift at 10 ns | setup +839.1 ps, hold +7.1 ps | r20, `3830abf` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 5.7 ps from the mean clock | r20, `3830abf` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r20, `3830abf` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r20, `3830abf` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r20, `3830abf` | met |
+| Power at most 65.0 mW at TT on the workload (goal of release 1.3) | 63.89 mW, against 72.37 mW for release 1.2 (r18), an estimate | r20, `3830abf` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r20, `3830abf` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.2's shape by shape | r20, `3830abf` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r20, `3830abf` | met |
+| SLVT at most 32% of cells | 9.5% | r20, `3830abf` | met |
+| Clock slew at most 60 ps at TT | 42.3 ps; own clock tree report: clk skew 24.8 ps, insertion 197.1 ps at SS | r20, `3830abf` | met |
+| Static IR drop at most 3% per rail | 1.11% VDD (7.8 mV), 1.32% VSS (9.3 mV), an estimate | r20, `3830abf` | met |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0; 202 of 260 windows drawn over seeds 1 to 40 (r21, clips only); lvs clean | r20, `3830abf`; r21 | met where drawn; 58 windows never drawn |
+| About 48,000 placed cells | 41,640 synthesized (ceiling 96,000; release 1.2 41,778), 46,556 placed | r20, `3830abf` | M = 8 kept |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r20, `3830abf` | met |
+| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, 0.002 mW | r20, `3830abf` | met |
+| Coverage 90% of lines and branches | 100% lines (598), 100% branches (192) | r20, `3830abf` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 | r20, `3830abf` | met |
 
 ## Open items and known weaknesses
 
@@ -199,29 +254,36 @@ drop) are estimates.
   (first synthesis count against 48,000) it gives M = 9, which a 14-level select
   would allow. M = 8 was kept on the basis of placed cells including the SRAM-input
   hold buffers (finding DR-15, survivor count document, section 5).
-- The static IR drop and power rest on the SRAMs' typical-only power views. Hold at
-  the SRAM data inputs rests on their typical-only timing views, so the flow repairs
-  those inputs with 10 ps more hold uncertainty than the sign-off constraints.
-- The drc check covers 52 of the die's 260 windows a run. Over 40 draws on the
-  release 1.1 layout the command drew 197 of the 260 windows, and the deck
-  passed on all of them (run r13). It never drew the other 63: the east column of
-  windows, the interiors of the macros and a few windows along the edges, which
-  hold few or no cells (run r13 lists them). ASAP7 has no LVS deck, so lvs traces
-  metal to the cells' pins and extracts no device.
-- On the ECO layout of release 1.2 the drc check drew one of the four windows that
-  hold the new cells, and three more seeds drew none of the other three (run r15).
-  The project's own region check stands in for them: the platform's DRC deck on the
-  box of the new cells in both layouts, failing on a rule that the ECO breaks and
-  release 1.1 does not. The ECO adds 10 markers of M4.S.5 (parallel run length of
-  M4), a rule that release 1.1 breaks 14 times in the same box and that sign-off
-  counts among those that stock blocks break (run r16).
+- The static IR drop and power rest on the SRAMs' typical-only power views. In those
+  views each macro draws 1.345 pJ on each clock edge, and sign-off adds the
+  specification's 1.5 or 1.0 mW for each macro on top, so the macros carry 34.39 of
+  the 63.89 mW (run r20). Glitch power is not counted. Hold at the SRAM data inputs
+  rests on their typical-only timing views, so the flow repairs those inputs with
+  10 ps more hold uncertainty than the sign-off constraints.
+- The bank clock gates save 8.2 mW on the bench's 3,271-cycle workload, in which
+  nothing is read before the schedule's third period, and 5.4 mW in steady state
+  (specification, section 8.3). No committed check looks at a gated clock in the
+  first cycles after a reset (DR-42); the bench and the four-state reset check pass
+  with the gates.
+- The drc check covers 52 of the die's 260 windows a run, and its deck passed on the
+  52 of seed 0 on the release 1.3 layout (run r20). Over seeds 1 to 40 it drew 202
+  of the 260 windows on that layout (77.7%), read from the clips alone with no deck
+  run (run r21). The 58 never drawn are the east column, the macro interiors and a
+  few edge windows, 54 of them also never drawn on release 1.1 (run r13, where 197
+  drawn windows passed the deck). ASAP7 has no LVS deck, so lvs traces metal to the
+  cells' pins and extracts no device.
+- Release 1.2 only: on its ECO layout the drc check drew one of the four windows
+  that hold the new cells, and the project's region check (the platform's deck on
+  the box of the new cells in both layouts) stood in for the others (runs r15 and
+  r16). `make signoff-eco` still runs it on an ECO layout.
 - The ECO stage serves changes that keep every register and its name. A patch that
   adds or removes a register would need the scan chains and the clock tree to take
   it, which the stage does not do (flow notes, section 2.1).
 - The design check allows at most 12 bench runs, so the directed cases of release
   1.2 run inside the runs `apb`, `tags` and `resets` rather than in runs of
-  their own. A `rst_n` pulse shorter than the specified 30 ns was not shown to
-  fail the bench (DR-37).
+  their own. A `rst_n` pulse shorter than the specified 30 ns is not shown to fail
+  the bench through the design: a scratch copy with the pulse cut to 5 and 8 ns
+  passed, and at 3 ns it failed only on its own APB scheduling (DR-37, run r20).
 - The layout flow repairs the scan inputs for hold against an input 25 ps earlier
   than sign-off's, because their routed wires from the scan pins to far chain heads
   gave up to 24 ps less hold than the global-route estimate. The value covers this
@@ -233,7 +295,9 @@ drop) are estimates.
   reads, a history bank enable stuck high while idle, and a merge flag's clear; at
   seeds 2 and 3 a merge flag's reset value, the history row valid's reset value, a
   removed duplicate's metric at 2043, a level compare that ignores the sign of a
-  level that never occurs, and a bank read enable while its data is unused.
+  level that never occurs, and a bank read enable while its data is unused. With the
+  bank clock gates, a bank enable stuck high also opens that pair's gate in idle
+  cycles, which costs power that the bench does not measure (run r20).
 - A fault in the duplicate compare that removes a survivor differing from one ahead
   only by 0 against +2 in one pair of its oldest decision is not seen at the ports.
   In 800,000 model symbols a channel chosen for it changed the outputs only where 15
@@ -252,7 +316,13 @@ drop) are estimates.
   the pins and the M9 straps clear.
 - The assertion that the internal resets change only at a clock edge reaches inside
   the design, which the sign-off bench may not do, so it runs in the bench's own
-  build (`tb/run.sh`, in CI) and not in the sign-off run.
+  build (`tb/run.sh`, in CI, on the sources of the release) and not in the sign-off
+  run.
+- The spare flops and clock gates are not dont_touch, since the tree builder stops on
+  such a flop. They survive because no step of the flow removes an unloaded
+  register or clock gate, and `make check-spares` fails on a missing spare. The
+  committed table `doc/spare_cells.csv` holds while the placement repeats, and `make
+  spare-table` must be run again after a change that moves the clusters.
 - equiv and rtl compare the netlist with scan_en at 0. The scan chains are checked
   by the project's own shift simulation, not by the sign-off command.
 
@@ -261,16 +331,16 @@ drop) are estimates.
 | Folder | Contents |
 |---|---|
 | `doc/` | the specification, interface, bank map, survivor count, design review, integration notes and flow notes |
-| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file, frozen |
-| `eco/` | the patches of release 1.2 (RTL, model and bench) and the ECO's layout script |
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `eco/` | the ECO stage's layout script, and the patches of an ECO while it is made |
 | `model/` | the bit-exact reference model and its own test |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench (held to the locked copies of release 1.2) and the pending list |
 | `sim/` | behavioural models of the two SRAM macros for simulation |
 | `constraints/` | the SDC by clock and interface, for modes func and shift |
-| `flow/` | flow settings and the floorplan, pin, power-grid, scan, placement, clock-tree and routing scripts |
+| `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare cell, placement, clock-tree and routing scripts |
 | `tools/` | the make include, synthesis script and tool notes (see `tools/README.rst`) |
 | `scripts/` | the release set-up and the project's own checks |
-| `signoff/` | the sign-off configurations (full layout and ECO), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (full layout and ECO, with the ECO's generated frozen table) and the locked limits |
 | `tests/` | test inputs (`tests/cases/`), fault patches and the own checks' test tops |
 | `runs/` | the runs table, run records, sign-off excerpts and the layout pictures |
 
@@ -283,16 +353,17 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 
 ## Building and testing
 
-    make synth place           # synthesis and the flow through detailed placement of the frozen RTL
-    make gds                   # clock tree, routing, fill and the merged GDS of the frozen RTL
-    make eco                   # release 1.2: release 1.1 rebuilt from its commit, and the ECO on it
-    make signoff               # the whole sign-off run on the ECO layout, then the own checks
+    make synth place           # synthesis and the flow through detailed placement
+    make gds                   # clock tree, routing, power recovery, fill and the merged GDS
+    make signoff               # the whole sign-off run on the layout of make gds, then the own checks
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
-    make signoff-base          # the whole sign-off run on the full layout of make gds
-    make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
-    make eco-views             # the ECO layout's views, checked, compared and held to release 1.1's pins
+    make power-breakdown       # power of the last sign-off run by kind of cell and by unit
     make checks                # the own checks alone, on the full layout
+    make spare-table           # the spare cell table of doc/ from the routed layout
+    make eco                   # an ECO on the routed layout of a start release (ECO_BASE_* variables)
+    make signoff-eco           # the sign-off run on the ECO layout, its own checks and region DRC
+    make eco-views             # the ECO layout's views, checked, compared and held to the start release's pins
     make check-pin-plan        # the pin plan against a copy with two bits swapped, and its table
     make port-distances        # distance from each pin to its port registers
     make integration-figures   # clock insertion, skew and reference arrival of the routed block
@@ -305,10 +376,9 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It installs its Debian packages, runs the bench on the frozen RTL, applies the
-patches of release 1.2 to a copy and runs its lint, model test and bench with
+It installs its Debian packages, runs the lock, design check and bench with
 coverage and mutants, the bench's own build with the assertion on the internal
-resets, the flow through
-placement with its gate, the own checks and their self-tests, the pin plan's check,
-the equivalence check of the placed netlist against the RTL and the early sign-off
-run, and ends with a line `ci: N passed, N failed`.
+resets, the flow through placement with its gate, the own checks (the spare table
+among them) and their self-tests, the pin plan's check, the equivalence check of the
+placed netlist against the RTL and the early sign-off run, and ends with a line
+`ci: N passed, N failed`.
