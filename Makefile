@@ -254,9 +254,9 @@ signoff-eco: eco
 # threads, at which the result repeats byte for byte. Another start is given
 # on the command line, for example
 #   make eco ECO_BASE_RELEASE=1.2 ECO_BASE_COMMIT=<commit> ECO_BASE_DEF_SHA=<SHA-256>
-ECO_BASE_RELEASE ?= 1.1
-ECO_BASE_COMMIT  ?= 31878cc7e598ece877266fc5dab34c660fc338c7
-ECO_BASE_DEF_SHA ?= 028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b
+ECO_BASE_RELEASE ?= 1.3
+ECO_BASE_COMMIT  ?= 6efddfac31c1cad38017bb9b0fc2c9b11990be40
+ECO_BASE_DEF_SHA ?= a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8
 ECO_CORES        := 4
 
 ECO_DIR          := $(BUILD)/eco

@@ -40,13 +40,15 @@ with the report ``build/eco/report.txt``.
 
 The stage assumes the following.
 
-- The clone holds the history of the start release, by default release 1.1
-  (commit 31878cc). The stage rebuilds that release from its commit in ``build/eco/base``, with that commit's own
-  scripts, and stops before any edit unless the routed DEF has the release's
-  SHA-256 (028af9c8...0c0b at 4 threads). A shallow clone stops with a message that
-  asks for the full history. Another start release is given on the make command
-  line by ``ECO_BASE_RELEASE`` (its name in messages), ``ECO_BASE_COMMIT`` and
-  ``ECO_BASE_DEF_SHA``.
+- The clone holds the history of the start release, by default release 1.3
+  (commit 6efddfa). The stage rebuilds that release from its commit in
+  ``build/eco/base``, with that commit's own scripts, and stops before any edit
+  unless the routed DEF has the release's SHA-256 (a8fbb84b...08e8 at 4 threads). A
+  shallow clone stops with a message that asks for the full history. Another start
+  release is given on the make command line by ``ECO_BASE_RELEASE`` (its name in
+  messages), ``ECO_BASE_COMMIT`` and ``ECO_BASE_DEF_SHA``. Release 1.2 was made
+  from release 1.1 (commit 31878cc, 028af9c8...0c0b) with the patches of commit
+  73ddb37.
 - The patches change the function of registers and outputs only. Registers keep
   their names, and none is added or removed, so that the start and the new netlist
   pair register by register. A patch that adds a register needs the scan chain and
