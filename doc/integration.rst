@@ -13,17 +13,28 @@ east. The APB, scan, clock and reset pins are on the south edge.
 The ports and their function are specified in the interface specification, and the
 detector itself in the detector specification.
 
-Every figure names the run that made it. Release 1.2, which is handed off, is an
-ECO on the routed layout of release 1.1 that changes the register interface only
-(section 10). Its layout keeps the pins, outline, placement and clock tree of
-release 1.1, so the figures of sections 2 to 8 hold for it unless a section gives
-its own, as run r16 found. Run r12 is the sign-off run of the routed layout of
-release 1.1, and its clock figures were measured on
-that layout with ``scripts/integration_figures.tcl``. Run r14 rebuilt the same layout
-from a clean checkout for release 1.1, signed it off with the release bars and wrote
-the views. Release 1.0 (runs r08 and r11) had the same outline, macros and grid, with
-the pins where the pin placer left them.
-Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure names the run that made it. Release 1.3, which is handed off, is a
+full layout again. Its function is that of release 1.2, the register change of
+section 10 included. Three changes were made for power and for later ECOs:
+
+- a clock gate on each of the four history bank pairs (detector specification,
+  section 8.3),
+- power recovery on the global routes,
+- 29 clusters of spare cells for metal-only ECOs (section 2.4).
+
+The block draws 63.89 mW at TT on the bench's workload (run r20, an estimate),
+against 72.37 mW for release 1.2 (run r18).
+
+The pins, outline, macro places and power grid are those of release 1.2, which
+kept those of release 1.1. Placement, clock tree and routing are new, so the
+figures of sections 2 to 8 are given again for release 1.3. Run r20 is the
+sign-off run of the release 1.3 layout, with the record renewed, and its clock
+figures were measured on that layout with ``scripts/integration_figures.tcl``. A
+release run will build the same sources from a clean checkout of release 1.3
+(README, Release 1.3). Release 1.2's power was measured by run r18 on the ECO
+layout of run r16. Release 1.0 (runs r08 and r11) had the same outline, macros and
+grid, with the pins where the pin placer left them. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 2 Outline and pins
 ==================
@@ -61,7 +72,9 @@ The next table gives the plan. Coordinates are measured along the edge from the 
 south-west corner, y on the west and east edges and x on the south edge, so that pin
 ``i`` of a group lies at the first coordinate plus ``i`` times the pitch. The layout
 places every pin there, and the floorplan check and the views check hold the placed
-layout and the abstract to it (run r12).
+layout and the abstract to it (run r20). The abstract's 212 pins equal those of
+release 1.2 shape by shape (``scripts/lef_pins_compare.py`` against the views of
+release 1.2, run r20).
 
 .. include:: pin_plan.rst
 
@@ -69,32 +82,37 @@ The port registers of the samples, coefficients, tentative decisions, decisions 
 APB read data lie within the fences named in the table, which run from 1 um to 6 um
 into the core along their pins. The next table gives the Manhattan distance from each
 pin to its port registers on the routed layout, by interface, from ``make
-port-distances`` (run r12, against release 1.0's run r08).
+port-distances`` (run r20, against release 1.0's run r08). The registers are
+counted on the layout of run r20.
 
 ===================  =========  =========  ========  =========  ========
-Interface            Registers  Worst r08  Mean r08  Worst r12  Mean r12
+Interface            Registers  Worst r08  Mean r08  Worst r20  Mean r20
 ===================  =========  =========  ========  =========  ========
-Samples              36         210.6      100.3     16.2       9.7
-Coefficients         38         186.6      176.5     20.6       13.6
-Tentative decisions  16         185.0      130.1     12.0       9.0
-Decisions            16         18.0       14.0      14.4       9.9
-APB read data        32         15.6       10.0      7.2        5.4
-APB write data       24         48.6       38.6      29.3       24.4
-APB controls         4          39.8       21.1      28.3       25.4
-Scan outputs         9          129.8      54.0      127.0      49.2
-All                  175        210.6      82.5      127.0      14.1
+Samples              36         210.6      100.3     20.5       10.8
+Coefficients         38         186.6      176.5     21.8       12.8
+Tentative decisions  16         185.0      130.1     13.9       9.3
+Decisions            16         18.0       14.0      11.7       9.1
+APB read data        32         15.6       10.0      8.2        5.6
+APB write data       24         48.6       38.6      29.8       25.2
+APB controls         3          39.8       21.1      26.0       25.0
+Scan outputs         9          129.8      54.0      109.6      46.0
+All                  174        210.6      82.5      109.6      14.1
 ===================  =========  =========  ========  =========  ========
 
-Distances are in um. The APB write data, controls and scan outputs have no fence:
-the first two reach registers of the register block through its decoding, and the
-scan outputs leave from the last flop of each chain, wherever the stitch ends it.
+Distances are in um. Run r08 counted four registers behind the APB controls and
+175 in all. ``make port-distances`` reports each pin group on its own, and the mean
+of an interface is that of its groups, weighted by their register counts. The APB
+write data, controls and scan outputs have no fence: the first two reach registers
+of the register block through its decoding, and the scan outputs leave from the
+last flop of each chain, wherever the stitch ends it.
 
 2.3 Macros and keep-outs
 ------------------------
 
 The ten SRAM macros stand in two rows, flush with the north and south core edges, in
 the east of the block. The next table gives their places on the routed layout of run
-r12, which are those of release 1.0. The instances are those of the bank map.
+r20, which are those of releases 1.0 to 1.2. The instances are those of the bank
+map.
 
 ========================================  ======  ======================================
 Instance                                  Orient  Box (um)
@@ -121,6 +139,25 @@ block and are its own.
 The level above sees the block through its abstract (section 8). It routes to the
 block's pins from the die edge, never across the block, and meets the supply on the
 M9 straps.
+
+2.4 Spare cells
+---------------
+
+The layout contains 29 clusters of spare cells, so that a later ECO can be made in
+metal alone. They hold 464 spare cells and 29 tie cells, 493 cells in all. Each
+cluster has 16 spares (inverters, buffers, NAND, NOR, AOI and OAI gates, an AO22 as
+the mux, a scan flop and a clock gate) and a tie cell. The flow notes, section 3,
+list them by master. The clusters were placed after the first global placement,
+more of them where the logic is dense and none over the SRAMs, and are fixed.
+
+Every input of a cluster, the clock pins of its flop and clock gate included, is
+tied low to the cluster's own tie cell, and every output is left open. The spare
+flops and clock gates are therefore on no scan chain and no clock tree, and the
+counts of sections 4 and 6 leave them out. Together the spares draw 0.002 mW on the
+workload (run r20). ``doc/spare_cells.csv`` gives the centre of each cluster in
+block coordinates and its cells by master. Most clusters lie west of the macros.
+Of the eleven in the east, nine stand in the channel between the two macro rows,
+one between the two macros of bank 1 and one east of ``u_reorder.u_buf1.u_mem``.
 
 3 Power
 =======
@@ -164,20 +201,73 @@ SRAMs' typical-only power views and are estimates.
 =====  ==================  ============  ===========================  ======
 Rail   Block drop          Limit         Left to the level above      Run
 =====  ==================  ============  ===========================  ======
-VDD    1.15% (8.1 mV)      3% (21 mV)    1.85 points (12.9 mV)        r12
-VSS    1.41% (9.9 mV)      3% (21 mV)    1.59 points (11.1 mV)        r12
+VDD    1.11% (7.77 mV)     3% (21 mV)    1.89 points (13.23 mV)       r20
+VSS    1.32% (9.25 mV)     3% (21 mV)    1.68 points (11.75 mV)       r20
 =====  ==================  ============  ===========================  ======
 
-The block draws 72.4 mW at that workload (run r12, an estimate). Each 256x64 macro is
-counted at 1.5 mW and each 256x32 macro at 1.0 mW.
+The worst drop on VDD is at a hold buffer at (158.49, 97.47) um, and on VSS at
+``u_reorder.u_buf0.u_mem``, at (182.71, 102.84) um. Release 1.2 had 1.15% and 1.41%
+(run r16), so the share left to the level above has grown on both rails.
+
+The block draws 63.89 mW at that workload (run r20, an estimate), 8.48 mW (11.7%)
+less than release 1.2's 72.37 mW (run r18). Leakage is 1.37 mW of it. Each 256x64
+macro is counted with a fixed 1.5 mW and each 256x32 macro with 1.0 mW, on top of
+its timing model's power. The next table gives the power by kind of cell in mW, for
+release 1.2 (run r18) and release 1.3 (run r20), as ``make power-breakdown`` groups
+the sign-off power report. The cells are counted on the layout of run r20.
+
+================================  ======  ===========  ===========
+Kind                              Cells   Release 1.2  Release 1.3
+================================  ======  ===========  ===========
+History macros                    8       22.59        14.73
+Reorder macros                    2       5.66         5.65
+Fixed power per macro             10      14.00        14.00
+Registers                         7,264   13.32        13.36
+Combinational logic               34,062  10.86        10.68
+Clock-tree buffers                215     2.97         2.94
+Repair buffers                    1,789   1.74         1.39
+Hold buffers                      2,267   1.15         1.05
+Port buffers and clock gates      193     0.08         0.09
+Spare cells                       464     none         0.00
+Total                                     72.37        63.89
+================================  ======  ===========  ===========
+
+The bank clock gates save 7.86 mW in the history macros, more than in steady state,
+because the workload leaves the pairs idle for a larger share of its cycles
+(detector specification, section 8.3). The standard cells draw 29.51 mW against
+30.12 mW, mostly because fewer repair and hold buffers were needed.
+
+The next table gives the power of the registers and combinational logic by unit, in
+mW. Each combinational cell is counted with the unit of the nearest register or
+macro that it feeds. Release 1.2's figures are those of the detector
+specification, section 8.1 (run r18), and the registers are counted on the layout
+of run r20.
+
+===============  =========  ===========  ===========
+Unit             Registers  Release 1.2  Release 1.3
+===============  =========  ===========  ===========
+u_extend         1,880      9.68         9.67
+u_path           2,285      6.32         6.35
+u_select         1,551      6.06         5.93
+u_history        280        0.92         0.88
+u_ingress        216        0.66         0.67
+u_coef           806        0.22         0.21
+u_reorder        70         0.16         0.16
+u_traceback      53         0.09         0.10
+Others           123        0.07         0.07
+===============  =========  ===========  ===========
 
 4 Clocks
 ========
 
 The block has two clocks, ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, which are
 asynchronous to each other. Each has its own tree from its pin on the south edge. The
-``clk`` tree reaches 7,187 registers and the clock pins of the ten SRAMs, which hang
-on leaf buffers of their own. The ``pclk`` tree reaches 77 registers.
+``clk`` tree reaches 7,187 registers and the clock pins of the ten SRAMs. The eight
+history macros are clocked through the clock gates of their bank pairs, each of
+which drives its two macros through a tree buffer, and the two reorder
+macros hang on leaf buffers of their own. The block has 12 clock gates, eight in the
+coefficient file and four on the history banks, with ``scan_en`` at their test
+enable. The ``pclk`` tree reaches 77 registers.
 
 The figures below were measured on the routed layout with the SDC of mode func and
 parasitics extracted from the layout, one corner per tool run. Each arrival is taken
@@ -186,27 +276,28 @@ driving cell of the constraints is left off, as it is for the timing models, so 
 arrivals count from an ideal edge at the clock pin. A slower edge from the level above
 adds to them.
 
-The next table gives the insertion delay of ``clk`` in ps (run r12).
+The next table gives the insertion delay of ``clk`` in ps (run r20). The SRAM
+clocks are taken at the macros' pins, behind the bank clock gates.
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     7187   148.7  152.8  164.2
-SS      SRAM clocks   10     151.4  168.9  172.4
-TT      registers     7187   110.0  113.5  122.9
-TT      SRAM clocks   10     112.4  123.9  127.2
-FF      registers     7187   87.0   91.3   99.4
-FF      SRAM clocks   10     90.1   98.4   102.5
+SS      registers     7187   138.7  145.4  156.1
+SS      SRAM clocks   10     153.3  159.5  162.5
+TT      registers     7187   102.5  108.5  116.9
+TT      SRAM clocks   10     113.6  118.7  121.3
+FF      registers     7187   82.0   87.9   95.2
+FF      SRAM clocks   10     91.5   95.9   98.8
 ======  ============  =====  =====  =====  =====
 
-The next table gives the insertion delay of ``pclk`` in ps (run r12).
+The next table gives the insertion delay of ``pclk`` in ps (run r20).
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     77     21.2   21.8   22.4
-TT      registers     77     16.3   17.1   17.7
-FF      registers     77     13.7   14.5   15.2
+SS      registers     77     21.4   21.9   22.2
+TT      registers     77     16.5   17.2   17.5
+FF      registers     77     13.8   14.6   15.0
 ======  ============  =====  =====  =====  =====
 
 The port delays of the constraints refer to the clock at one register whose arrival
@@ -214,28 +305,49 @@ lies near the mean arrival of its clock's registers. The port budgets (400 ps on
 sample and coefficient inputs, 450 ps on the tentative decisions, 500 ps on the final
 decisions and 4 ns on the APB) therefore count from that arrival. The next table gives
 the skew of each tree and the arrival at the register chosen in each run, in ps
-(run r12).
+(run r20).
 
 =====  ======  ===============  ===============  =========
 Clock  Corner  Skew, registers  Skew, all sinks  Reference
 =====  ======  ===============  ===============  =========
-clk    SS      15.4             23.7             152.8
-clk    TT      12.8             17.1             113.5
-clk    FF      12.3             15.5             91.3
-pclk   SS      1.1              1.1              21.8
-pclk   TT      1.4              1.4              17.1
-pclk   FF      1.5              1.5              14.5
+clk    SS      17.4             23.8             145.4
+clk    TT      14.4             18.7             108.5
+clk    FF      13.1             16.8             87.9
+pclk   SS      0.8              0.8              21.9
+pclk   TT      1.1              1.1              17.2
+pclk   FF      1.2              1.2              14.6
 =====  ======  ===============  ===============  =========
+
+Sign-off's clock check bounds how far the arrival at each port register may lie
+from the clock's mean arrival. In run r20 the worst port register was 5.7 ps from
+it on ``clk`` (122 registers, limit 50 ps) and 0.5 ps on ``pclk`` (69 registers,
+limit 500 ps), both at SS. The clock slew was at most 42.3 ps at TT, against a
+limit of 60 ps.
 
 The level above must deliver ``clk`` to the block's pin earlier than to its own
 registers at the equalizer and PCS interfaces, by the block's mean register arrival
-(152.8 ps at SS, 113.5 ps at TT and 91.3 ps at FF). Any difference between the two
+(145.4 ps at SS, 108.5 ps at TT and 87.9 ps at FF). Any difference between the two
 comes out of the port budgets, at every corner. The same holds for ``pclk`` against
 the APB master, where the 4 ns budgets leave far more room. The two clocks need no
 balance between them. The timing models give each tree's insertion as a function of
 the slew at the pin (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
 and ``pclk``), which a tree builder of the level above can take as the pin's own
 delay.
+
+The next table gives the worst slack of each mode and corner over all timed paths,
+the ports included, in ps (run r20). Paths through the SRAMs rest on their
+typical-only timing views.
+
+=====  ======  ======  =====
+Mode   Corner  Setup   Hold
+=====  ======  ======  =====
+func   SS      +36.6   +26.6
+func   TT      +297.3  +15.8
+func   FF      +341.7  +7.1
+shift  SS      +839.1  +26.6
+shift  TT      +889.4  +15.8
+shift  FF      +915.5  +7.1
+=====  ======  ======  =====
 
 5 Resets
 ========
@@ -277,15 +389,24 @@ lost. One raised while ``presetn`` is low sets its STATUS bit after the release.
 write to CTRL or RESTART holds ``pready`` low until the clk domain has taken it, so
 such a write completes only while ``clk`` runs.
 
+The clock gates of the history banks take their enable from a register without
+reset, which is loaded at every clk edge. After power-up with ``rst_n`` low, the
+gated macro clocks are unknown up to the fifth clk edge and low from the sixth on
+(detector specification, section 8.3), and a simulation of the level above will
+show them so.
+
 6 Scan
 ======
 
 Every flop is a scan flop except the first two stages of each reset synchronizer,
 which have an asynchronous clear and are on no chain. The 7,258 scan flops are
 stitched by location into nine chains. ``scan_en`` high shifts every chain and opens
-every clock gate. Shift runs at 100 MHz on both clocks, with both resets released.
+every clock gate, the four bank gates of the history macros included. The spare
+flops of section 2.4 are on no chain. Shift runs at 100 MHz on both clocks, with
+both resets released.
 
-The next table gives the chains as traced on the routed netlist of run r12.
+The next table gives the chains of the routed netlist of run r20, as the project's
+scan shift check found them.
 
 =====  =====  =====  =================  ==================  =================
 Chain  Flops  Clock  Scan in            Scan out            Data at scan out
@@ -391,33 +512,32 @@ views at every corner, and figures that use it are estimates.
 
 ``make check-views`` checks the views: the pins of the abstract and of each model
 against the netlist, each pin of the abstract at its place in the pin plan, the
-supply pins against the layout's M9 straps, no obstruction
-over a pin or its way out, and each model's clock-to-output falling from SS to TT
-to FF. ``make compare-views`` times a few port arcs of each model against the routed
-block at the same corner. The next table gives some of them at SS in ps (run r14).
-The setup and hold figures agree within 0.1 ps, and the block's output delays differ
-from the model's by the 5% derate only.
+supply pins against the layout's M9 straps, no obstruction over a pin or its way
+out, and each model's clock-to-output falling from SS to TT to FF. It also requires
+eight damaged copies of the views to fail (a pin missing, two pins swapped, a
+supply pin missing, a strap moved, an obstruction over a pin, a model missing and
+two models out of corner order), and in run r20 all eight did. ``make
+compare-views`` times a few port arcs of each model against the routed block at the
+same corner. The next table gives some of them at SS in ps (run r20). The setup and
+hold figures agree within 0.1 ps, and the block's output delays differ from the
+model's by the 5% derate only.
 
 ============  ==============  =====  =====  ====================
 Port          Arc             Model  Block  Block without derate
 ============  ==============  =====  =====  ====================
-smp_data[0]   setup, hold     -19.3  -19.3  -32.2
-                              80.8   80.8   67.5
-paddr[2]      setup, hold     368.8  368.8  350.0
-                              -55.7  -55.7  -61.3
-dec_valid     latest output   328.9  345.1  328.7
-tdec_data[0]  latest output   293.7  308.1  293.5
-scan_out[0]   latest output   302.6  317.4  302.3
+smp_data[0]   setup, hold     -26.4  -26.4  -38.0
+                              87.9   87.9   75.7
+paddr[2]      setup, hold     305.4  305.3  289.7
+                              -40.2  -40.2  -45.1
+dec_valid     latest output   309.4  324.8  309.3
+tdec_data[0]  latest output   297.9  312.6  297.7
+scan_out[0]   latest output   307.6  322.6  307.2
               (mode shift)
 ============  ==============  =====  =====  ====================
 
-For release 1.2, ``make eco-views`` writes the same views of the ECO layout into
-``build/eco/views``, checks them with the same damaged copies and compares them with
-the block. The abstract's 212 pins equal those of release 1.1 shape by shape, and a
-copy with two pins swapped fails that comparison. The arcs of the table above are
-unchanged but those of the APB inputs, which now also feed the new cells of the
-RESTART clear: ``paddr[2]`` at SS has 370.0 ps of setup and -60.9 ps of hold in the
-model, against 368.8 and -55.7 ps in release 1.1 (run r15).
+The abstract of release 1.3 has the pins of release 1.2, shape by shape (section
+2.2). The timing models are new, and every arc of the table differs from release
+1.2's, so the level above must take the models of release 1.3.
 
 9 Known limitations
 ===================
@@ -429,21 +549,28 @@ README, as they bear on the chip.
   sizing rule would give 9, which the select network would also allow. The survivor
   count document, section 5, gives both readings.
 - The static drop of section 3.2 and the power rest on the SRAMs' typical-only power
-  views. Hold at the SRAM data inputs rests on their typical-only timing views, so
-  the flow repairs those inputs against 10 ps more hold uncertainty than the
-  constraints hold.
-- The DRC check runs on 52 of the die's 260 windows a run. Over 40 draws it reached
-  197 windows and passed on all of them (run r13); the other 63, over the macros,
-  along the east column and at a few edges, hold few or no logic cells and were
-  never drawn. On the ECO layout of release 1.2 it drew one of the four windows
-  that hold the new cells, and the platform's deck on the box of the new cells
-  found no rule broken that release 1.1 does not break (runs r15 and r16). ASAP7 has no LVS deck, so LVS traced the metal to
-  the cells' pins and extracted no device.
+  views and are estimates. Hold at the SRAM data inputs rests on their typical-only
+  timing views, so the flow repairs those inputs against 10 ps more hold
+  uncertainty than the constraints hold.
+- The DRC check runs on 52 of the die's 260 windows a run. On the release 1.3
+  layout the deck at the default draw passed with no violation outside the rules
+  that stock blocks break too (run r20). The draws of seeds 1 to 40 reach 202
+  windows, counted from their clips with no deck run, and 58 windows were never
+  drawn, against 63 on release 1.1 (run r13). They lie over the macros, along the
+  east column and at a few edges, and hold few or no logic cells.
+  ``runs/r21_drc_windows.txt`` lists them. ASAP7 has no LVS deck, so LVS traced the
+  metal to the cells' pins and extracted no device.
 - A few faults of the RTL change nothing at the ports, by reasoning and not by proof
   (run r09), so the bench cannot catch them: enables of the reorder and history
   macros that read or write where nothing uses the data, the reset values of a merge
   flag and of the history row valid, a removed duplicate's saturated metric, and a
-  level compare for a level that never occurs.
+  level compare for a level that never occurs. With the bank clock gates, a history
+  bank enable stuck high also holds that pair's gate open in idle cycles, which
+  costs power only. The mutants that survived sign-off in run r20 (a reorder write
+  enable and a history bank enable stuck high, and a merge flag's clear) change
+  nothing at the ports by the same reasoning.
+- No check looks at a gated macro clock in the first cycles after a reset. The
+  bench and the project's four-state reset check pass with the gates.
 - A fault in the duplicate compare that removes a survivor differing from the one
   ahead only by 0 against +2 in one pair of its oldest decision is not seen at the
   ports in any case searched. The fault that keeps an exact duplicate is caught by a
@@ -463,8 +590,9 @@ README, as they bear on the chip.
 
 Release 1.2 changes the register interface and nothing else. The clk-domain logic,
 the latencies, the pins, the outline and the timing views' arcs are those of release
-1.1. The next table gives the change, which the interface specification, section 6,
-specifies in full.
+1.1. Release 1.3 keeps the change unaltered, and its ID register still reads
+0xDF5E0803 (revision 3). The next table gives the change, which the interface
+specification, section 6, specifies in full.
 
 ==========  ======================  ==================================================
 Register    Release 1.1             Release 1.2
