@@ -204,8 +204,10 @@ floorplan and scan, scan shift    a scan flop or clock gate named ``spare_N_M``
                                   and not on ``scan_en``. A flop so named on a real
                                   clock still fails (``floorplan_bad_spare.def``,
                                   ``scan_bad_spare.v`` in ``tests/cases``)
-constant flops                    ``spare_*`` in the allowance file, since every
-                                  input of a spare flop is tied low
+constant flops                    ``spare_*`` in an allowance file of its own,
+                                  read only for netlists of the layout, since
+                                  every input of a spare flop is tied low and
+                                  synthesis never sees them
 ================================  ==============================================
 
 3.5 Table

@@ -489,7 +489,7 @@ def read_allowances(path):
         fields = stripped.split(None, 1)
         if len(fields) < 2:
             raise CheckError(f"{path}:{number}: pattern '{fields[0]}' has no reason")
-        allowances.append((fields[0], fields[1], number))
+        allowances.append((fields[0], fields[1], f"{path.name}:{number}"))
     return allowances
 
 
@@ -512,7 +512,7 @@ def report(found, allowances, netlist_path):
             print(f"  ok    {flop}: {found[flop]}, allowed: {reason}")
     for pattern, _, number in allowances:
         if number not in used:
-            print(f"  FAIL  allowance '{pattern}' (line {number}) matches no such flop")
+            print(f"  FAIL  allowance '{pattern}' ({number}) matches no such flop")
             failures += 1
     print(f"constant flops: {len(found)} found in {netlist_path}, {refused} not allowed")
     return failures
@@ -546,6 +546,8 @@ def main():
     parser = argparse.ArgumentParser(description="List flops whose next state is constant or their own state.")
     parser.add_argument("netlist", type=Path, nargs="?")
     parser.add_argument("--allowed", type=Path, default=ROOT / "tests" / "cases" / "constant_flops_allowed.txt")
+    parser.add_argument("--also-allowed", type=Path, action="append", default=[],
+                        help="a further allowance file, such as that of the layout's spare flops")
     parser.add_argument("--lib", type=Path, action="append", default=[], help="Liberty file, once for each")
     parser.add_argument("--top", default=TOP)
     parser.add_argument("--self-test", action="store_true")
@@ -559,7 +561,7 @@ def main():
             return self_test(cells)
         if arguments.netlist is None:
             raise CheckError("no netlist given")
-        allowances = read_allowances(arguments.allowed)
+        allowances = [item for path in [arguments.allowed, *arguments.also_allowed] for item in read_allowances(path)]
         design = Design(arguments.netlist, cells, arguments.top)
         found = design.judge()
     except CheckError as error:
