@@ -256,7 +256,7 @@ signoff-eco: eco
 # on the command line, for example
 #   make eco ECO_BASE_RELEASE=1.2 ECO_BASE_COMMIT=<commit> ECO_BASE_DEF_SHA=<SHA-256>
 ECO_BASE_RELEASE ?= 1.3
-ECO_BASE_COMMIT  ?= 6efddfac31c1cad38017bb9b0fc2c9b11990be40
+ECO_BASE_COMMIT  ?= f5e1b6775d5ac465752a6b3bb59df6eb3a395be0
 ECO_BASE_DEF_SHA ?= a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8
 ECO_CORES        := 4
 

@@ -41,7 +41,7 @@ with the report ``build/eco/report.txt``.
 The stage assumes the following.
 
 - The clone holds the history of the start release, by default release 1.3
-  (commit 6efddfa). The stage rebuilds that release from its commit in
+  (commit f5e1b67). The stage rebuilds that release from its commit in
   ``build/eco/base``, with that commit's own scripts, and stops before any edit
   unless the routed DEF has the release's SHA-256 (a8fbb84b...08e8 at 4 threads). A
   shallow clone stops with a message that asks for the full history. Another start
