@@ -29,9 +29,10 @@ The pins, outline, macro places and power grid are those of release 1.2, which
 kept those of release 1.1. Placement, clock tree and routing are new, so the
 figures of sections 2 to 8 are given again for release 1.3. Run r20 is the
 sign-off run of the release 1.3 layout, with the record renewed, and its clock
-figures were measured on that layout with ``scripts/integration_figures.tcl``. A
-release run will build the same sources from a clean checkout of release 1.3
-(README, Release 1.3). Release 1.2's power was measured by run r18 on the ECO
+figures were measured on that layout with ``scripts/integration_figures.tcl``. Run
+r22 built the same sources from a clean checkout of release 1.3 (commit f5e1b67),
+gave the same routed DEF, passed the release bars against the record of run r20
+and wrote the views. Release 1.2's power was measured by run r18 on the ECO
 layout of run r16. Release 1.0 (runs r08 and r11) had the same outline, macros and
 grid, with the pins where the pin placer left them. Figures that rest on the SRAMs'
 typical-only views are estimates.

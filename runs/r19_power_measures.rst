@@ -77,6 +77,26 @@ because the repair after the tree trades threshold against size differently each
 time. Leakage at TT is about 1.4 mW in every trial, so the share matters little to
 power at TT.
 
+Margins
+=======
+
+The sign-off uncertainties, derates, corners, period and port budgets did not
+change. The next table gives the flow's own margins.
+
+==============================  ==========  ==========  ====================================
+Margin                          Release     Release     Reason
+                                1.2         1.3
+==============================  ==========  ==========  ====================================
+Hold margin of repair           10 ps       10 ps       unchanged
+SRAM clock pins, hold           18 ps       18 ps       unchanged, typical-only SRAM views
+uncertainty in repair
+Scan inputs, earlier arrival    25 ps       25 ps       unchanged
+in repair
+Setup margin of repair          0 ps        0 ps        unchanged
+Setup kept by power recovery                15 ps       new: sign-off has read 8 to 34 ps
+                                                        more than the global routes
+==============================  ==========  ==========  ====================================
+
 Not tried
 =========
 

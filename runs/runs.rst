@@ -234,3 +234,13 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r22
+     - ``f5e1b67``
+     - clean checkout, release bars, views of release 1.3
+     - +36.6
+     - 0
+     - +7.1 (FF)
+     -
+     - 0
+     - 6,595
+     - 46,556 placed

@@ -20,11 +20,12 @@ the south edge.
 
 ## Status
 
-The block is **signed off** as **release 1.3**, a power release laid out again from
-its sources. The whole sign-off run of the full layout gave SIGNOFF PASS with the
-record renewed (run r20, commit `3830abf`), with the new goal of at most 65.0 mW met
-at 63.89 mW, and the project's own checks passed. The release run from a clean
-checkout follows in run r22. The pending list (`tb/pending`) holds no item.
+The block is **signed off** as **release 1.3**, commit `f5e1b67`, a power release
+laid out again from its sources. Its whole sign-off run with the release bars gave
+SIGNOFF PASS in a clean checkout of that commit (run r22), against the record of
+run r20 (commit `3830abf`) on the same routed DEF, with the new goal of at most
+65.0 mW met at 63.89 mW, and the project's own checks passed. The pending list
+(`tb/pending`) holds no item.
 
 The sources in `rtl/`, `model/` and `tb/` hold the register change of release 1.2,
 which that release made as an ECO, and the power measures of release 1.3. The bench,
@@ -89,12 +90,17 @@ at SS fell by 14.8 ps, which is slack spent for power and stays above 0.
 | SLVT share | 17.9% | 9.5% |
 | Wire length (um) | 298,639 | 292,040 |
 
-The record run ended (`runs/r20_record.txt`):
+The release run ended (`runs/r22_release.txt`):
 
-    PASS  power        4 of 4 items passed, 1559 s
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       3 of 3 items passed, 593 s
-    SIGNOFF PASS dfse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  faults       3 of 3 items passed, 428 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dfse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+`make views` in the same checkout built the hand-off views, `make check-views`
+caught each of its eight damaged copies, `make compare-views` compared the models
+with the block, and the abstract's 212 pins equal those of release 1.2 shape by
+shape (run r22). `make eco` now starts from release 1.3 (flow notes, section 2).
 
 Each release rebuilds from its commit, in a clean checkout with an empty build
 folder, to the routed DEF whose SHA-256 is given:
@@ -104,7 +110,7 @@ folder, to the routed DEF whose SHA-256 is given:
 | 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) | r11, r14 |
 | 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) | r15 to r17 (ECO base) |
 | 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) | r15 to r17 |
-| 1.3 | `make gds NUM_CORES=4` at the release commit | `a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8` (`build/layout/dfse_final.def`) | r20 |
+| 1.3 | `git checkout f5e1b67 && make gds NUM_CORES=4` | `a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8` (`build/layout/dfse_final.def`) | r20, r22 |
 
 `make eco` needs the clone's history, since it rebuilds its start release from that
 release's commit, and it stops with a message in a shallow clone.
@@ -227,26 +233,26 @@ drop) are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +36.6 ps at SS, +297.3 at TT, +341.7 at FF (SRAM paths estimates) | r20, `3830abf` | met |
-| Hold at SS and FF, 8 ps uncertainty | +26.6 ps at SS, +7.1 ps at FF | r20, `3830abf` | met |
-| Mode shift at 10 ns | setup +839.1 ps, hold +7.1 ps | r20, `3830abf` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 5.7 ps from the mean clock | r20, `3830abf` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r20, `3830abf` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r20, `3830abf` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r20, `3830abf` | met |
-| Power at most 65.0 mW at TT on the workload (goal of release 1.3) | 63.89 mW, against 72.37 mW for release 1.2 (r18), an estimate | r20, `3830abf` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r20, `3830abf` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.2's shape by shape | r20, `3830abf` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r20, `3830abf` | met |
-| SLVT at most 32% of cells | 9.5% | r20, `3830abf` | met |
-| Clock slew at most 60 ps at TT | 42.3 ps; own clock tree report: clk skew 24.8 ps, insertion 197.1 ps at SS | r20, `3830abf` | met |
-| Static IR drop at most 3% per rail | 1.11% VDD (7.8 mV), 1.32% VSS (9.3 mV), an estimate | r20, `3830abf` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0; 202 of 260 windows drawn over seeds 1 to 40 (r21, clips only); lvs clean | r20, `3830abf`; r21 | met where drawn; 58 windows never drawn |
-| About 48,000 placed cells | 41,640 synthesized (ceiling 96,000; release 1.2 41,778), 46,556 placed | r20, `3830abf` | M = 8 kept |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r20, `3830abf` | met |
-| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, 0.002 mW | r20, `3830abf` | met |
-| Coverage 90% of lines and branches | 100% lines (598), 100% branches (192) | r20, `3830abf` | met |
-| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 | r20, `3830abf` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +36.6 ps at SS, +297.3 at TT, +341.7 at FF (SRAM paths estimates) | r22 `f5e1b67`, r20 `3830abf` | met |
+| Hold at SS and FF, 8 ps uncertainty | +26.6 ps at SS, +7.1 ps at FF | r22 `f5e1b67`, r20 `3830abf` | met |
+| Mode shift at 10 ns | setup +839.1 ps, hold +7.1 ps | r22 `f5e1b67`, r20 `3830abf` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 5.7 ps from the mean clock | r22 `f5e1b67`, r20 `3830abf` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r22 `f5e1b67`, r20 `3830abf` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r22 `f5e1b67`, r20 `3830abf` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r22 `f5e1b67`, r20 `3830abf` | met |
+| Power at most 65.0 mW at TT on the workload (goal of release 1.3) | 63.89 mW, against 72.37 mW for release 1.2 (r18), an estimate | r22 `f5e1b67`, r20 `3830abf` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r22 `f5e1b67`, r20 `3830abf` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.2's shape by shape | r22 `f5e1b67`, r20 `3830abf` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r22 `f5e1b67`, r20 `3830abf` | met |
+| SLVT at most 32% of cells | 9.5% | r22 `f5e1b67`, r20 `3830abf` | met |
+| Clock slew at most 60 ps at TT | 42.3 ps; own clock tree report: clk skew 24.8 ps, insertion 197.1 ps at SS | r22 `f5e1b67`, r20 `3830abf` | met |
+| Static IR drop at most 3% per rail | 1.11% VDD (7.8 mV), 1.32% VSS (9.3 mV), an estimate | r22 `f5e1b67`, r20 `3830abf` | met |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0; 202 of 260 windows drawn over seeds 1 to 40 (r21, clips only); lvs clean | r22 `f5e1b67`, r20 `3830abf`; r21 `3830abf` | met where drawn; 58 windows never drawn |
+| About 48,000 placed cells | 41,640 synthesized (ceiling 96,000; release 1.2 41,778), 46,556 placed | r22 `f5e1b67`, r20 `3830abf` | M = 8 kept |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r22 `f5e1b67`, r20 `3830abf` | met |
+| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, 0.002 mW | r22 `f5e1b67`, r20 `3830abf` | met |
+| Coverage 90% of lines and branches | 100% lines (598), 100% branches (192) | r22 `f5e1b67`, r20 `3830abf` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20 (r22, r20); seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (r20) | r22 `f5e1b67`, r20 `3830abf` | met |
 
 ## Open items and known weaknesses
 
