@@ -284,7 +284,12 @@ drop) are estimates.
   r16). `make signoff-eco` still runs it on an ECO layout.
 - The ECO stage serves changes that keep every register and its name. A patch that
   adds or removes a register would need the scan chains and the clock tree to take
-  it, which the stage does not do (flow notes, section 2.1).
+  it, which the stage does not do (flow notes, section 2.1). It places new cells in
+  the fill next to their pins and does not yet take them from the spare clusters,
+  so its changes are not metal-only. The committed frozen table is that of the last
+  ECO, release 1.2's on release 1.1.
+- The SLVT share moves between 5% and 18% from one run of the repair to the next
+  with little change in slack (run r19). It is 9.5% in release 1.3.
 - The design check allows at most 12 bench runs, so the directed cases of release
   1.2 run inside the runs `apb`, `tags` and `resets` rather than in runs of
   their own. A `rst_n` pulse shorter than the specified 30 ns is not shown to fail
