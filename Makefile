@@ -223,7 +223,7 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v \
-	  CONSTANT_ALSO=tests/cases/constant_flops_allowed_spares.txt || status=1; \
+	  CONSTANT_ALSO=$(CONSTANT_SPARES) || status=1; \
 	exit $$status
 
 signoff-release:
@@ -423,7 +423,7 @@ eco-checks: $(ECO_LAYOUT_DIR)/dfse_final.def
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_LAYOUT_DIR)/dfse_final.v CHECKS_DIR=$(ECO_DIR)/checks
 	python3 scripts/check_vt_share.py $(ECO_LAYOUT_DIR)/dfse_final.def
 	python3 scripts/check_clock_tree.py $(ECO_WORK)/reports/asap7/dfse/eco/clock_tree.txt
-	$(CONSTANT_FLOPS) --also-allowed tests/cases/constant_flops_allowed_spares.txt $(ECO_LAYOUT_DIR)/dfse_final.v
+	$(CONSTANT_FLOPS) --also-allowed $(CONSTANT_SPARES) $(ECO_LAYOUT_DIR)/dfse_final.v
 
 # The platform's DRC deck on the region of the new cells, in both layouts,
 # since the sign-off draw may miss the windows that hold them; a damaged copy
@@ -679,6 +679,7 @@ check-clock-tree:
 # Cells take their functions from the slow corner's views, as synthesis reads them.
 CONSTANT_NETLIST ?= $(SYN_DIR)/dfse.v
 CONSTANT_ALSO    ?=
+CONSTANT_SPARES  := tests/cases/constant_flops_allowed_spares.txt
 CONSTANT_FLOPS    = python3 scripts/constant_flops.py $(addprefix --lib ,$(call view_libs,SS))
 
 check-constant-flops: $(CONSTANT_NETLIST)

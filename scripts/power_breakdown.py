@@ -303,6 +303,15 @@ def clock_only_cells(design, eligible):
     return tree
 
 
+def cell_kind(design, master):
+    """gate or register by the master's function, else None"""
+    if design.cells[master].gating or master.startswith("ICG"):
+        return "gate"
+    if design.cells[master].sequential:
+        return "register"
+    return None
+
+
 def classify(design, table):
     kind = {}
     for name, row in table.items():
@@ -313,10 +322,8 @@ def classify(design, table):
             kind[name] = "physical"
         elif SRAM_MASTER.match(master):
             kind[name] = "sram"
-        elif design.cells[master].gating or master.startswith("ICG"):
-            kind[name] = "gate"
-        elif design.cells[master].sequential:
-            kind[name] = "register"
+        elif cell_kind(design, master):
+            kind[name] = cell_kind(design, master)
 
     # Names from the flow, then the netlist for unnamed clock cells
     for name, row in table.items():
@@ -746,15 +753,10 @@ def main():
     # Sign-off groups next to the kinds
     # Spare cells count where sign-off counts their masters
     spare_group = {"clock": [], "sequential": [], "combinational": []}
+    group_of = {"gate": "clock", "register": "sequential", None: "combinational"}
     for name, found in kind.items():
         if found == "spare":
-            master = table[name]["master"]
-            if design.cells[master].gating or master.startswith("ICG"):
-                spare_group["clock"].append(table[name]["total"])
-            elif design.cells[master].sequential:
-                spare_group["sequential"].append(table[name]["total"])
-            else:
-                spare_group["combinational"].append(table[name]["total"])
+            spare_group[group_of[cell_kind(design, table[name]["master"])]].append(table[name]["total"])
     groups = (
         ("clock", math.fsum(shares["gate"] + shares["tree"] + spare_group["clock"])),
         ("sequential", math.fsum([table[name]["total"] for name in registers] + spare_group["sequential"])),

@@ -57,8 +57,9 @@ specification, section 8. The changes are:
 
 Taking the SRAM clocks higher in the tree, to save the SRAM inputs' hold buffers, was
 tried and taken out again: one buffer saved no power and two broke the clock tree
-check's 60 ps skew bound (run r19). The next table gives the power by group before
-and after. Power rests on the SRAMs' typical-only views and is an estimate.
+check's 60 ps skew bound (run r19, scratch clones of `cfaef55` to `7ef45bf`). The
+next table gives the power by group before and after (run r18 at `cfaef55`, run r20
+at `3830abf`). Power rests on the SRAMs' typical-only views and is an estimate.
 
 | Group | Release 1.2 (r18), mW | Release 1.3 (r20), mW |
 |---|---|---|
@@ -74,8 +75,9 @@ and after. Power rests on the SRAMs' typical-only views and is an estimate.
 | Total | 72.37 | 63.89 |
 | of it leakage | 1.40 | 1.37 |
 
-The next table gives the other figures against release 1.2 (runs r16 and r20). Setup
-at SS fell by 14.8 ps, which is slack spent for power and stays above 0.
+The next table gives the other figures against release 1.2 (run r16 at `116dfb1`,
+run r20 at `3830abf`). Setup at SS fell by 14.8 ps, which is slack spent for power
+and stays above 0.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
