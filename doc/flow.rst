@@ -115,6 +115,43 @@ because the sign-off DRC draws its windows by content and may miss those of the 
 cells. ``make eco-views`` builds and checks the views of the ECO layout and holds
 their abstract's pins to those of the start release.
 
+2.4 Metal-only mode
+-------------------
+
+With ``ECO_MODE=metal``, the default from release 1.4 on, the stage changes the
+routed layout in metal alone. No cell is added, removed, moved or resized, fill
+included, so the base layers of the start release stay as they are. The cell-adding
+mode of section 2.2 stays available as ``ECO_MODE=cells``. Steps 1 to 4 are those of
+section 2.2, and the rest differ as follows.
+
+1. The change set comes from the equivalence comparison of the two synthesized
+   netlists, as before. ``scripts/eco_patch.py`` then derives, for each endpoint, the
+   smallest patch: its new next state as a function of nets that the start
+   release's routed netlist already has. Truth tables over the endpoint's support
+   (register outputs and input ports, at most 20 of them) give the function of the
+   new netlist's cone and of every candidate net of the start netlist. The search
+   tries, in order of cost, an existing net, one spare gate over existing nets, and
+   two spare gates, with nets made by earlier patches reused. Only the masters of
+   the spare clusters, found in the start layout by query, and their Liberty
+   functions are used. A gate-level patch in ``eco/`` may replace the derived one
+   for an endpoint, and is then proved by the same comparison.
+2. Each patch gate is bound to the free spare of its master nearest to the pins
+   that it connects: the drivers of its inputs and the loads of its output. Its
+   inputs leave the cluster's tie net for their new nets, and its output drives
+   the endpoint's data pin or the next patch gate.
+3. A start gate that drives nothing once its endpoint has moved to the patch keeps
+   its place, and its inputs are moved to the tie net of the nearest spare cluster,
+   so that it does not switch.
+4. The wires of every net whose pins changed are removed, and the router's
+   incremental global route and the detailed router complete them on M1 to M7.
+   Power straps on M8 and M9, their vias and every other special net are not
+   touched. Timing is judged at the final report. A miss is mended only by another
+   spare, a spare buffer or rerouting, never by a new cell or a margin given away.
+5. The final report, extraction and GDS merge run as in section 2.2. The report of
+   step 8 of that section must count no cell added, removed, moved or resized. The
+   two GDS files are then compared layer by layer, and the layers that differ are
+   the masks that the ECO cuts again.
+
 3 Spare cells
 =============
 

@@ -620,3 +620,45 @@ works, and the STATUS write is no longer needed for a stale error. A RESTART wri
 clears nothing while the APB registers are in reset, and events held through an APB
 reset arrive at ``f+4`` and ``f+10`` (interface specification, section 7.2). Each reset
 must be held low for at least 30 ns.
+
+11 Register change of release 1.4
+=================================
+
+Release 1.4 changes the reset value of CTRL and nothing else. The clk-domain logic,
+the latencies, the schedule, the pins and the outline are those of release 1.3. The
+next table gives the change, which the interface specification, sections 6 and 7.2,
+specifies in full.
+
+==========  ======================  ==================================================
+Register    Release 1.3             Release 1.4
+==========  ======================  ==================================================
+ID          0xDF5E0803 (rev. 3)     0xDF5E0804 (rev. 4)
+CTRL        resets to 0x000000FF,   resets to 0x00000000, so every port is disabled
+            every port enabled      after power-up and after each APB reset
+==========  ======================  ==================================================
+
+11.1 Bring-up
+-------------
+
+After power-up the block drives no valid decision until software enables a port.
+Software brings the ports up as follows.
+
+1. It holds ``rst_n`` and ``presetn`` low for at least 30 ns, with both clocks
+   running, and releases them.
+2. It reads ID and checks for 0xDF5E0804. The first transfer completes at the
+   earliest four pclk edges after ``presetn`` is high.
+3. The equalizer sends samples on every slot from the release of ``rst_n`` on, so
+   that the block aligns and starts its schedule. Slots of disabled ports are idle,
+   and their decisions stay invalid.
+4. Once the equalizer of port ``s`` has converged, software writes CTRL with bit
+   ``s`` set, keeping the bits of ports already enabled. ``pready`` stays low until
+   the clk domain has taken the value, at most 12 pclk cycles. The port takes the
+   start state at its first processed sample after that, and its first final
+   decision follows 896 cycles after that sample.
+5. It clears STATUS by a write of 0xFF before it relies on tag errors, because
+   events raised while the ports were disabled are still recorded.
+
+After an APB reset alone the ports are disabled again from the clk edge given in the
+interface specification, section 7.2, while the schedule runs on, and software
+repeats steps 2, 4 and 5. After a core reset alone the ports keep their enables and
+take the start state when the schedule restarts.

@@ -160,8 +160,8 @@ The next table gives the register map.
 =======  =======  ======  ===========  ===================================================
 Offset   Name     Access  Reset        Fields
 =======  =======  ======  ===========  ===================================================
-0x000    ID       RO      0xDF5E0803   [31:16] 0xDF5E, [15:8] M, [7:0] revision 3
-0x004    CTRL     RW      0x000000FF   [7:0] PORT_EN, one bit per port
+0x000    ID       RO      0xDF5E0804   [31:16] 0xDF5E, [15:8] M, [7:0] revision 4
+0x004    CTRL     RW      0x00000000   [7:0] PORT_EN, one bit per port
 0x008    RESTART  WO      0x00000000   [7:0] write 1 to restart a port and clear its TAG_ERR,
                                        reads zero
 0x00C    STATUS   RW1C    0x00000000   [7:0] TAG_ERR, sticky tag error of each slot
@@ -199,7 +199,13 @@ Revision  Release  Change
 ========  =======  ==============================================================
 2         1.1      first release of this register map
 3         1.2      a RESTART write of 1 also clears that port's STATUS.TAG_ERR
+4         1.4      CTRL.PORT_EN resets to 0, so every port is disabled after the
+                   APB reset until software enables it
 ========  =======  ==============================================================
+
+Every port is disabled after power-up. Software enables a port by a write to CTRL
+once the equalizer of that port has converged, so that the PCS never receives
+decisions of a port whose samples are not yet equalized.
 
 7 Resets
 ========
@@ -219,6 +225,10 @@ Alignment then starts again as section 3.1 gives, every port takes the start sta
 and the outputs stay invalid until ``S + 896``. A tag error event that has not reached the pclk
 domain when ``rst_n`` falls can be lost.
 
+Alignment and the schedule do not depend on CTRL, so after power-up they run with
+every port disabled. A port enabled while ``rst_n`` is low, or before ``S``, takes
+the start state at its first processed sample.
+
 The APB slave and the core's copy of the configuration run through the core reset.
 A write to CTRL or RESTART while ``rst_n`` is low completes with its usual wait
 states, and a RESTART write clears the TAG_ERR bits that it writes as 1. A RESTART
@@ -231,19 +241,30 @@ reaches the clk domain.
 -------------
 
 Let ``g`` be the first pclk edge after ``presetn`` falls. ``pready`` is low from
-edge ``g+1``, and the APB registers take their reset values at edge ``g+2``. The
-core's copy of the configuration takes its reset value at the second clk edge after
-the first clk edge that follows the fall. Both copies hold their reset values, and
-``pready`` stays low, until the synchronized release. Traffic continues, with all
-ports enabled. A tag error event raised while ``presetn`` is low is held and sets
-its STATUS bit after the release. A port that was disabled is therefore enabled and takes the start
-state at its next sample. Let ``f`` be the first pclk edge at which ``presetn`` is
+edge ``g+1``, and the APB registers take their reset values at edge ``g+2``. Let
+``c`` be the second clk edge after the first clk edge that follows the fall. The
+core's copy of the configuration takes its reset value at edge ``c``, so every port
+is disabled from there on. Both copies hold their reset values, and ``pready`` stays
+low, until the synchronized release.
+
+Traffic continues through the APB reset. A sample captured before edge ``c`` is
+processed if its port was enabled, and its tentative and final decisions are driven
+at ``t+10`` and ``t+896`` as in normal operation. Every slot captured at edge ``c``
+or later is idle, so ``dec_valid`` and ``tdec_valid`` stay low for it. The
+survivors of each port stay as they were at its last processed sample, and a port
+that software enables again takes the start state at its first processed sample
+after the write reaches the clk domain. A tag error event raised while ``presetn``
+is low is held and sets its STATUS bit after the release.
+
+Let ``f`` be the first pclk edge at which ``presetn`` is
 high. The first edge at which a transfer completes is ``f+4``. A transfer whose
 setup phase is at edge ``f+3`` completes at ``f+4`` without a wait state, and one
 whose setup phase is earlier completes at ``f+4`` after wait states. A write to CTRL
 or RESTART that is set up before ``f+4`` completes after further wait states, once
 the clk domain has taken its value, and its value then applies as for any other
-write.
+write. The first write to CTRL after the APB reset so enables its ports at the
+earliest from its completing edge, and never before the core's copy has left its
+reset.
 
 STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
 setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
@@ -295,6 +316,12 @@ CTRL or RESTART write and the port's sample                      applies to the 
                                                                  write reaches clk, order free within the write
 first valid sample at edge ``e+4`` after the core reset          taken by the search step
 APB transfer completing at ``f+4`` after the APB reset           completes normally
+APB reset and a port's sample                                    processed if captured before edge ``c``, idle
+                                                                 from ``c`` on (section 7.2)
+first CTRL write after the APB reset, set up at edge ``f``        completes after its handshake, and its ports
+to ``f+3``                                                       are enabled from their next samples
+core reset alone with ports enabled                              the ports stay enabled and take the start
+                                                                 state after the schedule restarts
 history write and traceback reads                                different banks, no conflict
 reorder write and read                                           different macros, no conflict
 ===============================================================  ==============================================
