@@ -658,7 +658,13 @@ Software brings the ports up as follows.
 5. It clears STATUS by a write of 0xFF before it relies on tag errors, because
    events raised while the ports were disabled are still recorded.
 
-After an APB reset alone the ports are disabled again from the clk edge given in the
-interface specification, section 7.2, while the schedule runs on, and software
-repeats steps 2, 4 and 5. After a core reset alone the ports keep their enables and
-take the start state when the schedule restarts.
+After power-up every port holds the start state until its first processed sample,
+so the slots of a port may stay valid while software enables it. After an APB reset
+alone the ports are disabled again from the clk edge given in the interface
+specification, section 7.2, while the schedule runs on, and each port keeps the
+survivors of its last processed sample. Software then repeats steps 2, 4 and 5,
+and the equalizer keeps the slots of each port invalid from the setup of its CTRL
+write until the write completes. Otherwise a sample captured at the clk edge at
+which the port is enabled is processed from the old survivors (interface
+specification, section 3.2). After a core reset alone the ports keep their enables
+and take the start state when the schedule restarts.

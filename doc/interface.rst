@@ -109,9 +109,14 @@ write one history row. A tag error event sets STATUS.TAG_ERR[s].
 
 A port takes the start state at its first processed sample after the schedule
 starts, after it is enabled (CTRL.PORT_EN[s] from 0 to 1) and after a write of 1 to
-RESTART[s]. An enable or restart that reaches the clk domain between two samples of
-the port applies to the later one. Software avoids the race by keeping the port's
-slots idle until the APB write has completed.
+RESTART[s]. The value of a CTRL or RESTART write reaches the clk domain at the clk
+edge ``k`` at which the core's copy takes it, which comes before the write
+completes. A sample of the port captured after edge ``k`` sees the new value. A
+sample captured at edge ``k`` itself sees the enable but not the start state: a
+port enabled at ``k`` processes that sample from the survivors that it held when it
+was disabled, and takes the start state at its next processed sample, and a port
+restarted at ``k`` processes that sample as before the restart. Software avoids
+both cases by keeping the port's slots idle until the write has completed.
 
 The final decisions of the samples that a port processed before a restart, or
 before it was disabled, are traced from the port's best survivor at its last
@@ -262,9 +267,17 @@ setup phase is at edge ``f+3`` completes at ``f+4`` without a wait state, and on
 whose setup phase is earlier completes at ``f+4`` after wait states. A write to CTRL
 or RESTART that is set up before ``f+4`` completes after further wait states, once
 the clk domain has taken its value, and its value then applies as for any other
-write. The first write to CTRL after the APB reset so enables its ports at the
-earliest from its completing edge, and never before the core's copy has left its
-reset.
+write. The first write to CTRL after the APB reset, set up at ``f`` to ``f+3``,
+launches its handshake at ``f+4``, and the core's copy takes the value two to three
+clk cycles later, well before the write completes at ``f+8``. Its ports are enabled
+from that clk edge.
+
+A CTRL or RESTART write whose access phase the master holds while ``presetn`` falls
+and rises is completed at ``f+4`` without further wait states, because the transfer's
+ready state is not reset. Its value reaches the clk domain through a handshake
+launched at ``f+4``, two to three clk cycles after the write has completed. A
+RESTART write in this case can reach the clk domain twice, once before the APB
+reset acts and once after it, so the port can take the start state twice.
 
 STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
 setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
@@ -312,14 +325,19 @@ first transfer after the core reset                              no wait state b
 first RESTART write after the APB reset, set up at ``f+3``       completes after the handshake, clears nothing
 RESTART write set up at ``f+4`` or ``f+10``                      meets a handshake of held events, whose bits
                                                                  stay set (section 7.2)
-CTRL or RESTART write and the port's sample                      applies to the port's next sample after the
-                                                                 write reaches clk, order free within the write
+CTRL or RESTART write and the port's sample                      applies to the port's samples captured after
+                                                                 the copy takes the value at edge ``k``
+CTRL write enabling a port, and the port's sample captured at    processed from the held survivors, start state
+edge ``k``                                                       at the port's next processed sample
+RESTART write, and the port's sample captured at edge ``k``      processed as before the restart
+CTRL or RESTART write held across an APB reset                   completes at ``f+4``, its value reaches clk
+                                                                 after that (section 7.2)
 first valid sample at edge ``e+4`` after the core reset          taken by the search step
 APB transfer completing at ``f+4`` after the APB reset           completes normally
 APB reset and a port's sample                                    processed if captured before edge ``c``, idle
                                                                  from ``c`` on (section 7.2)
-first CTRL write after the APB reset, set up at edge ``f``        completes after its handshake, and its ports
-to ``f+3``                                                       are enabled from their next samples
+first CTRL write after the APB reset, set up at edge ``f`` to    its ports are enabled two to three clk cycles
+``f+3``                                                          after ``f+4``, and it completes at ``f+8``
 core reset alone with ports enabled                              the ports stay enabled and take the start
                                                                  state after the schedule restarts
 history write and traceback reads                                different banks, no conflict
