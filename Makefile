@@ -240,7 +240,7 @@ power-breakdown:
 
 signoff-eco: eco
 	status=0; \
-	$(SIGNOFF) run signoff/dfse_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-drc || status=1; \
 	exit $$status
 
@@ -255,12 +255,31 @@ signoff-eco: eco
 # threads, at which the result repeats byte for byte. Another start is given
 # on the command line, for example
 #   make eco ECO_BASE_RELEASE=1.2 ECO_BASE_COMMIT=<commit> ECO_BASE_DEF_SHA=<SHA-256>
+# ECO_MODE metal changes the layout in metal alone, on the start release's
+# spare cells; ECO_MODE cells adds cells in lifted fill, as release 1.2 was
+# made. Each mode has a build folder and a sign-off configuration of its own.
+ECO_MODE         ?= metal
 ECO_BASE_RELEASE ?= 1.3
 ECO_BASE_COMMIT  ?= f5e1b6775d5ac465752a6b3bb59df6eb3a395be0
 ECO_BASE_DEF_SHA ?= a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8
 ECO_CORES        := 4
 
+ifeq ($(ECO_MODE),metal)
 ECO_DIR          := $(BUILD)/eco
+ECO_CHANGE_SET   := $(BUILD)/eco/patch.tcl
+ECO_LAYOUT_TCL   := eco/metal.tcl
+ECO_REPORT_ARGS  := --metal
+ECO_CONFIG       := signoff/dfse_eco.toml
+else ifeq ($(ECO_MODE),cells)
+ECO_DIR          := $(BUILD)/eco_cells
+ECO_CHANGE_SET   := $(BUILD)/eco_cells/change_set.tcl
+ECO_LAYOUT_TCL   := eco/layout.tcl
+ECO_REPORT_ARGS  :=
+ECO_CONFIG       := signoff/dfse_eco_cells.toml
+else
+$(error ECO_MODE is metal or cells, not $(ECO_MODE))
+endif
+ECO_STAMP        := $(STAMPS)/$(notdir $(ECO_DIR))
 ECO_BASE_TREE    := $(ECO_DIR)/base/src
 ECO_BASE_RESULTS := $(ECO_BASE_TREE)/build/flow/results/asap7/dfse/base
 ECO_BASE_DEF     := $(ECO_DIR)/base/dfse_final.def
@@ -274,10 +293,10 @@ ECO_COPIED       := rtl model tb sim design.json
 
 .PHONY: eco eco-base eco-source eco-synth
 
-$(STAMPS)/eco_base.sum: FORCE
+$(ECO_STAMP)_base.sum: FORCE
 	$(call update-stamp,/dev/null,$(ECO_BASE_COMMIT) $(ECO_BASE_DEF_SHA) $(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
 
-$(ECO_BASE_DEF): $(STAMPS)/eco_base.sum
+$(ECO_BASE_DEF): $(ECO_STAMP)_base.sum
 	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} 2>/dev/null || { \
 	  echo "eco: start release $(ECO_BASE_RELEASE) (commit $(ECO_BASE_COMMIT)) is not in this clone's history."; \
 	  echo "eco: the ECO starts from that release's layout, rebuilt from its commit; fetch the full history (git fetch --unshallow) and run make eco again."; \
@@ -296,10 +315,10 @@ eco-base: $(ECO_BASE_DEF)
 # The patched copy of the sources, with a design description of its own
 ECO_SOURCE_INPUTS = $(sort $(shell find rtl model tb sim -type f 2>/dev/null)) design.json $(ECO_PATCHES) scripts/eco_design.py
 
-$(STAMPS)/eco_source.sum: FORCE
+$(ECO_STAMP)_source.sum: FORCE
 	$(call update-stamp,$(ECO_SOURCE_INPUTS),)
 
-$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sum
+$(ECO_SOURCE)/design.json: $(ECO_STAMP)_source.sum
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -320,10 +339,10 @@ eco-model: $(ECO_SOURCE)/design.json
 
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))' 2>/dev/null)
 
-$(STAMPS)/eco_synth.sum: FORCE $(ECO_SOURCE)/design.json $(RELEASE_DIR)/macros.tcl
+$(ECO_STAMP)_synth.sum: FORCE $(ECO_SOURCE)/design.json $(RELEASE_DIR)/macros.tcl
 	$(call update-stamp,$(ECO_SOURCE)/design.json $(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(RELEASE_DIR)/macros.tcl,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
 
-$(ECO_SYN_DIR)/dfse.v: $(STAMPS)/eco_synth.sum
+$(ECO_SYN_DIR)/dfse.v: $(ECO_STAMP)_synth.sum
 	rm -rf $(ECO_SYN_DIR)
 	mkdir -p $(ECO_SYN_DIR)
 	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYN_DIR)/rtl.f
@@ -332,28 +351,52 @@ $(ECO_SYN_DIR)/dfse.v: $(STAMPS)/eco_synth.sum
 
 eco-synth: $(ECO_SYN_DIR)/dfse.v
 
-# The registers and outputs whose function differs, and the cones that feed
-# them in the new netlist
-$(STAMPS)/eco_change_set.sum: FORCE $(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v
-	$(call update-stamp,$(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v scripts/eco_change_set.py tools/eco_compare.sh,$(TOOL_VERSIONS))
+# The registers and outputs whose function differs. A register whose reset
+# value changes is renamed by synthesis, so it takes its start name first.
+ECO_NEW_NETLIST := $(ECO_SYN_DIR)/dfse_start_names.v
+ECO_COMPARED     = $(ECO_STAMP)_compare.sum
 
-$(ECO_DIR)/change_set.tcl: $(STAMPS)/eco_change_set.sum
-	$(ECO_COMPARE) $(ECO_DIR)/compare $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_SYN_DIR)/dfse.v $(ECO_DIR)/points.txt $(call view_libs,SS)
+$(ECO_STAMP)_compare.sum: FORCE $(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v
+	$(call update-stamp,$(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v scripts/eco_register_names.py tools/eco_compare.sh,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/points.txt: $(ECO_STAMP)_compare.sum
+	python3 scripts/eco_register_names.py $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_SYN_DIR)/dfse.v $(ECO_NEW_NETLIST)
+	$(ECO_COMPARE) $(ECO_DIR)/compare $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_NEW_NETLIST) $@ $(call view_libs,SS)
+
+# Cell-adding mode: the cones that feed the changed registers in the new
+# netlist, copied whole
+$(ECO_STAMP)_change_set.sum: FORCE $(ECO_DIR)/points.txt
+	$(call update-stamp,$(ECO_DIR)/points.txt $(ECO_NEW_NETLIST) scripts/eco_change_set.py,)
+
+$(ECO_DIR)/change_set.tcl: $(ECO_STAMP)_change_set.sum
 	python3 scripts/eco_change_set.py $(addprefix --lib ,$(call view_libs,SS)) \
-	  $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_SYN_DIR)/dfse.v $(ECO_DIR)/points.txt $(ECO_DIR)/change_set.json --tcl $@
+	  $(ECO_BASE_TREE)/build/syn/dfse.v $(ECO_NEW_NETLIST) $(ECO_DIR)/points.txt $(ECO_DIR)/change_set.json --tcl $@
+
+# Metal-only mode: each changed register's new next state from nets of the
+# start's routed netlist, bound to the nearest free spares
+ECO_PATCH_SCRIPTS := scripts/eco_patch.py scripts/eco_change_set.py scripts/constant_flops.py scripts/verilog_netlist.py
+
+$(ECO_STAMP)_patch.sum: FORCE $(ECO_DIR)/points.txt $(ECO_SOURCE)/design.json
+	$(call update-stamp,$(ECO_DIR)/points.txt $(ECO_NEW_NETLIST) $(ECO_BASE_DEF) $(ECO_SOURCE)/design.json $(ECO_PATCH_SCRIPTS),)
+
+$(ECO_DIR)/patch.tcl: $(ECO_STAMP)_patch.sum
+	python3 scripts/eco_patch.py $(addprefix --lib ,$(call view_libs,SS)) --design $(ECO_SOURCE)/design.json \
+	  $(ECO_BASE_TREE)/build/layout/dfse_final.v $(ECO_NEW_NETLIST) $(ECO_DIR)/points.txt $(ECO_BASE_DEF) \
+	  $(ECO_DIR)/patch.json --tcl $@ > $(ECO_DIR)/patch.txt || { cat $(ECO_DIR)/patch.txt; rm -f $@; exit 1; }
+	cat $(ECO_DIR)/patch.txt
 
 # The layout step edits a copy of the release's routed database; the flow's
 # final report, extraction and GDS merge then run on it as on any layout.
-$(STAMPS)/eco_layout.sum: FORCE $(ECO_DIR)/change_set.tcl
-	$(call update-stamp,$(ECO_DIR)/change_set.tcl eco/layout.tcl $(FLOW_FILES) tools/export_layout.tcl tools/tools.mk,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
+$(ECO_STAMP)_layout.sum: FORCE $(ECO_CHANGE_SET)
+	$(call update-stamp,$(ECO_CHANGE_SET) $(ECO_LAYOUT_TCL) $(FLOW_FILES) tools/export_layout.tcl tools/tools.mk,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
 
-$(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_LAYOUT_DIR)/dfse_final.v &: $(STAMPS)/eco_layout.sum
+$(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_LAYOUT_DIR)/dfse_final.v &: $(ECO_STAMP)_layout.sum
 	rm -rf $(ECO_WORK) $(ECO_LAYOUT_DIR) $(ECO_DIR)/log
 	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR) $(ECO_DIR)/log
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=eco_layout \
-	  ECO_CHANGE_SET=$(CURDIR)/$(ECO_DIR)/change_set.tcl ECO_LOG_DIR=$(CURDIR)/$(ECO_DIR)/log > $(ECO_DIR)/layout.log 2>&1 \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/$(ECO_LAYOUT_TCL) RUN_LOG_NAME_STEM=eco_layout \
+	  ECO_CHANGE_SET=$(CURDIR)/$(ECO_CHANGE_SET) ECO_LOG_DIR=$(CURDIR)/$(ECO_DIR)/log > $(ECO_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/layout.log; echo "eco: the layout step failed, see $(ECO_DIR)/layout.log"; exit 1; }
 	$(ORFS_ECO) do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/finish.log; echo "eco: the final report or GDS failed, see $(ECO_DIR)/finish.log"; exit 1; }
@@ -361,7 +404,7 @@ $(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_LAYOUT_DIR)/dfse_final.v &: $(STAMPS)/eco
 	LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/dfse_final.v $(EXPORT_LAYOUT)
 
 $(ECO_DIR)/report.txt: $(ECO_LAYOUT_DIR)/dfse_final.def scripts/eco_report.py
-	python3 scripts/eco_report.py $(ECO_BASE_DEF) $(ECO_LAYOUT_DIR)/dfse_final.def \
+	python3 scripts/eco_report.py $(ECO_BASE_DEF) $(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_REPORT_ARGS) \
 	  --log-dir $(ECO_DIR)/log \
 	  --before $(ECO_BASE_TREE)/build/flow/logs/asap7/dfse/base/6_report.log \
 	  --after $(ECO_WORK)/logs/asap7/dfse/eco/6_report.log > $@.new
@@ -379,12 +422,15 @@ ECO_FROZEN_ARGS := --start $(ECO_BASE_DEF) --release $(ECO_BASE_RELEASE) --commi
 eco-frozen: $(ECO_LAYOUT_DIR)/dfse_final.def
 	python3 scripts/eco_frozen.py $(ECO_DIR)/log/removed.txt $(ECO_FROZEN) $(ECO_FROZEN_ARGS)
 
-eco: $(ECO_DIR)/report.txt eco-frozen eco-self-test
+ifeq ($(ECO_MODE),cells)
+eco: $(ECO_DIR)/report.txt eco-frozen eco-self-test eco-frozen-self-test
+else
+eco: $(ECO_DIR)/report.txt eco-self-test
+endif
 
-# The comparison must refuse two equal netlists, the report must fail on a
-# copy of the ECO layout with one start cell moved, and the frozen table must
-# not be written from a missing or malformed list of removed cells.
-.PHONY: eco-self-test
+# The comparison must refuse two equal netlists, and the report must fail on
+# a copy of the ECO layout with one start cell moved.
+.PHONY: eco-self-test eco-frozen-self-test
 
 eco-self-test: $(ECO_DIR)/report.txt
 	@mkdir -p $(ECO_DIR)/self_test
@@ -395,12 +441,17 @@ eco-self-test: $(ECO_DIR)/report.txt
 	  || { echo "eco-self-test: equal netlists failed without the expected message"; exit 1; }
 	@awk -f tests/cases/eco_moved_cell.awk $(ECO_LAYOUT_DIR)/dfse_final.def > $(ECO_DIR)/self_test/moved.def
 	@if cmp -s $(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_DIR)/self_test/moved.def; then echo "eco-self-test: the move changed nothing"; exit 1; fi
-	@if python3 scripts/eco_report.py $(ECO_BASE_DEF) $(ECO_DIR)/self_test/moved.def --log-dir $(ECO_DIR)/log \
+	@if python3 scripts/eco_report.py $(ECO_BASE_DEF) $(ECO_DIR)/self_test/moved.def $(ECO_REPORT_ARGS) --log-dir $(ECO_DIR)/log \
 	    --before $(ECO_BASE_TREE)/build/flow/logs/asap7/dfse/base/6_report.log \
 	    --after $(ECO_WORK)/logs/asap7/dfse/eco/6_report.log > $(ECO_DIR)/self_test/moved.log 2>&1; then \
 	  echo "eco-self-test: a moved start cell was not caught"; exit 1; fi
 	@grep -m1 "start cells moved" $(ECO_DIR)/self_test/moved.log | sed 's/^/eco-self-test: moved cell caught: /' | grep . \
 	  || { echo "eco-self-test: the moved cell failed without the expected message"; exit 1; }
+
+# The frozen table of the cell-adding mode must not be written from a missing
+# or malformed list of removed cells.
+eco-frozen-self-test: $(ECO_DIR)/report.txt
+	@mkdir -p $(ECO_DIR)/self_test
 	@rm -f $(ECO_DIR)/self_test/removed_*.txt $(ECO_DIR)/self_test/frozen.toml
 	@if python3 scripts/eco_frozen.py $(ECO_DIR)/self_test/removed_missing.txt $(ECO_DIR)/self_test/frozen.toml $(ECO_FROZEN_ARGS) \
 	    > $(ECO_DIR)/self_test/frozen_missing.log 2>&1 || test -e $(ECO_DIR)/self_test/frozen.toml; then \
@@ -445,7 +496,7 @@ eco-drc: $(ECO_LAYOUT_DIR)/dfse_final.def
 
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_VIEW_ARGS  = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_GDS=$(ECO_RESULTS)/6_final.gds \
-                 VIEW_DEF=$(ECO_LAYOUT_DIR)/dfse_final.def VIEW_STAMP=$(STAMPS)/eco_views.sum \
+                 VIEW_DEF=$(ECO_LAYOUT_DIR)/dfse_final.def VIEW_STAMP=$(ECO_STAMP)_views.sum \
                  VIEWS_DAMAGED_DIR=$(ECO_DIR)/views_damaged
 
 $(ECO_BASE_TREE)/build/views/dfse.lef: $(ECO_BASE_DEF)

@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--log-dir", type=Path, required=True, help="lists that the layout step wrote")
     parser.add_argument("--before", type=Path, required=True, help="final report log of the start")
     parser.add_argument("--after", type=Path, required=True, help="final report log after the ECO")
+    parser.add_argument("--metal", action="store_true", help="a metal-only ECO: no cell may be added, removed, resized or moved")
     arguments = parser.parse_args()
 
     try:
@@ -102,7 +103,7 @@ def main():
         final_cells, final_nets, final_special, final_pins = read_def(arguments.final)
         before, before_count = read_log(arguments.before)
         after, after_count = read_log(arguments.after)
-        swept = read_names(arguments.log_dir / "removed.txt")
+        swept = set() if arguments.metal else read_names(arguments.log_dir / "removed.txt")
     except ReportError as error:
         print(f"eco report: FAIL, {error}")
         return 1
@@ -128,7 +129,11 @@ def main():
     failures = []
     if moved:
         failures.append(f"{len(moved)} start cells moved: {', '.join(moved[:5])}")
-    if set(counts["logic removed"]) != swept:
+    if arguments.metal:
+        for label, names in list(counts.items()) + [("resized", resized)]:
+            if names:
+                failures.append(f"{len(names)} cells {label.split()[-1]} in a metal-only ECO: {', '.join(names[:5])}")
+    elif set(counts["logic removed"]) != swept:
         failures.append("the logic cells removed are not those that the layout step swept")
     if start_special != final_special:
         failures.append("the supply nets differ")
@@ -169,7 +174,10 @@ def main():
         print(f"eco report: FAIL, {failure}")
     if failures:
         return 1
-    print("eco report: PASS, no start cell moved, pins and supply nets unchanged")
+    if arguments.metal:
+        print("eco report: PASS, no cell added, removed, resized or moved, pins and supply nets unchanged")
+    else:
+        print("eco report: PASS, no start cell moved, pins and supply nets unchanged")
     return 0
 
 

@@ -1,16 +1,16 @@
 # =============================================================================
-# dfse_eco.toml
-# Sign-off configuration of the dfse ECO layout
+# dfse_eco_cells.toml
+# Sign-off of a cell-adding dfse ECO layout
 # =============================================================================
 
 include = ["signoff/dfse.limits.toml", "signoff/dfse_common.toml", "signoff/dfse_eco_frozen.toml"]
-name    = "dfse_eco"
-design  = "build/eco/src/design.json"
+name    = "dfse_eco_cells"
+design  = "build/eco_cells/src/design.json"
 
 [files]
-synth = "build/eco/syn/dfse.v"
-def   = "build/eco/layout/dfse_final.def"
-gds   = "build/eco/flow/results/asap7/dfse/eco/6_final.gds"
+synth = "build/eco_cells/syn/dfse.v"
+def   = "build/eco_cells/layout/dfse_final.def"
+gds   = "build/eco_cells/flow/results/asap7/dfse/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Targets of the ECO
@@ -39,12 +39,12 @@ max    = 470
 # again before the checks run.
 [[fault]]
 patch   = "tests/faults/restart_clear_at_completion.patch"
-build   = "make eco-source"
+build   = "make eco-source ECO_MODE=cells"
 fails   = "bench:run/test=apb,seed=7"
 
 [[fault]]
 patch   = "tests/faults/duplicate_compare_bit.patch"
-build   = "make eco-source"
+build   = "make eco-source ECO_MODE=cells"
 fails   = "bench:run/test=duplicates,seed=11,case=duplicate_bit.txt"
 
 [[fault]]
