@@ -484,7 +484,8 @@ eco-checks: $(ECO_LAYOUT_DIR)/dfse_final.def
 PYTHON_EXE ?= python3
 
 ECO_DRC = $(PYTHON_EXE) scripts/eco_drc_region.py $(ECO_BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
-          $(ECO_LAYOUT_DIR)/dfse_final.def --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+          $(ECO_LAYOUT_DIR)/dfse_final.def --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+          $(if $(filter metal,$(ECO_MODE)),--names $(ECO_DIR)/log/region_cells.txt)
 
 eco-drc: $(ECO_LAYOUT_DIR)/dfse_final.def
 	$(ECO_DRC) --work $(ECO_DIR)/drc/region
@@ -788,3 +789,10 @@ picture: $(PICTURE_DEF)
 	  PICTURE_DEF=$(CURDIR)/$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG:.png=_full.png) PICTURE_MARK='$(PICTURE_MARK)' RUN_LOG_NAME_STEM=picture
 	pngquant --force --output $(PICTURE_PNG) 16 $(PICTURE_PNG:.png=_full.png)
 	test -s $(PICTURE_PNG)
+
+# The ECO layout, with the spares that the ECO took into use marked
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/dfse_final.def
+	test -s $(ECO_DIR)/log/spares_used.txt
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_LAYOUT_DIR)/dfse_final.def PICTURE_PNG=$(ECO_DIR)/routed.png \
+	  PICTURE_MARK="$$(cut -d' ' -f1 $(ECO_DIR)/log/spares_used.txt | tr '\n' ' ')"

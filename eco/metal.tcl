@@ -164,6 +164,19 @@ foreach item $eco_opened {
 }
 write_list $out/replaced.txt [lsort $tied]
 
+# Cells whose pins the ECO moved, for the region checks
+set region {}
+foreach gate $eco_spare_gates {
+  dict set region [lindex $gate 0] 1
+}
+foreach endpoint $eco_endpoints {
+  dict set region [lindex $endpoint 0] 1
+}
+foreach tie $eco_ties {
+  dict set region [lindex $tie 0] 1
+}
+write_list $out/region_cells.txt [lsort [dict keys $region]]
+
 foreach net $held_ties {
   $net setDoNotTouch 1
 }

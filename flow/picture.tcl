@@ -41,21 +41,25 @@ if {![gui::enabled]} {
     gui::set_display_controls "Layers/$layer" visible false
   }
 
-  # Cells named by PICTURE_MARK (a glob) are highlighted and boxed, since a
-  # few dozen cells are smaller than a pixel at this scale.
+  # Cells named by PICTURE_MARK (globs, separated by spaces) are highlighted
+  # and boxed, since a few dozen cells are smaller than a pixel at this scale.
   if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set marked {}
-    foreach inst [$block getInsts] {
-      if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
-        lappend marked $inst
+    foreach pattern $::env(PICTURE_MARK) {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          lappend marked $inst
+          set found 1
+        }
       }
+      if {!$found} {
+        error "picture.tcl: no instance matches $pattern"
+      }
+      select -type Inst -name $pattern -highlight 0
     }
-    if {![llength $marked]} {
-      error "picture.tcl: no instance matches $::env(PICTURE_MARK)"
-    }
-    select -type Inst -name $::env(PICTURE_MARK) -highlight 0
     gui::set_display_controls "Rulers" visible true
     set box [[lindex $marked 0] getBBox]
     set x0 [$box xMin]
@@ -78,7 +82,7 @@ if {![gui::enabled]} {
     gui::add_ruler $x1 $y0 $x1 $y1 "" mark_east
     gui::add_ruler $x1 $y1 $x0 $y1 "" mark_north
     gui::add_ruler $x0 $y1 $x0 $y0 "" mark_west
-    puts [format "Marked %d cells of %s in %.1f %.1f %.1f %.1f um" [llength $marked] $::env(PICTURE_MARK) $x0 $y0 $x1 $y1]
+    puts [format "Marked %d cells in %.1f %.1f %.1f %.1f um" [llength $marked] $x0 $y0 $x1 $y1]
   }
 
   gui::fit

@@ -27,8 +27,9 @@ class RegionError(Exception):
     """An input that is missing, or a deck run that did not end."""
 
 
-def new_cell_box(def_path, prefixes, margin_um):
-    """Box around the components whose names start with a prefix, in um."""
+def new_cell_box(def_path, prefixes, margin_um, names=None):
+    """Box around the components whose names start with a prefix, or that
+    are named in a list, in um."""
     units = None
     box = None
     inside = False
@@ -45,11 +46,14 @@ def new_cell_box(def_path, prefixes, margin_um):
             break
         elif inside:
             match = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-            if match and match.group(1).startswith(prefixes):
+            selected = match and (match.group(1).replace("\\", "") in names if names is not None
+                                  else match.group(1).startswith(prefixes))
+            if selected:
                 x, y = int(match.group(2)), int(match.group(3))
                 box = (x, y, x, y) if box is None else (min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y))
     if units is None or box is None:
-        raise RegionError(f"{def_path}: no units or no component named {', '.join(prefixes)}*")
+        wanted = "of the list" if names is not None else f"named {', '.join(prefixes)}*"
+        raise RegionError(f"{def_path}: no units or no component {wanted}")
     return db.DBox(box[0] / units - margin_um, box[1] / units - margin_um,
                    box[2] / units + margin_um, box[3] / units + margin_um)
 
@@ -98,6 +102,7 @@ def main():
     parser.add_argument("--deck", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--prefix", action="append", default=None, help="start of the new cells' names")
+    parser.add_argument("--names", type=Path, help="list of the cells that the ECO changed, one a line, in place of --prefix")
     parser.add_argument("--margin", type=float, default=5.0, help="um around the new cells")
     parser.add_argument("--self-test", action="store_true", help="damage the ECO clip, which must then fail")
     arguments = parser.parse_args()
@@ -105,7 +110,15 @@ def main():
     prefixes = tuple(arguments.prefix or ["eco_", "ECO_FILL_"])
     arguments.work.mkdir(parents=True, exist_ok=True)
     try:
-        box = new_cell_box(arguments.eco_def, prefixes, arguments.margin)
+        names = None
+        if arguments.names is not None:
+            try:
+                names = {line.split()[0] for line in arguments.names.read_text().splitlines() if line.strip()}
+            except OSError as error:
+                raise RegionError(f"cannot read {arguments.names}: {error.strerror}")
+            if not names:
+                raise RegionError(f"{arguments.names} names no cell")
+        box = new_cell_box(arguments.eco_def, prefixes, arguments.margin, names)
         runs = {}
         for label, gds in (("start", arguments.start_gds), ("eco", arguments.eco_gds)):
             if not gds.is_file():
