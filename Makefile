@@ -415,7 +415,8 @@ eco-self-test: $(ECO_DIR)/report.txt
 	  || { echo "eco-self-test: the malformed list failed without the expected message"; exit 1; }
 
 # The own checks on the ECO layout: floorplan with the pin plan, scan shift,
-# SLVT share, clock tree and constant flops
+# SLVT share, clock tree and constant flops, and the bank clock gates of the
+# patched sources
 .PHONY: eco-checks
 
 eco-checks: $(ECO_LAYOUT_DIR)/dfse_final.def
@@ -424,6 +425,7 @@ eco-checks: $(ECO_LAYOUT_DIR)/dfse_final.def
 	python3 scripts/check_vt_share.py $(ECO_LAYOUT_DIR)/dfse_final.def
 	python3 scripts/check_clock_tree.py $(ECO_WORK)/reports/asap7/dfse/eco/clock_tree.txt
 	$(CONSTANT_FLOPS) --also-allowed $(CONSTANT_SPARES) $(ECO_LAYOUT_DIR)/dfse_final.v
+	$(MAKE) --no-print-directory eco-check-bank-enables
 
 # The platform's DRC deck on the region of the new cells, in both layouts,
 # since the sign-off draw may miss the windows that hold them; a damaged copy
@@ -714,9 +716,33 @@ check-spares: $(CHECK_DEF)
 spare-table: $(LAYOUT_DIR)/dfse_final.def
 	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv
 
-checks: check-floorplan check-pin-plan check-scan check-reset check-vt check-clock-tree check-constant-flops check-spares
+# -----------------------------------------------------------------------------
+# History bank clock gates against the schedule
+# -----------------------------------------------------------------------------
 
-checks-self-test: check-scan-self-test check-reset-self-test
+# Every bench run of a source tree goes through the four-state simulator with
+# sim/dfse_bank_enable_check.sv bound into the history. BANK_DESIGN names the
+# design.json of another tree, such as the ECO stage's copy.
+.PHONY: check-bank-enables check-bank-enables-self-test eco-check-bank-enables
+
+BANK_DESIGN ?= design.json
+BANK_WORK   ?= $(CHECKS_DIR)/bank_enables
+BANK_CHECK   = python3 scripts/check_bank_enables.py --cells $(CELL_MODELS) --simulate '$(FOUR_STATE_SIM)'
+
+check-bank-enables: $(CELL_MODELS)
+	$(BANK_CHECK) $(BANK_DESIGN) --work $(BANK_WORK)
+
+# A pair held open, a gate open outside shift, a failing bench run, a missing
+# simulator, a time-out and unread output must each fail.
+check-bank-enables-self-test: $(CELL_MODELS)
+	$(BANK_CHECK) --self-test --work $(CHECKS_DIR)/bank_enables
+
+eco-check-bank-enables: eco-source
+	$(MAKE) --no-print-directory check-bank-enables BANK_DESIGN=$(ECO_SOURCE)/design.json BANK_WORK=$(ECO_DIR)/checks/bank_enables
+
+checks: check-floorplan check-pin-plan check-scan check-reset check-bank-enables check-vt check-clock-tree check-constant-flops check-spares
+
+checks-self-test: check-scan-self-test check-reset-self-test check-bank-enables-self-test
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_vt_share.py --self-test
 	python3 scripts/check_clock_tree.py --self-test
