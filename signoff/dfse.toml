@@ -36,3 +36,8 @@ fails   = "bench:run/test=duplicates,seed=11,case=duplicate_bit.txt"
 [[fault]]
 patch   = "tests/faults/restart_clear_at_completion.patch"
 fails   = "bench:run/test=apb,seed=7"
+
+[[fault]]
+patch   = "tests/faults/bank_enable_stuck.patch"
+command = "make check-bank-enables"
+says    = "assertion enable_follows_schedule failed"

@@ -51,3 +51,9 @@ fails   = "bench:run/test=duplicates,seed=11,case=duplicate_bit.txt"
 patch   = "tests/faults/release_keeps_withdrawn.patch"
 command = "make check-release"
 says    = "accepted fakeram_256x128"
+
+[[fault]]
+patch   = "tests/faults/bank_enable_stuck.patch"
+build   = "make eco-source"
+command = "make eco-check-bank-enables"
+says    = "assertion enable_follows_schedule failed"

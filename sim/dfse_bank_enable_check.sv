@@ -117,7 +117,7 @@ module dfse_bank_enable_check (
         closing |-> enable[pair] === 1'b0)
       else begin
         failures++;
-        $error("enable_closed_in_reset: pair %0d clock gate enable %b at edge %0d of rst_n low",
+        $error("enable_closed_in_reset: pair %0d clock gate enable %b at edge d+%0d, rst_n sampled low from edge d",
                pair, $sampled(enable[pair]), $sampled(low_edges));
       end
 
