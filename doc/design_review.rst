@@ -399,8 +399,8 @@ ran the bench and the clock tree on a copy with the change applied.
      - m
      - The specification gives those edges (section 8.3). The function does not
        change, because no row is read before it is written again.
-     - The four-state reset check on RTL and netlist, and the bench run
-       ``resets``.
+     - The four-state reset check on RTL and netlist, the bench run ``resets``,
+       and the bank enable check on every bench run.
 
 2 Results of the covering tests and runs
 ========================================
@@ -503,6 +503,9 @@ DR-40    Clock slew 42.3 ps at TT, hold +7.1 ps at FF, and clk skew 24.8 ps at S
 DR-41    On the workload the gates saved 8.2 mW (run r19). The specification gives
          5.4 mW for steady state.
 DR-42    The four-state reset check and bench run ``resets`` pass on RTL and
-         netlist with the gates (run r20). No committed check looks at the gated
-         clock itself in the first cycles after a reset.
+         netlist with the gates (run r20). The bank enable check passes in all 12
+         bench runs, with every gate closed from edge ``d+4`` of each core reset
+         and open exactly at the scheduled accesses after it. A copy with one
+         pair's enable held high passes every bench run in the four-state
+         simulator and fails that check.
 =======  ==========================================================================

@@ -588,6 +588,14 @@ accesses that were requested before, up to edge ``d+3``, and is closed from ``d+
 The function is not affected, because no row is read after the schedule restarts
 before it has been written again.
 
+A gate whose enable stays high changes no output, only power, so the testbench
+cannot see it. The bank enable check (``make check-bank-enables``) therefore runs
+every bench run in the four-state simulator with assertions bound into the
+history. They hold each pair's gate enable in every cycle to the accesses that the
+schedule of section 4 gives for the history's period and cycle counters, require it
+low from edge ``d+4`` for as long as ``rst_n`` stays low, and hold the gated clock
+to the enable.
+
 A clock gate cannot drive the two 25 fF macro clock pins within the 60 ps clock
 slew limit (an ICGx2 gives about 200 ps at TT). The tree builder therefore puts a
 buffer of its own behind each gate, and the flow takes each gate's clock, and the

@@ -570,8 +570,9 @@ README, as they bear on the chip.
   costs power only. The mutants that survived sign-off in run r20 (a reorder write
   enable and a history bank enable stuck high, and a merge flag's clear) change
   nothing at the ports by the same reasoning.
-- No check looks at a gated macro clock in the first cycles after a reset. The
-  bench and the project's four-state reset check pass with the gates.
+- The project's bank enable check holds each history bank clock gate to the
+  schedule in every cycle, through and after each reset, and fails on a pair's
+  enable held high, which the bench cannot see.
 - A fault in the duplicate compare that removes a survivor differing from the one
   ahead only by 0 against +2 in one pair of its oldest decision is not seen at the
   ports in any case searched. The fault that keeps an exact duplicate is caught by a

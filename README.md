@@ -270,9 +270,9 @@ drop) are estimates.
   10 ps more hold uncertainty than the sign-off constraints.
 - The bank clock gates save 8.2 mW on the bench's 3,271-cycle workload, in which
   nothing is read before the schedule's third period, and 5.4 mW in steady state
-  (specification, section 8.3). No committed check looks at a gated clock in the
-  first cycles after a reset (DR-42); the bench and the four-state reset check pass
-  with the gates.
+  (specification, section 8.3). The bank enable check (`make check-bank-enables`)
+  holds each gate to the schedule in every cycle, through and after each reset
+  (DR-42), and fails on a pair's enable held high, which no bench run sees.
 - The drc check covers 52 of the die's 260 windows a run, and its deck passed on the
   52 of seed 0 on the release 1.3 layout (run r20). Over seeds 1 to 40 it drew 202
   of the 260 windows on that layout (77.7%), read from the clips alone with no deck
