@@ -91,6 +91,7 @@ def judge(returncode, lines, log):
     figures = {}
     failed = {}
     errors = []
+    unread = []
     bench = [match.group(0) for match in map(BENCH.search, lines) if match]
     for line in lines:
         stripped = line.strip()
@@ -99,6 +100,9 @@ def judge(returncode, lines, log):
             values = [int(value) for value in match.groups()]
             figures = {"edges": values[0], "checked": values[1], "held_closed": values[2],
                        "accesses": values[3:7], "failures": values[7]}
+            continue
+        if stripped.startswith("BANK ENABLES"):
+            unread.append(stripped)
             continue
         match = FAILED.match(stripped)
         if match:
@@ -118,8 +122,11 @@ def judge(returncode, lines, log):
             failures.append(("run", "no edge was checked against the schedule"))
         if figures["held_closed"] == 0:
             failures.append(("run", "no edge was checked in reset"))
-        if figures["failures"] and not failed:
-            failures.append(("run", f"the check counted {figures['failures']} failures that the log does not show"))
+        shown = sum(len(texts) for texts in failed.values())
+        if figures["failures"] != shown:
+            failures.append(("run", f"the check counted {figures['failures']} failures and the log shows {shown}"))
+    for line in unread:
+        failures.append(("run", f"unread line '{line}' (log {log})"))
     if bench != ["BENCH PASS"]:
         failures.append(("bench", f"the bench ended with {bench[-1] if bench else 'no verdict'} (log {log})"))
     for error in errors[:3]:
