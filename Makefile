@@ -685,34 +685,51 @@ CONSTANT_FLOPS    = python3 scripts/constant_flops.py $(addprefix --lib ,$(call 
 check-constant-flops: $(CONSTANT_NETLIST)
 	$(CONSTANT_FLOPS) $(addprefix --also-allowed ,$(CONSTANT_ALSO)) $(CONSTANT_NETLIST)
 
-# The spare table of the documents must be the table of the layout checked,
-# and copies of that layout with a spare taken out or a line cut short, and
-# a missing layout, must fail.
+# The spare tables of the documents must be those of the layout checked, each
+# spare marked used or free as the layout connects it. Copies of the layout
+# with a spare taken out, a line cut short, a free spare's input or output
+# put on a logic net, a missing layout and a list with a free spare marked
+# used must fail.
 SPARE_LIST    = $(FLOW_RESULTS)/3_1_spare_cells.txt
 SPARE_TABLE   = python3 scripts/spare_table.py
-SPARE_DAMAGES = removed:lacks.1.of missing:missing.DEF garbled:unparsed.line
+SPARE_DAMAGES = removed:lacks.1.of missing:missing.DEF garbled:unparsed.line \
+                taken:marked.free.*input.B driving:marked.free.*output.Y
+
+# Arguments: DEF, spare list, table of clusters, list of spares, work folder
+define spare-check
+	@mkdir -p $(5)
+	$(SPARE_TABLE) $(1) $(2) -o $(5)/table.csv --status $(5)/status.csv --check-status $(4)
+	diff $(3) $(5)/table.csv || { echo "$@: $(3) is not the table of $(1)"; exit 1; }
+	diff $(4) $(5)/status.csv || { echo "$@: $(4) is not the spare list of $(1)"; exit 1; }
+	@failed=0; for case in $(SPARE_DAMAGES); do \
+	  damage=$${case%%:*}; expect=$${case#*:}; copy=$(5)/$$damage.def; rm -f $$copy; \
+	  [ $$damage = missing ] || awk -f tests/cases/spare_$$damage.awk $(1) > $$copy; \
+	  if [ -f $$copy ] && cmp -s $(1) $$copy; then echo "$@: $$damage changed nothing"; failed=1; continue; fi; \
+	  if $(SPARE_TABLE) $$copy $(2) --check-status $(4) > $(5)/$$damage.log 2>&1; then \
+	    echo "$@: $$damage not caught"; failed=1; \
+	  else \
+	    grep -E "$$expect" $(5)/$$damage.log | sed "s/^/$@: $$damage caught: /" | grep . \
+	      || { echo "$@: $$damage failed without the expected message"; failed=1; }; \
+	  fi; \
+	done; \
+	sed -f tests/cases/spare_marked_used.sed $(4) > $(5)/marked_used.csv; \
+	if cmp -s $(4) $(5)/marked_used.csv; then echo "$@: marked_used changed nothing"; failed=1; \
+	elif $(SPARE_TABLE) $(1) $(2) --check-status $(5)/marked_used.csv > $(5)/marked_used.log 2>&1; then \
+	  echo "$@: marked_used not caught"; failed=1; \
+	else \
+	  grep -E "marked.used" $(5)/marked_used.log | sed "s/^/$@: marked_used caught: /" | grep . \
+	    || { echo "$@: marked_used failed without the expected message"; failed=1; }; \
+	fi; \
+	rm -f $(5)/*.def; exit $$failed
+endef
 
 check-spares: $(CHECK_DEF)
-	@mkdir -p $(BUILD)/checks/spares
-	$(SPARE_TABLE) $(CHECK_DEF) $(SPARE_LIST) -o $(BUILD)/checks/spares/table.csv
-	diff doc/spare_cells.csv $(BUILD)/checks/spares/table.csv \
-	  || { echo "check-spares: doc/spare_cells.csv is not the table of $(CHECK_DEF)"; exit 1; }
-	@failed=0; for case in $(SPARE_DAMAGES); do \
-	  damage=$${case%%:*}; expect=$${case#*:}; copy=$(BUILD)/checks/spares/$$damage.def; rm -f $$copy; \
-	  [ $$damage = missing ] || awk -f tests/cases/spare_$$damage.awk $(CHECK_DEF) > $$copy; \
-	  if [ -f $$copy ] && cmp -s $(CHECK_DEF) $$copy; then echo "check-spares: $$damage changed nothing"; failed=1; continue; fi; \
-	  if $(SPARE_TABLE) $$copy $(SPARE_LIST) > $(BUILD)/checks/spares/$$damage.log 2>&1; then \
-	    echo "check-spares: $$damage not caught"; failed=1; \
-	  else \
-	    grep -E "$$expect" $(BUILD)/checks/spares/$$damage.log | sed "s/^/check-spares: $$damage caught: /" | grep . \
-	      || { echo "check-spares: $$damage failed without the expected message"; failed=1; }; \
-	  fi; \
-	done; exit $$failed
+	$(call spare-check,$(CHECK_DEF),$(SPARE_LIST),doc/spare_cells.csv,doc/spare_cells_status.csv,$(BUILD)/checks/spares)
 
-# The table in doc/ is written from the routed layout.
+# The tables in doc/ are written from the routed layout.
 .PHONY: spare-table
 spare-table: $(LAYOUT_DIR)/dfse_final.def
-	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv
+	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv --status doc/spare_cells_status.csv
 
 checks: check-floorplan check-pin-plan check-scan check-reset check-vt check-clock-tree check-constant-flops check-spares
 
