@@ -740,6 +740,55 @@ checks-self-test: check-scan-self-test check-reset-self-test
 	$(CONSTANT_FLOPS) --self-test
 
 # -----------------------------------------------------------------------------
+# ECO masks
+# -----------------------------------------------------------------------------
+
+# The masks that the ECO re-cuts are the layers on which the start and ECO
+# GDS differ, flattened. ECO_MASKS_ARGS = --metal-only makes a difference
+# below the first metal fail.
+.PHONY: eco-masks eco-masks-self-test
+
+ECO_MASKS      = $(PYTHON_EXE) scripts/gds_layers_compare.py
+ECO_MASKS_ARGS ?=
+ECO_MASKS_TEST := $(ECO_DIR)/masks_self_test
+ECO_START_GDS   = $(ECO_BASE_RESULTS)/6_final.gds
+
+eco-masks: $(ECO_LAYOUT_DIR)/dfse_final.def
+	@$(ECO_MASKS) $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds $(ECO_MASKS_ARGS) > $(ECO_DIR)/masks.txt.new; \
+	  status=$$?; mv $(ECO_DIR)/masks.txt.new $(ECO_DIR)/masks.txt; grep "^masks:" $(ECO_DIR)/masks.txt; exit $$status
+
+# Files that are not GDS, copies with two tops, another top name or another
+# die must be refused. A copy with an M5 wire and a cell's active shape taken
+# out must show exactly those two layers, and fail as not metal-only.
+ECO_MASKS_REFUSED = not_gds:masks_not_gds.gds:cannot.read truncated::cannot.read.*end-of-file \
+                    tops::2.top.cells renamed::top.cells.differ.in.name die::die.boxes.differ
+
+eco-masks-self-test: $(ECO_BASE_DEF)
+	@rm -rf $(ECO_MASKS_TEST); mkdir -p $(ECO_MASKS_TEST)
+	@failed=0; for case in $(ECO_MASKS_REFUSED); do \
+	  damage=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; expect=$${rest#*:}; copy=$(ECO_MASKS_TEST)/$$damage.gds; \
+	  if [ -n "$$file" ]; then copy=tests/cases/$$file; \
+	  elif [ $$damage = truncated ]; then head -c 1000000 $(ECO_START_GDS) > $$copy; \
+	  else $(PYTHON_EXE) tests/cases/masks_damaged.py $$damage $(ECO_START_GDS) $$copy > $(ECO_MASKS_TEST)/$$damage.damage.log || failed=1; fi; \
+	  if $(ECO_MASKS) $(ECO_START_GDS) $$copy > $(ECO_MASKS_TEST)/$$damage.log 2>&1; then \
+	    echo "eco-masks-self-test: $$damage not caught"; failed=1; \
+	  else \
+	    grep -E "$$expect" $(ECO_MASKS_TEST)/$$damage.log | sed "s/^/eco-masks-self-test: $$damage caught: /" | grep . \
+	      || { echo "eco-masks-self-test: $$damage failed without the expected message"; failed=1; }; \
+	  fi; \
+	done; exit $$failed
+	$(PYTHON_EXE) tests/cases/masks_damaged.py shapes $(ECO_START_GDS) $(ECO_MASKS_TEST)/shapes.gds
+	@if $(ECO_MASKS) $(ECO_START_GDS) $(ECO_MASKS_TEST)/shapes.gds --metal-only > $(ECO_MASKS_TEST)/shapes.log 2>&1; then \
+	  echo "eco-masks-self-test: a copy changed below the first metal passed as metal-only"; exit 1; fi
+	@grep -x "masks: re-cut: Active drawing (11/0), M5 drawing (50/0)" $(ECO_MASKS_TEST)/shapes.log \
+	  | sed "s/^/eco-masks-self-test: shapes found: /" | grep . \
+	  || { echo "eco-masks-self-test: the removed shapes were not found as exactly two layers"; tail -4 $(ECO_MASKS_TEST)/shapes.log; exit 1; }
+	@grep "FAIL, layers below the first metal differ: Active drawing (11/0)$$" $(ECO_MASKS_TEST)/shapes.log \
+	  | sed "s/^/eco-masks-self-test: not metal-only: /" | grep . \
+	  || { echo "eco-masks-self-test: the copy failed without the metal-only message"; exit 1; }
+	@rm -f $(ECO_MASKS_TEST)/*.gds
+
+# -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
 
