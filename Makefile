@@ -740,13 +740,13 @@ checks-self-test: check-scan-self-test check-reset-self-test
 	$(CONSTANT_FLOPS) --self-test
 
 # -----------------------------------------------------------------------------
-# ECO masks
+# ECO masks and spares
 # -----------------------------------------------------------------------------
 
 # The masks that the ECO re-cuts are the layers on which the start and ECO
 # GDS differ, flattened. ECO_MASKS_ARGS = --metal-only makes a difference
 # below the first metal fail.
-.PHONY: eco-masks eco-masks-self-test
+.PHONY: eco-masks eco-masks-self-test eco-spare-table eco-check-spares
 
 ECO_MASKS      = $(PYTHON_EXE) scripts/gds_layers_compare.py
 ECO_MASKS_ARGS ?=
@@ -787,6 +787,18 @@ eco-masks-self-test: $(ECO_BASE_DEF)
 	  | sed "s/^/eco-masks-self-test: not metal-only: /" | grep . \
 	  || { echo "eco-masks-self-test: the copy failed without the metal-only message"; exit 1; }
 	@rm -f $(ECO_MASKS_TEST)/*.gds
+
+# The ECO layout's spare tables, in doc/ beside those of the full layout,
+# with the used and free spares by master printed for the integration notes.
+ECO_SPARE_LIST   = $(ECO_BASE_RESULTS)/3_1_spare_cells.txt
+ECO_SPARE_TABLE  ?= doc/spare_cells_eco.csv
+ECO_SPARE_STATUS ?= doc/spare_cells_eco_status.csv
+
+eco-spare-table: $(ECO_LAYOUT_DIR)/dfse_final.def
+	$(SPARE_TABLE) $< $(ECO_SPARE_LIST) -o $(ECO_SPARE_TABLE) --status $(ECO_SPARE_STATUS) --inventory rst
+
+eco-check-spares: $(ECO_LAYOUT_DIR)/dfse_final.def
+	$(call spare-check,$<,$(ECO_SPARE_LIST),$(ECO_SPARE_TABLE),$(ECO_SPARE_STATUS),$(ECO_DIR)/checks/spares)
 
 # -----------------------------------------------------------------------------
 # Layout picture
