@@ -115,6 +115,43 @@ because the sign-off DRC draws its windows by content and may miss those of the 
 cells. ``make eco-views`` builds and checks the views of the ECO layout and holds
 their abstract's pins to those of the start release.
 
+2.4 Masks and spares
+--------------------
+
+``make eco-masks`` compares the start release's GDS with the ECO's, layer by layer
+on the flattened top cell, so that a change inside a cell and a change of the top's
+wiring both count. Each layer is reported with its name from the platform's layer
+files, the polygons and area of its difference and the texts that differ, and the
+layers whose polygons differ are listed as the masks that the ECO re-cuts
+(``build/eco/masks.txt``). A layer whose texts alone differ is listed apart, because
+texts are on no mask. With ``ECO_MASKS_ARGS=--metal-only`` a difference on any layer
+below M1 fails. A missing or unreadable file, a file without exactly one top cell
+and two top cells that differ in name or die box fail too.
+``make eco-masks-self-test`` requires the damaged inputs of the next table to fail.
+Release 1.2 against release 1.1 re-cuts 19 layers, 6 of them below M1, because that
+ECO added cells. Release 1.3 against itself re-cuts none.
+
+=================  ===========================================================
+Input              Expected result
+=================  ===========================================================
+``not_gds``        a text file (``masks_not_gds.gds``), cannot be read
+``truncated``      the start GDS cut after 1 MB, cannot be read
+``tops``           a copy with an empty second top cell
+``renamed``        a copy whose top cell is renamed
+``die``            a copy whose die area is moved 1 um east
+``shapes``         a copy without one M5 wire of the top and one active shape
+                   of a cell, found as exactly those two layers, and failing
+                   as not metal-only
+=================  ===========================================================
+
+``make eco-spare-table`` writes the ECO layout's spare tables
+(``doc/spare_cells_eco.csv`` and ``doc/spare_cells_eco_status.csv``, section 3.5) and
+prints the used and free spares by master for the integration notes. The tables are
+committed with the ECO. ``make eco-check-spares`` writes them again from the ECO
+layout and requires both to equal the committed ones, so a spare that the ECO takes
+into use must be marked used. It then requires the damaged inputs of section 3.5,
+made from the ECO layout, to fail.
+
 3 Spare cells
 =============
 
@@ -213,16 +250,24 @@ constant flops                    ``spare_*`` in an allowance file of its own,
 3.5 Table
 ---------
 
-``doc/spare_cells.csv`` gives each cluster's centre in um and its cells by master,
-and a total. ``make spare-table`` writes it from the routed DEF and the list of the
-spares that the flow writes as it makes them (``3_1_spare_cells.txt`` among the
-flow's results). The script fails on a missing DEF, on a line of the components that
-it cannot parse, and on a listed spare that the DEF lacks. The clusters are fixed,
-so the placed DEF gives the same table.
+``doc/spare_cells.csv`` gives each cluster's centre in um, its cells by master, the
+number of them in use, and a total. ``doc/spare_cells_status.csv`` lists every spare
+with its cluster, master, centre, its mark (used or free) and what uses it.
+A spare is used when any input is off its cluster's tie net, some inputs still tied
+or not, or when its output reaches another pin. A tie cell is used when its net
+reaches a pin outside its cluster. Every spare of the full layout is free.
 
-``make check-spares``, part of ``make checks``, writes the table again from the DEF
-checked and requires it to equal the committed one. It then requires the damaged
-inputs of the next table to fail with their messages.
+``make spare-table`` writes both tables from the routed DEF and the list of the
+spares that the flow writes as it makes them (``3_1_spare_cells.txt`` among the
+flow's results). The script fails on a missing DEF, on a line of the components or
+nets that it cannot parse, and on a listed spare that the DEF lacks. The clusters
+are fixed, so the placed DEF gives the same tables. ``--inventory rst`` (or ``csv``)
+prints the cells, used and free spares by master.
+
+``make check-spares``, part of ``make checks``, writes the tables again from the DEF
+checked, requires each spare's mark in the committed list to match the layout and
+both tables to equal the committed ones. It then requires the damaged inputs of the
+next table to fail with their messages.
 
 ================  ==========================================================
 Input             Expected failure
@@ -230,6 +275,12 @@ Input             Expected failure
 ``removed``       the DEF without its first spare lacks 1 of the 493 spares
 ``missing``       no DEF, missing DEF
 ``garbled``       a spare's line cut before its end, unparsed line
+``taken``         input B of a free spare NAND moved to a logic net, the
+                  spare is marked free and is used
+``driving``       the output of a free spare inverter added to a logic net,
+                  the spare is marked free and is used
+``marked_used``   the committed list with its first free spare marked used,
+                  the spare is marked used and is free
 ================  ==========================================================
 
 4 Power in the flow
