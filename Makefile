@@ -739,34 +739,51 @@ CONSTANT_FLOPS    = python3 scripts/constant_flops.py $(addprefix --lib ,$(call 
 check-constant-flops: $(CONSTANT_NETLIST)
 	$(CONSTANT_FLOPS) $(addprefix --also-allowed ,$(CONSTANT_ALSO)) $(CONSTANT_NETLIST)
 
-# The spare table of the documents must be the table of the layout checked,
-# and copies of that layout with a spare taken out or a line cut short, and
-# a missing layout, must fail.
+# The spare tables of the documents must be those of the layout checked, each
+# spare marked used or free as the layout connects it. Copies of the layout
+# with a spare taken out, a line cut short, a free spare's input or output
+# put on a logic net, a missing layout and a list with a free spare marked
+# used must fail.
 SPARE_LIST    = $(FLOW_RESULTS)/3_1_spare_cells.txt
 SPARE_TABLE   = python3 scripts/spare_table.py
-SPARE_DAMAGES = removed:lacks.1.of missing:missing.DEF garbled:unparsed.line
+SPARE_DAMAGES = removed:lacks.1.of missing:missing.DEF garbled:unparsed.line \
+                taken:marked.free.*input.B driving:marked.free.*output.Y
+
+# Arguments: DEF, spare list, table of clusters, list of spares, work folder
+define spare-check
+	@mkdir -p $(5)
+	$(SPARE_TABLE) $(1) $(2) -o $(5)/table.csv --status $(5)/status.csv --check-status $(4)
+	diff $(3) $(5)/table.csv || { echo "$@: $(3) is not the table of $(1)"; exit 1; }
+	diff $(4) $(5)/status.csv || { echo "$@: $(4) is not the spare list of $(1)"; exit 1; }
+	@failed=0; for case in $(SPARE_DAMAGES); do \
+	  damage=$${case%%:*}; expect=$${case#*:}; copy=$(5)/$$damage.def; rm -f $$copy; \
+	  [ $$damage = missing ] || awk -f tests/cases/spare_$$damage.awk $(1) > $$copy; \
+	  if [ -f $$copy ] && cmp -s $(1) $$copy; then echo "$@: $$damage changed nothing"; failed=1; continue; fi; \
+	  if $(SPARE_TABLE) $$copy $(2) --check-status $(4) > $(5)/$$damage.log 2>&1; then \
+	    echo "$@: $$damage not caught"; failed=1; \
+	  else \
+	    grep -E "$$expect" $(5)/$$damage.log | sed "s/^/$@: $$damage caught: /" | grep . \
+	      || { echo "$@: $$damage failed without the expected message"; failed=1; }; \
+	  fi; \
+	done; \
+	sed -f tests/cases/spare_marked_used.sed $(4) > $(5)/marked_used.csv; \
+	if cmp -s $(4) $(5)/marked_used.csv; then echo "$@: marked_used changed nothing"; failed=1; \
+	elif $(SPARE_TABLE) $(1) $(2) --check-status $(5)/marked_used.csv > $(5)/marked_used.log 2>&1; then \
+	  echo "$@: marked_used not caught"; failed=1; \
+	else \
+	  grep -E "marked.used" $(5)/marked_used.log | sed "s/^/$@: marked_used caught: /" | grep . \
+	    || { echo "$@: marked_used failed without the expected message"; failed=1; }; \
+	fi; \
+	rm -f $(5)/*.def; exit $$failed
+endef
 
 check-spares: $(CHECK_DEF)
-	@mkdir -p $(BUILD)/checks/spares
-	$(SPARE_TABLE) $(CHECK_DEF) $(SPARE_LIST) -o $(BUILD)/checks/spares/table.csv
-	diff doc/spare_cells.csv $(BUILD)/checks/spares/table.csv \
-	  || { echo "check-spares: doc/spare_cells.csv is not the table of $(CHECK_DEF)"; exit 1; }
-	@failed=0; for case in $(SPARE_DAMAGES); do \
-	  damage=$${case%%:*}; expect=$${case#*:}; copy=$(BUILD)/checks/spares/$$damage.def; rm -f $$copy; \
-	  [ $$damage = missing ] || awk -f tests/cases/spare_$$damage.awk $(CHECK_DEF) > $$copy; \
-	  if [ -f $$copy ] && cmp -s $(CHECK_DEF) $$copy; then echo "check-spares: $$damage changed nothing"; failed=1; continue; fi; \
-	  if $(SPARE_TABLE) $$copy $(SPARE_LIST) > $(BUILD)/checks/spares/$$damage.log 2>&1; then \
-	    echo "check-spares: $$damage not caught"; failed=1; \
-	  else \
-	    grep -E "$$expect" $(BUILD)/checks/spares/$$damage.log | sed "s/^/check-spares: $$damage caught: /" | grep . \
-	      || { echo "check-spares: $$damage failed without the expected message"; failed=1; }; \
-	  fi; \
-	done; exit $$failed
+	$(call spare-check,$(CHECK_DEF),$(SPARE_LIST),doc/spare_cells.csv,doc/spare_cells_status.csv,$(BUILD)/checks/spares)
 
-# The table in doc/ is written from the routed layout.
+# The tables in doc/ are written from the routed layout.
 .PHONY: spare-table
 spare-table: $(LAYOUT_DIR)/dfse_final.def
-	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv
+	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv --status doc/spare_cells_status.csv
 
 # -----------------------------------------------------------------------------
 # History bank clock gates against the schedule
@@ -799,6 +816,67 @@ checks-self-test: check-scan-self-test check-reset-self-test check-bank-enables-
 	python3 scripts/check_vt_share.py --self-test
 	python3 scripts/check_clock_tree.py --self-test
 	$(CONSTANT_FLOPS) --self-test
+
+# -----------------------------------------------------------------------------
+# ECO masks and spares
+# -----------------------------------------------------------------------------
+
+# The masks that the ECO re-cuts are the layers on which the start and ECO
+# GDS differ, flattened. ECO_MASKS_ARGS = --metal-only makes a difference
+# below the first metal fail.
+.PHONY: eco-masks eco-masks-self-test eco-spare-table eco-check-spares
+
+ECO_MASKS      = $(PYTHON_EXE) scripts/gds_layers_compare.py
+ECO_MASKS_ARGS ?=
+ECO_MASKS_TEST := $(ECO_DIR)/masks_self_test
+ECO_START_GDS   = $(ECO_BASE_RESULTS)/6_final.gds
+
+eco-masks: $(ECO_LAYOUT_DIR)/dfse_final.def
+	@$(ECO_MASKS) $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds $(ECO_MASKS_ARGS) > $(ECO_DIR)/masks.txt.new; \
+	  status=$$?; mv $(ECO_DIR)/masks.txt.new $(ECO_DIR)/masks.txt; grep "^masks:" $(ECO_DIR)/masks.txt; exit $$status
+
+# Files that are not GDS, copies with two tops, another top name or another
+# die must be refused. A copy with an M5 wire and a cell's active shape taken
+# out must show exactly those two layers, and fail as not metal-only.
+ECO_MASKS_REFUSED = not_gds:masks_not_gds.gds:cannot.read truncated::cannot.read.*end-of-file \
+                    tops::2.top.cells renamed::top.cells.differ.in.name die::die.boxes.differ
+
+eco-masks-self-test: $(ECO_BASE_DEF)
+	@rm -rf $(ECO_MASKS_TEST); mkdir -p $(ECO_MASKS_TEST)
+	@failed=0; for case in $(ECO_MASKS_REFUSED); do \
+	  damage=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; expect=$${rest#*:}; copy=$(ECO_MASKS_TEST)/$$damage.gds; \
+	  if [ -n "$$file" ]; then copy=tests/cases/$$file; \
+	  elif [ $$damage = truncated ]; then head -c 1000000 $(ECO_START_GDS) > $$copy; \
+	  else $(PYTHON_EXE) tests/cases/masks_damaged.py $$damage $(ECO_START_GDS) $$copy > $(ECO_MASKS_TEST)/$$damage.damage.log || failed=1; fi; \
+	  if $(ECO_MASKS) $(ECO_START_GDS) $$copy > $(ECO_MASKS_TEST)/$$damage.log 2>&1; then \
+	    echo "eco-masks-self-test: $$damage not caught"; failed=1; \
+	  else \
+	    grep -E "$$expect" $(ECO_MASKS_TEST)/$$damage.log | sed "s/^/eco-masks-self-test: $$damage caught: /" | grep . \
+	      || { echo "eco-masks-self-test: $$damage failed without the expected message"; failed=1; }; \
+	  fi; \
+	done; exit $$failed
+	$(PYTHON_EXE) tests/cases/masks_damaged.py shapes $(ECO_START_GDS) $(ECO_MASKS_TEST)/shapes.gds
+	@if $(ECO_MASKS) $(ECO_START_GDS) $(ECO_MASKS_TEST)/shapes.gds --metal-only > $(ECO_MASKS_TEST)/shapes.log 2>&1; then \
+	  echo "eco-masks-self-test: a copy changed below the first metal passed as metal-only"; exit 1; fi
+	@grep -x "masks: re-cut: Active drawing (11/0), M5 drawing (50/0)" $(ECO_MASKS_TEST)/shapes.log \
+	  | sed "s/^/eco-masks-self-test: shapes found: /" | grep . \
+	  || { echo "eco-masks-self-test: the removed shapes were not found as exactly two layers"; tail -4 $(ECO_MASKS_TEST)/shapes.log; exit 1; }
+	@grep "FAIL, layers below the first metal differ: Active drawing (11/0)$$" $(ECO_MASKS_TEST)/shapes.log \
+	  | sed "s/^/eco-masks-self-test: not metal-only: /" | grep . \
+	  || { echo "eco-masks-self-test: the copy failed without the metal-only message"; exit 1; }
+	@rm -f $(ECO_MASKS_TEST)/*.gds
+
+# The ECO layout's spare tables, in doc/ beside those of the full layout,
+# with the used and free spares by master printed for the integration notes.
+ECO_SPARE_LIST   = $(ECO_BASE_RESULTS)/3_1_spare_cells.txt
+ECO_SPARE_TABLE  ?= doc/spare_cells_eco.csv
+ECO_SPARE_STATUS ?= doc/spare_cells_eco_status.csv
+
+eco-spare-table: $(ECO_LAYOUT_DIR)/dfse_final.def
+	$(SPARE_TABLE) $< $(ECO_SPARE_LIST) -o $(ECO_SPARE_TABLE) --status $(ECO_SPARE_STATUS) --inventory rst
+
+eco-check-spares: $(ECO_LAYOUT_DIR)/dfse_final.def
+	$(call spare-check,$<,$(ECO_SPARE_LIST),$(ECO_SPARE_TABLE),$(ECO_SPARE_STATUS),$(ECO_DIR)/checks/spares)
 
 # -----------------------------------------------------------------------------
 # Layout picture
