@@ -214,7 +214,9 @@ gds: $(LAYOUT_DIR)/dfse_final.def
 # tb/pending. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv, in
 # a run of its own, and signoff-release runs the release bars, with nothing
 # open and the figures compared with that record. signoff-eco judges the ECO
-# layout that make eco builds, against its start release.
+# layout that make eco builds, against its start release. power-steady runs the
+# power check alone in the steady-state window, in a folder of its own, and
+# STEADY_CONFIG=signoff/dfse_eco_steady.toml points it at the ECO layout.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-release signoff-eco
@@ -237,6 +239,17 @@ POWER_RUN ?= $(BUILD)/signoff/dfse
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
 	  $(POWER_RUN)/layout/final.v --report $(POWER_RUN)/report.json
+
+# Power in steady state
+.PHONY: power-steady
+
+STEADY_CONFIG ?= signoff/dfse_steady.toml
+STEADY_RUN    ?= $(BUILD)/signoff/$(basename $(notdir $(STEADY_CONFIG)))
+
+power-steady:
+	$(SIGNOFF) run $(STEADY_CONFIG) --only power -j $(NUM_CORES) --out $(STEADY_RUN)
+	python3 scripts/check_power_window.py $(STEADY_RUN) --window signoff/dfse_steady_window.toml
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(STEADY_RUN)
 
 signoff-eco: eco
 	status=0; \
@@ -721,6 +734,7 @@ checks-self-test: check-scan-self-test check-reset-self-test
 	python3 scripts/check_vt_share.py --self-test
 	python3 scripts/check_clock_tree.py --self-test
 	$(CONSTANT_FLOPS) --self-test
+	python3 scripts/check_power_window.py --self-test
 
 # -----------------------------------------------------------------------------
 # Layout picture
