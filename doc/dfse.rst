@@ -626,6 +626,50 @@ explains. A clock tree with fewer buffers was not tried, because most of the tre
 2.9 mW is the switching of the leaf nets, which carry the registers' clock pins and
 their wire.
 
+8.5 Steady state
+----------------
+
+In the workload the schedule starts at edge S = 114 and the run ends at 3,271
+ns. Up to edge S + 895 the run is in the start-up of section 4. The bank pairs
+are first written at S + 11, S + 267, S + 523 and S + 779, the decode reads
+begin at S + 635, and the reorder buffer is first read at S + 895. From then
+on each pair idles for 256 of every 1,024 cycles and both reorder macros are
+accessed at every edge, whereas over the whole run the pairs idle for 36.5% of
+the cycles. Steady-state power is therefore measured in a window of its own,
+beside the workload's figure, which the power goal of 65.0 mW still judges.
+
+The window runs from 1,200 to 3,248 ns, which is two schedule periods. Edge n
+falls at n - 0.5 ns. The window must begin after the first final decision at
+edge S + 896 and end before the run does at S + 3,157 ns, so it holds for a
+schedule start from edge 91 to 304. A simulation of the workload with the bank
+enables traced counted 512 idle cycles for each pair and 2,048 accesses for
+each reorder macro in the window. ``make power-steady`` runs the power check
+in this window, and fails unless the final decisions are valid at every edge
+of it and the run covers it in full. The ECO layout is judged in the same
+window.
+
+The next table gives release 1.3 on the whole workload and in the window
+(run r23), in mW at TT. Power rests on the typical-only SRAM views and is an
+estimate.
+
+==================================  ========  ============
+Kind                                Workload  Steady state
+==================================  ========  ============
+Total                               63.89     66.91
+History macros                      14.73     17.23
+Reorder macros                      5.65      5.66
+Fixed power per macro               14.00     14.00
+Registers                           13.36     13.51
+Combinational logic                 10.68     10.96
+Clock-tree buffers and gates        2.95      2.95
+Hold, repair and port buffers       2.52      2.61
+==================================  ========  ============
+
+The steady state draws 3.02 mW more than the workload, and 2.49 mW of that is
+in the history macros, which draw 2.15 to 2.16 mW each in the window. Against
+the 22.59 mW of the ungated history macros of release 1.2 (run r18), the gates
+save 5.4 mW in steady state, as section 8.2 expected.
+
 9 Verification
 ==============
 
