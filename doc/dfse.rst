@@ -598,7 +598,7 @@ read paths more time.
 
 The pairs idle for 256 of every 1,024 cycles in steady state, which saves 5.4 mW.
 On the testbench's workload nothing is read before the schedule's third period and
-three pairs are busy only from cycle 893 on, so the pairs idle for 36.5% of its
+three pairs are busy only from edge 749 on, so the pairs idle for 36.5% of its
 3,271 cycles and the measured saving is larger.
 
 8.4 Results
