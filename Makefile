@@ -254,7 +254,7 @@ power-steady:
 signoff-eco: eco
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-drc || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(if $(filter metal,$(ECO_MODE)),eco-check-spares) || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -841,7 +841,7 @@ checks-self-test: check-scan-self-test check-reset-self-test check-bank-enables-
 .PHONY: eco-masks eco-masks-self-test eco-spare-table eco-check-spares
 
 ECO_MASKS      = $(PYTHON_EXE) scripts/gds_layers_compare.py
-ECO_MASKS_ARGS ?=
+ECO_MASKS_ARGS ?= $(if $(filter metal,$(ECO_MODE)),--metal-only)
 ECO_MASKS_TEST := $(ECO_DIR)/masks_self_test
 ECO_START_GDS   = $(ECO_BASE_RESULTS)/6_final.gds
 

@@ -160,6 +160,36 @@ block coordinates and its cells by master. Most clusters lie west of the macros.
 Of the eleven in the east, nine stand in the channel between the two macro rows,
 one between the two macros of bank 1 and one east of ``u_reorder.u_buf1.u_mem``.
 
+The metal-only ECO of release 1.4 took 30 spares into use, in clusters 0, 2, 3 and
+4 near the APB registers, and moved the inputs of four replaced gates to the tie net
+of cluster 0 (section 11). ``doc/spare_cells_eco.csv`` and
+``doc/spare_cells_eco_status.csv`` give release 1.4's clusters and each spare with
+its use. The next table gives the spares of release 1.4 by master, as ``make
+eco-spare-table`` counts them in the ECO layout. A tie cell counts as used when its
+net reaches a cell outside its cluster.
+
+========================  =====  ====  ====
+Master                    Cells  Used  Free
+========================  =====  ====  ====
+``AO22x1_ASAP7_75t_L``       29     4    25
+``AOI22x1_ASAP7_75t_L``      29     2    27
+``BUFx2_ASAP7_75t_L``        29     0    29
+``BUFx3_ASAP7_75t_L``        29     0    29
+``ICGx2_ASAP7_75t_L``        29     0    29
+``INVx1_ASAP7_75t_L``        58     6    52
+``INVx1_ASAP7_75t_SL``       29     2    27
+``INVx4_ASAP7_75t_SL``       29     2    27
+``NAND2x1_ASAP7_75t_L``      29     2    27
+``NAND2x1_ASAP7_75t_SL``     29     2    27
+``NOR2x1_ASAP7_75t_L``       29     3    26
+``NOR2x1_ASAP7_75t_SL``      29     3    26
+``OAI21x1_ASAP7_75t_L``      29     2    27
+``OAI22x1_ASAP7_75t_L``      29     2    27
+``SDFHx1_ASAP7_75t_L``       29     0    29
+``TIELOx1_ASAP7_75t_L``      29     1    28
+total                       493    31   462
+========================  =====  ====  ====
+
 3 Power
 =======
 
