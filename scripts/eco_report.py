@@ -84,6 +84,27 @@ def read_names(path):
         raise ReportError(f"cannot read {path}: {error.strerror}")
 
 
+def wire_by_layer(text):
+    """Routed length of a DEF net statement by layer, in database units."""
+    lengths = {}
+    for segment in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", text)[1:]:
+        words = segment.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+        previous = None
+        for x, y in points:
+            if previous is None:
+                previous = (int(x), int(y))
+                continue
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            lengths[layer] = lengths.get(layer, 0) + abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+        lengths.setdefault(layer, 0)
+    return lengths
+
+
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
@@ -156,6 +177,14 @@ def main():
     print(f"{'removed':<28}{len(gone_nets):>8}")
     print(f"{'changed (pins or wires)':<28}{len(changed_nets):>8}")
     print(f"{'rerouted (new and changed)':<28}{len(new_nets) + len(changed_nets):>8}")
+    print()
+    layers = {}
+    for name in new_nets + changed_nets:
+        for layer, length in wire_by_layer(final_nets[name]).items():
+            layers[layer] = layers.get(layer, 0) + length
+    print(f"{'rerouted wire by layer (um)':<28}{'length':>8}")
+    for layer in sorted(layers, key=lambda name: (len(name), name)):
+        print(f"{layer:<28}{layers[layer] / 1000:>8.1f}")
     print()
     print(f"{'timing (ps)':<28}{'before':>10}{'after':>10}")
     for corner, label in (("slow", "SS"), ("fast", "FF")):
