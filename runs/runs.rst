@@ -244,3 +244,25 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,595
      - 46,556 placed
+   * - r23
+     - ``0088295`` to ``bde7e44``
+     - power of the release 1.3 layout in steady state (1,200 to 3,248 ns of the
+       workload) beside the whole workload
+     -
+     -
+     -
+     -
+     -
+     - 6,595
+     - 46,556 placed
+   * - r24
+     - ``276e5cb`` to ``39cc784``
+     - metal-only ECO stage on release 1.3, logic, timing and layout checks of the
+       ECO layout
+     - +36.6
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     - 6,595
+     - 46,556 placed
