@@ -211,25 +211,35 @@ gds: $(LAYOUT_DIR)/dfse_final.def
 
 # The sign-off command judges the routed layout, and the project's own checks
 # then run on the same layout. Both must pass; an open sign-off item stands in
-# tb/pending. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv, in
-# a run of its own, and signoff-release runs the release bars, with nothing
-# open and the figures compared with that record. signoff-eco judges the ECO
-# layout that make eco builds, against its start release. power-steady runs the
-# power check alone in the steady-state window, in a folder of its own, and
+# tb/pending. The release is the ECO layout that make eco builds, so make
+# signoff judges it, against its start release, with the ECO's own checks;
+# signoff-base judges the full layout of the sources (make gds), which is the
+# start release. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv,
+# in a run of its own, and signoff-release runs the release bars, with nothing
+# open and the figures compared with that record. power-steady runs the power
+# check alone in the steady-state window, in a folder of its own, and
 # STEADY_CONFIG=signoff/dfse_eco_steady.toml points it at the ECO layout.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-eco
+.PHONY: signoff-release signoff-eco signoff-base
 
-signoff: gds
+signoff: eco
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(if $(filter metal,$(ECO_MODE)),eco-check-spares) || status=1; \
+	exit $$status
+
+signoff-eco: signoff
+
+signoff-release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+
+signoff-base: gds
 	status=0; \
 	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v \
 	  CONSTANT_ALSO=$(CONSTANT_SPARES) || status=1; \
 	exit $$status
-
-signoff-release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # Power of the last sign-off run by kind of cell and by unit
 .PHONY: power-breakdown
@@ -250,12 +260,6 @@ power-steady:
 	$(SIGNOFF) run $(STEADY_CONFIG) --only power -j $(NUM_CORES) --out $(STEADY_RUN)
 	python3 scripts/check_power_window.py $(STEADY_RUN) --window signoff/dfse_steady_window.toml
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(STEADY_RUN)
-
-signoff-eco: eco
-	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(if $(filter metal,$(ECO_MODE)),eco-check-spares) || status=1; \
-	exit $$status
 
 # -----------------------------------------------------------------------------
 # ECO on the routed layout of the start release
