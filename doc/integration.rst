@@ -408,11 +408,12 @@ Reset alone        Outcome
                    state, and decisions stay invalid for 896 cycles after the
                    schedule starts.
 ``presetn``        The APB registers and, at clk edges, the core's copy of the
-                   configuration are reset, so every port is enabled.
-                   ``pready`` stays low until the release. Traffic goes on. A
-                   port that was disabled takes the start state at its next
-                   sample. A transfer can complete four pclk edges after the
-                   first edge at which ``presetn`` is high.
+                   configuration are reset, so every port is disabled from clk
+                   edge ``c`` (release 1.4). ``pready`` stays low until the
+                   release. Traffic goes on, and samples captured before ``c``
+                   keep their decisions. A transfer can complete four pclk
+                   edges after the first edge at which ``presetn`` is high, and
+                   software enables the ports again (section 11.1).
 =================  ===========================================================
 
 A tag error event that has not reached the pclk domain when ``rst_n`` falls can be

@@ -111,7 +111,10 @@ A port takes the start state at its first processed sample after the schedule
 starts, after it is enabled (CTRL.PORT_EN[s] from 0 to 1) and after a write of 1 to
 RESTART[s]. The value of a CTRL or RESTART write reaches the clk domain at the clk
 edge ``k`` at which the core's copy takes it, which comes before the write
-completes. A sample of the port captured after edge ``k`` sees the new value. A
+completes. Let ``L`` be the pclk edge that launches the write's handshake, which is
+the edge that captures its access phase unless a reset holds it back (section 7.2).
+Edge ``k`` is the third clk edge after ``L``, or the fourth where the request's
+synchronizer resolves a cycle late. A sample of the port captured after edge ``k`` sees the new value. A
 sample captured at edge ``k`` itself sees the enable but not the start state: a
 port enabled at ``k`` processes that sample from the survivors that it held when it
 was disabled, and takes the start state at its next processed sample, and a port
@@ -273,9 +276,13 @@ clk cycles later, well before the write completes at ``f+8``. Its ports are enab
 from that clk edge.
 
 A CTRL or RESTART write whose access phase the master holds while ``presetn`` falls
-and rises is completed at ``f+4`` without further wait states, because the transfer's
-ready state is not reset. Its value reaches the clk domain through a handshake
-launched at ``f+4``, two to three clk cycles after the write has completed. A
+and rises completes after the release without waiting for a new handshake, because
+the transfer's ready state is not reset. Its value reaches the clk domain through a
+handshake launched at ``f+4``. Where edge ``c`` comes after the first pclk edge
+that follows the write's launch, the write completes at ``f+4``, two to three clk
+cycles before its value reaches clk. Where ``c`` comes before that pclk edge, the
+first handshake is lost with the copy's reset, and the write completes at ``f+8``
+after the second one. A
 RESTART write in this case can reach the clk domain twice, once before the APB
 reset acts and once after it, so the port can take the start state twice.
 
@@ -330,8 +337,9 @@ CTRL or RESTART write and the port's sample                      applies to the 
 CTRL write enabling a port, and the port's sample captured at    processed from the held survivors, start state
 edge ``k``                                                       at the port's next processed sample
 RESTART write, and the port's sample captured at edge ``k``      processed as before the restart
-CTRL or RESTART write held across an APB reset                   completes at ``f+4``, its value reaches clk
-                                                                 after that (section 7.2)
+CTRL or RESTART write held across an APB reset                   completes at ``f+4`` or ``f+8``, its value reaches
+                                                                 clk through a handshake launched at ``f+4``
+                                                                 (section 7.2)
 first valid sample at edge ``e+4`` after the core reset          taken by the search step
 APB transfer completing at ``f+4`` after the APB reset           completes normally
 APB reset and a port's sample                                    processed if captured before edge ``c``, idle
