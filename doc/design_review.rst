@@ -27,7 +27,13 @@ with the change applied to a copy. Findings DR-39 to DR-42 come from a reading o
 the history bank clock gates of release 1.3 (specification, section 8) before the
 RTL was changed, by a reviewer who had the requirements, the specification, the
 interface specification, the clock-tree scripts and the proposed change, and who
-ran the bench and the clock tree on a copy with the change applied.
+ran the bench and the clock tree on a copy with the change applied. Findings DR-43 to
+DR-46 come from a reading of register revision 4 and the plan of the metal-only ECO
+(interface specification, sections 6 to 8, and flow notes, section 2.4) before the
+patch was written, by a reviewer who had the requirements, the interface
+specification, the integration notes, the flow notes and the release 1.3 layout,
+and who worked each case in a simulation of the whole block with the change
+applied to a copy. The writer of the patched bench found the second half of DR-45.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +407,53 @@ ran the bench and the clock tree on a copy with the change applied.
        change, because no row is read before it is written again.
      - The four-state reset check on RTL and netlist, the bench run ``resets``,
        and the bank enable check on every bench run.
+   * - DR-43
+     - A CTRL write that enables port ``s``, or a RESTART of ``s``, reaches the
+       core's copy at the clk edge ``k`` that captures a sample of ``s``. That sample
+       is processed from the survivors held since ``s`` was disabled, and a
+       restarted port's as before the restart, not from the start state. After an
+       APB reset under traffic every re-enabled port meets this once in eight.
+     - S
+     - The interface specification gives edge ``k`` and the outcome at it, with the
+       start state at the port's next processed sample (sections 3.2 and 8). The
+       integration notes keep a port's slots idle during its CTRL write after an
+       APB reset (section 11.1). The RTL is unchanged, since a fix is no
+       metal-only change.
+     - Bench run ``enable``: CTRL and RESTART taken at the edge of the port's own
+       sample, twice each, against the model. Bench run ``apb``: the first CTRL
+       write after an APB reset with every slot valid. The model's own check of
+       the rule at M = 6, 8 and 12.
+   * - DR-44
+     - The first CTRL write after an APB reset, set up at ``f`` to ``f+3``,
+       launches its handshake at ``f+4``, so its ports are enabled two to three clk
+       cycles later and it completes at ``f+8``, not at its completing edge as the
+       draft said.
+     - m
+     - The interface specification gives the launch, the enable edge and the
+       completion (sections 7.2 and 8).
+     - Bench run ``apb``: CTRL writes set up at ``f`` to ``f+4`` after an APB reset,
+       every slot valid. Bench run ``tags``: CTRL writes set up at ``f+3``, ``f+4``
+       and ``f+10`` against the held-event handshakes.
+   * - DR-45
+     - A CTRL or RESTART write whose access phase is held across the APB reset
+       keeps its ready state and completes without a new handshake, at ``f+4``, or
+       at ``f+8`` where edge ``c`` comes before the first pclk edge after its
+       launch. Its value reaches clk through a handshake launched at ``f+4``, and a
+       RESTART can reach clk twice.
+     - m
+     - The interface specification gives both completions and both handshakes
+       (section 7.2).
+     - Bench run ``resets``: CTRL and RESTART writes held across a 30 ns
+       ``presetn`` pulse falling 2, 7, 12 and 17 ns after the launch.
+   * - DR-46
+     - The ECO configuration kept the cell-adding mode's goal of at most 470 cells
+       added and had none on removed cells, so a metal-mode layout that adds or
+       removes cells would pass.
+     - m
+     - The metal-only configuration keeps ``base_layers`` and ``placement`` and
+       holds cells added, removed, moved and resized to 0. The mask comparison
+       fails on any layer below M1 in metal mode.
+     - The sign-off record of release 1.4 and ``make eco-masks``.
 
 2 Results of the covering tests and runs
 ========================================
@@ -508,4 +561,16 @@ DR-42    The four-state reset check and bench run ``resets`` pass on RTL and
          and open exactly at the scheduled accesses after it. A copy with one
          pair's enable held high passes every bench run in the four-state
          simulator and fails that check.
+DR-43    Runs ``enable`` and ``apb`` pass on the patched sources (run r25). A
+         scratch copy of the RTL that gives the sample at ``k`` the start state
+         fails runs ``resets``, ``enable``, ``tags`` and ``apb``.
+DR-44    Run ``apb`` passes: writes set up at ``f`` to ``f+3`` complete at ``f+8`` and
+         the one at ``f+4`` at ``f+9``, and the copy takes each at the third clk edge
+         after the launch (run r25).
+DR-45    Run ``resets`` passes: the writes held across pulses falling 12 and 17 ns
+         after the launch complete at ``f+4``, and those falling 2 and 7 ns after it
+         at ``f+8`` (run r25).
+DR-46    Frozen passes 11 of 11 with ``base_layers`` and M8, M9, V7 and V8, and the
+         goals hold 0 cells added, removed, moved and resized (run r25). The
+         masks differ on M2 to M7 and V1 to V6 alone (run r24).
 =======  ==========================================================================
