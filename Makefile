@@ -254,11 +254,12 @@ power-breakdown:
 .PHONY: power-steady
 
 STEADY_CONFIG ?= signoff/dfse_steady.toml
+STEADY_WINDOW ?= $(if $(findstring eco,$(STEADY_CONFIG)),signoff/dfse_eco_steady_window.toml,signoff/dfse_steady_window.toml)
 STEADY_RUN    ?= $(BUILD)/signoff/$(basename $(notdir $(STEADY_CONFIG)))
 
 power-steady:
 	$(SIGNOFF) run $(STEADY_CONFIG) --only power -j $(NUM_CORES) --out $(STEADY_RUN)
-	python3 scripts/check_power_window.py $(STEADY_RUN) --window signoff/dfse_steady_window.toml
+	python3 scripts/check_power_window.py $(STEADY_RUN) --window $(STEADY_WINDOW)
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(STEADY_RUN)
 
 # -----------------------------------------------------------------------------
