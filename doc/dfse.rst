@@ -653,25 +653,37 @@ schedule start from edge 91 to 304. A simulation of the workload with the bank
 enables traced counted 512 idle cycles for each pair and 2,048 accesses for
 each reorder macro in the window. ``make power-steady`` runs the power check
 in this window, and fails unless the final decisions are valid at every edge
-of it and the run covers it in full. The ECO layout is judged in the same
-window.
+of it and the run covers it in full.
 
-The next table gives release 1.3 on the whole workload and in the window
-(run r23), in mW at TT. Power rests on the typical-only SRAM views and is an
-estimate.
+Release 1.4's bench brings the ports up from power-up, so its workload enables
+the last port at edge 558, final decisions leave at every edge from 1,454 ns,
+and the run ends at 3,475 ns. Two periods no longer fit after the first
+decisions, so the ECO layout is judged in one period, from 2,400 to 3,424 ns,
+at the end of the run.
 
-==================================  ========  ============
-Kind                                Workload  Steady state
-==================================  ========  ============
-Total                               63.89     66.91
-History macros                      14.73     17.23
-Reorder macros                      5.65      5.66
-Fixed power per macro               14.00     14.00
-Registers                           13.36     13.51
-Combinational logic                 10.68     10.96
-Clock-tree buffers and gates        2.95      2.95
-Hold, repair and port buffers       2.52      2.61
-==================================  ========  ============
+The next table gives release 1.3 on the whole workload and in its window (run
+r23), and release 1.4 on its workload (run r25) and in its window (run r26), in
+mW at TT. Power rests on the typical-only SRAM views and is an estimate.
+
+==================================  ========  ============  ========  ============
+Kind                                1.3       1.3           1.4       1.4
+                                    workload  steady state  workload  steady state
+==================================  ========  ============  ========  ============
+Total                               63.89     66.91         62.60     66.94
+History macros                      14.73     17.23         14.47     17.23
+Reorder macros                      5.65      5.66          5.65      5.66
+Fixed power per macro               14.00     14.00         14.00     14.00
+Registers                           13.36     13.51         13.02     13.51
+Combinational logic                 10.68     10.96         10.14     10.96
+Clock-tree buffers and gates        2.95      2.95          2.96      2.95
+Hold, repair and port buffers       2.52      2.61          2.36      2.62
+==================================  ========  ============  ========  ============
+
+Release 1.4's workload draws less than release 1.3's because its ports are
+disabled for its first 558 cycles. In steady state the two releases differ by
+0.02 mW, the power of the ECO's 30 spare gates and their wires. The
+steady-state figure of both lies above the goal of 65.0 mW, which stays on the
+workload's figure, and is listed as open.
 
 The steady state draws 3.02 mW more than the workload, and 2.49 mW of that is
 in the history macros, which draw 2.15 to 2.16 mW each in the window. Against

@@ -266,3 +266,23 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      - 6,595
      - 46,556 placed
+   * - r25
+     - ``0c717e0``
+     - whole sign-off of release 1.4's ECO layout, record renewed, own checks
+     - +36.6
+     - 0
+     - +7.1 (FF)
+     -
+     - 0
+     - 6,595
+     - 46,556 placed
+   * - r26
+     - ``d662370``
+     - power of release 1.4 in steady state (2,400 to 3,424 ns of its workload)
+     -
+     -
+     -
+     -
+     -
+     - 6,595
+     - 46,556 placed
