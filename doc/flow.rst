@@ -35,8 +35,9 @@ byte for byte at a given count. The ECO's steps run at 4 threads whatever
 changes the routed layout of a start release to match it. The start release's RTL,
 constraints and scripts come from its own commit, so the sources of the checkout can
 hold the change itself. Release 1.2 was made this way from release 1.1, with the
-change as patches, and release 1.3 holds that change in its sources. The stage ends
-with the report ``build/eco/report.txt``.
+change as patches, and release 1.3 holds that change in its sources. Release 1.4 was
+made from release 1.3 in metal alone (section 2.4), with its change as the patches
+of ``eco/``. The stage ends with the report ``build/eco/report.txt``.
 
 The stage assumes the following.
 
@@ -50,8 +51,9 @@ The stage assumes the following.
   from release 1.1 (commit 31878cc, 028af9c8...0c0b) with the patches of commit
   73ddb37.
 - The patches change the function of registers and outputs only. Registers keep
-  their names, and none is added or removed, so that the start and the new netlist
-  pair register by register. A patch that adds a register needs the scan chain and
+  their names, apart from the reset value that synthesis writes into them, and none
+  is added or removed, so that the start and the new netlist pair register by
+  register. A patch that adds a register needs the scan chain and
   the clock tree to take it, which the stage does not do.
 - The constraints and the flow settings are those of the release.
 
@@ -120,37 +122,48 @@ their abstract's pins to those of the start release.
 
 With ``ECO_MODE=metal``, the default from release 1.4 on, the stage changes the
 routed layout in metal alone. No cell is added, removed, moved or resized, fill
-included, so the base layers of the start release stay as they are. The cell-adding
-mode of section 2.2 stays available as ``ECO_MODE=cells``. Steps 1 to 4 are those of
-section 2.2, and the rest differ as follows.
+included, so the base layers of the start release stay as they are. The
+cell-adding mode of section 2.2 stays available as ``ECO_MODE=cells``, in
+``build/eco_cells`` with ``signoff/dfse_eco_cells.toml``. Steps 1 to 4 are those of
+section 2.2, with one addition: synthesis names a register after its cell kind,
+which holds its reset value, so a register whose reset value changes is first given
+its start name (``scripts/eco_register_names.py``). The rest differ as follows.
 
-1. The change set comes from the equivalence comparison of the two synthesized
-   netlists, as before. ``scripts/eco_patch.py`` then derives, for each endpoint, the
-   smallest patch: its new next state as a function of nets that the start
-   release's routed netlist already has. Truth tables over the endpoint's support
-   (register outputs and input ports, at most 20 of them) give the function of the
-   new netlist's cone and of every candidate net of the start netlist. The search
-   tries, in order of cost, an existing net, one spare gate over existing nets, and
-   two spare gates, with nets made by earlier patches reused. Only the masters of
-   the spare clusters, found in the start layout by query, and their Liberty
-   functions are used. A gate-level patch in ``eco/`` may replace the derived one
-   for an endpoint, and is then proved by the same comparison.
-2. Each patch gate is bound to the free spare of its master nearest to the pins
-   that it connects: the drivers of its inputs and the loads of its output. Its
-   inputs leave the cluster's tie net for their new nets, and its output drives
-   the endpoint's data pin or the next patch gate.
-3. A start gate that drives nothing once its endpoint has moved to the patch keeps
-   its place, and its inputs are moved to the tie net of the nearest spare cluster,
-   so that it does not switch.
-4. The wires of every net whose pins changed are removed, and the router's
-   incremental global route and the detailed router complete them on M1 to M7.
-   Power straps on M8 and M9, their vias and every other special net are not
-   touched. Timing is judged at the final report. A miss is mended only by another
-   spare, a spare buffer or rerouting, never by a new cell or a margin given away.
-5. The final report, extraction and GDS merge run as in section 2.2. The report of
-   step 8 of that section must count no cell added, removed, moved or resized. The
-   two GDS files are then compared layer by layer, and the layers that differ are
-   the masks that the ECO cuts again.
+1. ``scripts/eco_patch.py`` derives, for each changed register, the smallest patch:
+   its new next state as a function of nets that the start release's routed netlist
+   already has. Truth tables over the register's leaves (register outputs and input
+   ports, at most 20) give the function of the new netlist's cone and of every net
+   of the start netlist that lies within those leaves. The search tries an existing
+   net, then one spare gate over existing nets, then two, with the nets of earlier
+   patches reused.
+2. The shapes come from the spare masters that the start layout holds, found by
+   query, and their Liberty functions: INV, NAND2, NOR2, AND2 and OR2, where a
+   larger cell with inputs paired or tied low may stand in (an AOI22 with its inputs
+   paired is a NOR2, an AO22 with one pair tied is an AND2). The registers of the
+   fastest clock are bound first. Each gate goes to the free spare nearest to the
+   pins that it connects, and of the patches found the one with the least wire is
+   taken, a gate counting as 10 um, with a patch that keeps the register's own data
+   net preferred.
+3. Each gate's inputs leave its cluster's tie net for their new nets, and its output
+   drives the register's data pin or the next gate. A start gate that drives nothing
+   once its register has moved keeps its place, its inputs go to the tie net of the
+   nearest cluster so that it does not switch, and its output is left open.
+4. The tie nets are dont_touch, which also bars moving a pin off them, so the
+   attribute is lifted for the edit and set again. The stage then fails if any cell
+   was added, removed, moved, resized or turned.
+5. The wires of every net whose pins changed are removed, and the router's
+   incremental global route and the detailed router complete them. Signals stay on
+   M1 to M7, and the power straps on M8 and M9 with their vias and every other
+   special net are not touched. Timing is judged at the final report, with no repair.
+   A miss would be mended only by another spare, a spare buffer or rerouting, never
+   by a new cell or a margin given away.
+6. The final report, extraction and GDS merge run as in section 2.2. The report
+   (``build/eco/report.txt``) must count no cell added, removed, moved or resized,
+   and gives the rerouted wire by layer. The two GDS files are then compared layer by
+   layer (section 2.5).
+
+On release 1.3, release 1.4's change took 34 s on four threads: 19 registers, 30
+spares, four replaced inverters and 58 nets (run r24).
 
 2.5 Masks and spares
 --------------------

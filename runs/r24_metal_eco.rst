@@ -16,8 +16,8 @@ Change set
 The stage rebuilt release 1.3 from commit ``f5e1b67`` and found its routed DEF's
 SHA-256 to be ``a8fbb84b...08e8``. The patched RTL synthesized to 41,924 cells. A
 new reset value renames a register in synthesis (``$_SDFFE_PP1P_`` becomes
-``$_SDFFE_PP0P_``), and the first comparison stopped with "names do not pair all
-registers". The 16 renamed registers now take their start names before the
+``$_SDFFE_PP0P_``), and the first comparison stopped because the names no longer paired every
+register. The 16 renamed registers now take their start names before the
 comparison, which then gave 19 points: ``u_cdc.port_enable[7:0]``,
 ``u_regs.ctrl[7:0]`` and ``u_regs.read_data[2:0]``, the read data bits that load
 the ID's revision.
@@ -110,8 +110,8 @@ and that sign-off counts among a stock block's.
 What failed or was not checked
 ==============================
 
-- The first layout run stopped with ODB-0372: the tie nets are dont_touch, which
-  also bars moving a pin off them. The attribute is now lifted for the edit and set
+- The first layout run stopped because the tie nets are dont_touch, which also
+  bars moving a pin off them. The attribute is now lifted for the edit and set
   again before the database is written.
 - The bench, coverage, mutants, gate simulation, power and drop were not run here,
   because the patched bench was written afterwards. They are in the sign-off record
