@@ -406,7 +406,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_STAMP)_patch.sum
 # The layout step edits a copy of the release's routed database; the flow's
 # final report, extraction and GDS merge then run on it as on any layout.
 $(ECO_STAMP)_layout.sum: FORCE $(ECO_CHANGE_SET)
-	$(call update-stamp,$(ECO_CHANGE_SET) $(ECO_LAYOUT_TCL) $(FLOW_FILES) tools/export_layout.tcl tools/tools.mk,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
+	$(call update-stamp,$(ECO_CHANGE_SET) $(ECO_LAYOUT_TCL) eco/route.tcl $(FLOW_FILES) tools/export_layout.tcl tools/tools.mk,$(TOOL_VERSIONS) NUM_CORES=$(ECO_CORES))
 
 $(ECO_LAYOUT_DIR)/dfse_final.def $(ECO_LAYOUT_DIR)/dfse_final.v &: $(ECO_STAMP)_layout.sum
 	rm -rf $(ECO_WORK) $(ECO_LAYOUT_DIR) $(ECO_DIR)/log

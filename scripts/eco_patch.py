@@ -380,20 +380,9 @@ class Patch:
             reference = ("net", net)
             if table not in candidates:
                 candidates[table] = reference
-        for index, (shape, inputs, *_) in enumerate(self.made):
-            tables = []
-            for reference in inputs:
-                if reference[0] == "net" and reference[1] in known:
-                    tables.append(known[reference[1]])
-                elif reference[0] == "made":
-                    table = self.made_table(reference[1], known, space)
-                    if table is None:
-                        break
-                    tables.append(table)
-                else:
-                    break
-            else:
-                table = SHAPES[shape][1](*tables) & space.all
+        for index in range(len(self.made)):
+            table = self.made_table(index, known, space)
+            if table is not None:
                 candidates.setdefault(table, ("made", index))
         solutions = search(target, candidates, set(self.shapes), space)
         if not solutions:
@@ -402,6 +391,8 @@ class Patch:
         return solutions, len(leaves), len(known), complete
 
     def made_table(self, index, known, space):
+        """The table of a net made by an earlier patch, or None where its inputs
+        lie outside this register's leaves."""
         shape, inputs, *_ = self.made[index]
         tables = []
         for reference in inputs:
