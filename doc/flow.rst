@@ -15,9 +15,10 @@ Target                Stage
 ``synth``             synthesis of the RTL of ``rtl/`` at SS, LVT and SLVT
 ``place``             floorplan, pins, power grid, scan swap, placement, stitch and spares
 ``gds``               clock tree, routing, power recovery, fill, final report and GDS
-``signoff``           the sign-off command on the layout of ``gds``, then the own checks
 ``eco``               an ECO on the routed layout of a start release (section 2)
-``signoff-eco``       the sign-off command on the ECO layout, then its own checks
+``signoff``           the sign-off command on the ECO layout, the release, then its own
+                      checks (``signoff-eco`` is the same)
+``signoff-base``      the sign-off command on the layout of ``gds``, then the own checks
 ``views``             hand-off views of the full layout (``eco-views`` for the ECO's)
 ====================  ===============================================================
 
@@ -107,15 +108,22 @@ The stage runs these steps, each in a folder of its own under ``build/eco``.
 ------------
 
 The ECO layout has its own sign-off configuration, with the limits of the full
-layout, the generated ``[frozen]`` table against the start release's routed DEF, the
-new netlist as the synthesized one and the patched RTL as the design.
-``make signoff-eco`` runs it and then the own checks on the ECO layout (``eco-checks``:
-floorplan with the pin plan, scan shift, SLVT share, clock tree and constant flops)
-and ``eco-drc``. The latter runs the platform's DRC deck on the box of the new cells
-in both layouts and fails on a rule that the ECO breaks and the start does not,
-because the sign-off DRC draws its windows by content and may miss those of the new
-cells. ``make eco-views`` builds and checks the views of the ECO layout and holds
-their abstract's pins to those of the start release.
+layout, a ``[frozen]`` table against the start release's routed DEF, the new
+netlist as the synthesized one and the patched RTL as the design. In the metal-only
+mode (``signoff/dfse_eco.toml``) the table keeps the base layers, the placement,
+the ports, pins, pin order, outline and clock tree, and the layers M8, M9, V7 and
+V8, and the goals hold cells added, removed, moved and resized to 0. In the
+cell-adding mode (``signoff/dfse_eco_cells.toml``) the generated table excepts the
+removed gates by name. ``make signoff`` makes the ECO and runs its configuration,
+then the own checks on the ECO layout (``eco-checks``: floorplan with the pin plan,
+scan shift, SLVT share, clock tree, constant flops and the bank enables),
+``eco-drc``, the mask comparison with its self-test (section 2.5) and, in the
+metal-only mode, the spare tables. ``eco-drc`` runs the platform's DRC deck on the
+box of the new or rewired cells in both layouts and fails on a rule that the ECO
+breaks and the start does not, because the sign-off DRC draws its windows by
+content and may miss those of the ECO. On release 1.4's box of 49 x 39 um each deck
+run takes about 35 minutes. ``make eco-views`` builds and checks the views of the
+ECO layout and holds their abstract's pins to those of the start release.
 
 2.4 Metal-only mode
 -------------------
