@@ -681,7 +681,9 @@ Hold, repair and port buffers       2.52      2.61          2.36      2.62
 
 Release 1.4's workload draws less than release 1.3's because its ports are
 disabled for its first 558 cycles. In steady state the two releases differ by
-0.02 mW, the power of the ECO's 30 spare gates and their wires. The
+0.02 mW. Over one period at the end of each workload, release 1.3 draws 67.00 mW
+(run r26, a scratch window), so the ECO's 30 spare gates and their wires add no
+power that the windows can tell apart. The
 steady-state figure of both lies above the goal of 65.0 mW, which stays on the
 workload's figure, and is listed as open.
 

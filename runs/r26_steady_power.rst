@@ -62,11 +62,22 @@ cycles. The goal of 65.0 mW stays on the workload's figure, which holds at 62.60
 mW. The steady-state figure of both releases lies 1.9 mW above the goal, which is
 listed as open.
 
+The two windows differ in length (two periods for release 1.3, one for release
+1.4). A scratch configuration, not committed, judged release 1.3 in one period at
+the end of its own workload, 2,200 to 3,224 ns, and its window check passed::
+
+    note: activity is counted from 2200 to 3224 ns of the run's 3271
+    figures: power_mw=66.995
+    power window: PASS, 2200 to 3224 ns, 1 schedule periods, dec_valid high throughout
+
+Over one period each, release 1.4 draws 66.94 mW against release 1.3's 67.00 mW,
+so the spares that the ECO took into use add no power that the windows can tell
+apart from the 0.08 mW between release 1.3's two windows.
+
 What was not checked
 ====================
 
-- The two steady-state windows differ in length (two periods for release 1.3, one
-  for release 1.4) and in place. A window of one period was not measured on
-  release 1.3.
+- The windows of the two releases lie at different times of different runs, since
+  release 1.4's bench enables the ports later.
 - Glitch power is left out, as in every power run.
 - Only the workload's seed 1 was measured.
