@@ -286,3 +286,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      - 6,595
      - 46,556 placed
+   * - r27
+     - ``6bbd2ba``
+     - clean checkout, ECO stage from scratch, release bars, own checks and views of
+       release 1.4
+     - +36.6
+     - 0
+     - +7.1 (FF)
+     -
+     - 0
+     - 6,595
+     - 46,556 placed

@@ -11,34 +11,152 @@ bank pairs and two 256x32 reorder macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 1.3 (run r20). The recursion sits in
-the west and center, and the two macro rows lie on the north and south edges in the
-east, each bank's two macros facing each other across their channel. The pins stand
+The picture shows the routed block of release 1.4 (run r24), with a box around the
+30 spare cells that its metal-only ECO took into use, near the APB registers on the
+south edge. The recursion sits in the west and center, and the two macro rows lie
+on the north and south edges in the east, each bank's two macros facing each other
+across their channel. The pins stand
 where the pin plan puts them: samples, coefficients and tentative decisions in the
 middle of the west edge, decisions on the east edge, APB, clocks, resets and scan on
 the south edge.
 
 ## Status
 
-The block is **signed off** as **release 1.3**, commit `f5e1b67`, a power release
-laid out again from its sources. Its whole sign-off run with the release bars gave
-SIGNOFF PASS in a clean checkout of that commit (run r22), against the record of
-run r20 (commit `3830abf`) on the same routed DEF, with the new goal of at most
-65.0 mW met at 63.89 mW, and the project's own checks passed. The pending list
-(`tb/pending`) holds no item.
+The block is **signed off** as **release 1.4**, commit `6bbd2ba`, a metal-only
+functional ECO on the routed layout of release 1.3 that brings every port up
+disabled (register revision 4). Its whole sign-off run with the release bars gave
+SIGNOFF PASS in a clean checkout of that commit, with the ECO stage run from
+scratch (run r27), against the record of run r25 on the same routed DEF, and the
+project's own checks passed. The pending list (`tb/pending`) holds no item.
 
-The sources in `rtl/`, `model/` and `tb/` hold the register change of release 1.2,
-which that release made as an ECO, and the power measures of release 1.3. The bench,
-its reference model and its case files are held to the locked copies of release 1.2.
-The ECO stage stays ready for the next ECO (flow notes, section 2).
+The sources in `rtl/`, `model/` and `tb/` are those of release 1.3, and the bench,
+its reference model and its case files are held to the locked copies of release
+1.2. The change of release 1.4 is the pair of patches in `eco/`, which the ECO stage
+applies to a copy, and `make gds` still builds release 1.3's full layout of the
+sources, which is the ECO's start.
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
 of the design review, and after the second (run r06) for DR-24. The power grid was
 strengthened for DR-25. The pin plan was reviewed before its script was written
 (DR-26 to DR-33), the register change of release 1.2 before its RTL was written
-(DR-34 to DR-38), and the bank clock gates of release 1.3 before theirs (DR-39 to
-DR-42). The outline stayed frozen: die 198.969 x 125.856 um, core 194.886 x 121.500
-um, derived in the specification, section 6. The survivor count stays at M = 8.
+(DR-34 to DR-38), the bank clock gates of release 1.3 before theirs (DR-39 to
+DR-42), and register revision 4 with the metal-only ECO plan before the patch was
+written (DR-43 to DR-46). The outline stayed frozen: die 198.969 x 125.856 um, core
+194.886 x 121.500 um, derived in the specification, section 6. The survivor count
+stays at M = 8.
+
+## Release 1.4
+
+Release 1.4 brings the ports up disabled. CTRL.PORT_EN and the core's copy of the
+configuration reset to 0x00, so that the PCS receives no decision of a port until
+software enables it, once that port's equalizer has converged, and ID reads
+0xDF5E0804 (register revision 4). The interface specification, sections 3.2, 6, 7.2
+and 8, gives the change, and the integration notes, section 11, the bring-up
+sequence. Latencies, schedule, pins, outline and the clk-domain reset are those of
+release 1.3.
+
+| Register | Release 1.3 | Release 1.4 |
+|---|---|---|
+| ID | 0xDF5E0803 (revision 3) | 0xDF5E0804 (revision 4) |
+| CTRL | resets to 0x000000FF, every port enabled after power-up and after an APB reset | resets to 0x00000000, every port disabled after power-up and from clk edge c of an APB reset |
+
+The base masks of release 1.3 are kept. The change is made in metal alone on that
+release's spare cells, with no cell added, removed, moved or resized, fill
+included. The RTL patch and the patch of the reference model and bench are in
+`eco/`. The ECO stage's metal-only mode (`ECO_MODE=metal`, the default; flow notes,
+section 2.4) rebuilds release 1.3 from its commit, derives each changed register's
+new next state from nets that release 1.3's routed netlist already has, binds the
+gates to the nearest free spares, moves the inputs of gates that then drive nothing
+to a tie net, and routes the touched nets alone (run r24). The cell-adding mode of
+release 1.2 stays available as `ECO_MODE=cells`.
+
+The change set has 19 registers: `u_cdc.port_enable[7:0]`, `u_regs.ctrl[7:0]` and
+`u_regs.read_data[2:0]`, which loads the ID's revision. They took 30 spares in the
+four clusters nearest to the APB registers, and four inverters that no longer drive
+anything had their inputs moved to the tie net of cluster 0 and their outputs left
+open. The next table gives the spares used by master and cluster
+(`doc/spare_cells_eco_status.csv` gives each spare and its use, and the integration
+notes, section 2.4, the free inventory: 462 of 493 cells).
+
+| Master | Cluster 0 | Cluster 2 | Cluster 3 | Cluster 4 | Total |
+|---|---|---|---|---|---|
+| `AO22x1_ASAP7_75t_L` | 1 | 1 | 1 | 1 | 4 |
+| `AOI22x1_ASAP7_75t_L` | 1 |  | 1 |  | 2 |
+| `INVx1_ASAP7_75t_L` | 2 |  | 2 | 2 | 6 |
+| `INVx1_ASAP7_75t_SL` | 1 |  | 1 |  | 2 |
+| `INVx4_ASAP7_75t_SL` | 1 |  | 1 |  | 2 |
+| `NAND2x1_ASAP7_75t_L` | 1 |  | 1 |  | 2 |
+| `NAND2x1_ASAP7_75t_SL` | 1 |  | 1 |  | 2 |
+| `NOR2x1_ASAP7_75t_L` | 1 |  | 1 | 1 | 3 |
+| `NOR2x1_ASAP7_75t_SL` | 1 |  | 1 | 1 | 3 |
+| `OAI21x1_ASAP7_75t_L` | 1 |  | 1 |  | 2 |
+| `OAI22x1_ASAP7_75t_L` | 1 |  | 1 |  | 2 |
+| Total | 12 | 1 | 12 | 5 | 30 |
+
+The router rewired 58 nets, with 1,402 um of wire on M2 to M7 and none on M1, M8 or
+M9. The layers that differ between the GDS of release 1.3 and that of release 1.4
+(`make eco-masks`, run r24) are the masks that the ECO cuts again:
+
+- metals M2, M3, M4, M5, M6 and M7;
+- vias V1, V2, V3, V4, V5 and V6.
+
+No layer below M1, nor M1, M8, M9, V7 or V8, differs.
+
+The next table gives the figures of release 1.4 against release 1.3 (run r20 at
+`3830abf`, with setup at FF from release 1.3's kept timing report; runs r25 at
+`0c717e0` and r27 at `6bbd2ba` for release 1.4; runs r23 and r26 for steady
+state).
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| Setup slack at SS, TT, FF (ps) | +36.6, +297.3, +433.8 | +36.6, +297.3, +433.8 |
+| Hold slack at SS, FF (ps) | +26.6, +7.1 | +26.6, +7.1 |
+| Shift setup at SS (ps) | +839.1 | +776.3 |
+| Setup at the patched `port_enable` data pins, SS (ps) | +731.6 | +585.9 |
+| Clock slew at TT (ps) | 42.3 | 42.3 |
+| Power on the bench's workload (mW), an estimate | 63.89 | 62.60 |
+| Power in steady state (mW), an estimate | 66.91 | 66.94 |
+| IR drop VDD, VSS (%), an estimate | 1.11, 1.32 | 1.06, 1.31 |
+| Latency final, tentative (cycles); symbols per kcycle | 896, 10; 1000 | 896, 10; 1000 |
+| Synthesized cells; placed cells; SLVT share | 41,640; 46,556; 9.5% | 41,914; 46,556; 9.5% |
+| Wire length (um) | 292,040 | 293,366 |
+| Coverage of lines, branches | 100%, 100% | 100%, 100% |
+| Mutants, default draw, seed 2, seed 3 | 29/30 18/20, 29/30 19/20, 27/30 19/20 | 29/30 18/20, 29/30 19/20, 27/30 19/20 |
+| Gate simulation | 24 of 24 | 24 of 24 |
+
+The shift loss is the worst shift path, which now runs through a spare into
+`u_cdc.port_enable[1]`. The workload power is lower because the patched bench keeps
+the ports disabled for its first 558 cycles. The synthesized count is that of the
+patched RTL, which the equivalence check compares with the layout. Release 1.3's
+setup at FF is given as +341.7 ps in run r20's record, and its kept timing report
+gives +433.8 ps on the same routed DEF.
+
+The release run ended (`runs/r27_release.txt`):
+
+    PASS  frozen       11 of 11 items passed, 137 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 256 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dfse_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+`make eco-views` in the same checkout built the views of release 1.4, caught each
+of the eight damaged copies, compared the models with the block, and found the
+abstract's 212 pins equal to release 1.3's shape by shape (run r27).
+
+Each release rebuilds from its commit, in a clean checkout with an empty build
+folder, to the routed DEF whose SHA-256 is given:
+
+| Release | Commands | Routed DEF SHA-256 | Rebuilt in |
+|---|---|---|---|
+| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) | r11, r14 |
+| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) | r15 to r17 (ECO base) |
+| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) | r15 to r17 |
+| 1.3 | `git checkout f5e1b67 && make gds NUM_CORES=4` | `a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8` (`build/layout/dfse_final.def`) | r20, r22, r24 to r27 (ECO base) |
+| 1.4 | `git checkout 6bbd2ba && make eco` | `27aa28b54a1128d15bd45a7926fe06e8d3fab84baad42eb532e4f2b7056c5e6e` (`build/eco/layout/dfse_final.def`) | r24, r25, r27 |
+
+`make eco` needs the clone's history, since it rebuilds its start release from that
+release's commit, and it stops with a message in a shallow clone.
 
 ## Release 1.3
 
@@ -81,7 +199,7 @@ and stays above 0.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Setup slack at SS, TT, FF (ps) | +51.4, +296.2, +338.9 | +36.6, +297.3, +341.7 |
+| Setup slack at SS, TT, FF (ps) | +51.4, +296.2, +338.9 | +36.6, +297.3, +341.7 (+433.8 in the kept report, see release 1.4) |
 | Hold slack at SS, FF (ps) | +19.2, +8.6 | +26.6, +7.1 |
 | Shift setup at SS (ps) | +829.1 | +839.1 |
 | Clock slew at TT (ps) | 41.3 | 42.3 |
@@ -102,20 +220,8 @@ The release run ended (`runs/r22_release.txt`):
 `make views` in the same checkout built the hand-off views, `make check-views`
 caught each of its eight damaged copies, `make compare-views` compared the models
 with the block, and the abstract's 212 pins equal those of release 1.2 shape by
-shape (run r22). `make eco` now starts from release 1.3 (flow notes, section 2).
-
-Each release rebuilds from its commit, in a clean checkout with an empty build
-folder, to the routed DEF whose SHA-256 is given:
-
-| Release | Commands | Routed DEF SHA-256 | Rebuilt in |
-|---|---|---|---|
-| 1.0 | `git checkout 75967e8 && make gds NUM_CORES=4` | `7a714eedca43e637047b4084b3ede2e84f120a2810047f7619236806a204730f` (`build/layout/dfse_final.def`) | r11, r14 |
-| 1.1 | `git checkout 31878cc && make gds NUM_CORES=4` | `028af9c89fa037d7c15abe54fcf23441b0bae662d816f4f2687df9f6b2090c0b` (`build/layout/dfse_final.def`) | r15 to r17 (ECO base) |
-| 1.2 | `git checkout 73ddb37 && make eco` | `3383bffeacff780b5b4805d71af0d8bed8e519e0ae9d76a5952b037226cc29ec` (`build/eco/layout/dfse_final.def`) | r15 to r17 |
-| 1.3 | `git checkout f5e1b67 && make gds NUM_CORES=4` | `a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8` (`build/layout/dfse_final.def`) | r20, r22 |
-
-`make eco` needs the clone's history, since it rebuilds its start release from that
-release's commit, and it stops with a message in a shallow clone.
+shape (run r22). Release 1.3 is the start of release 1.4's ECO, and its rebuild
+command and checksum are in the table of release 1.4.
 
 ## Release 1.2
 
@@ -233,31 +339,52 @@ Each figure names the run that made it (records in `runs/`) and its commit. Figu
 that rest on the SRAMs' typical-only views (timing through the macros, power and IR
 drop) are estimates.
 
-| Target (specification) | Measured | Run, commit | State |
+| Target (specification) | Measured (release 1.4) | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +36.6 ps at SS, +297.3 at TT, +341.7 at FF (SRAM paths estimates) | r22 `f5e1b67`, r20 `3830abf` | met |
-| Hold at SS and FF, 8 ps uncertainty | +26.6 ps at SS, +7.1 ps at FF | r22 `f5e1b67`, r20 `3830abf` | met |
-| Mode shift at 10 ns | setup +839.1 ps, hold +7.1 ps | r22 `f5e1b67`, r20 `3830abf` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 5.7 ps from the mean clock | r22 `f5e1b67`, r20 `3830abf` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r22 `f5e1b67`, r20 `3830abf` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r22 `f5e1b67`, r20 `3830abf` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r22 `f5e1b67`, r20 `3830abf` | met |
-| Power at most 65.0 mW at TT on the workload (goal of release 1.3) | 63.89 mW, against 72.37 mW for release 1.2 (r18), an estimate | r22 `f5e1b67`, r20 `3830abf` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r22 `f5e1b67`, r20 `3830abf` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.2's shape by shape | r22 `f5e1b67`, r20 `3830abf` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r22 `f5e1b67`, r20 `3830abf` | met |
-| SLVT at most 32% of cells | 9.5% | r22 `f5e1b67`, r20 `3830abf` | met |
-| Clock slew at most 60 ps at TT | 42.3 ps; own clock tree report: clk skew 24.8 ps, insertion 197.1 ps at SS | r22 `f5e1b67`, r20 `3830abf` | met |
-| Static IR drop at most 3% per rail | 1.11% VDD (7.8 mV), 1.32% VSS (9.3 mV), an estimate | r22 `f5e1b67`, r20 `3830abf` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0; 202 of 260 windows drawn over seeds 1 to 40 (r21, clips only); lvs clean | r22 `f5e1b67`, r20 `3830abf`; r21 `3830abf` | met where drawn; 58 windows never drawn |
-| About 48,000 placed cells | 41,640 synthesized (ceiling 96,000; release 1.2 41,778), 46,556 placed | r22 `f5e1b67`, r20 `3830abf` | M = 8 kept |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r22 `f5e1b67`, r20 `3830abf` | met |
-| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, 0.002 mW | r22 `f5e1b67`, r20 `3830abf` | met |
-| Coverage 90% of lines and branches | 100% lines (598), 100% branches (192) | r22 `f5e1b67`, r20 `3830abf` | met |
-| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20 (r22, r20); seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (r20) | r22 `f5e1b67`, r20 `3830abf` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +36.6 ps at SS, +297.3 at TT, +433.8 at FF (SRAM paths estimates) | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Hold at SS and FF, 8 ps uncertainty | +26.6 ps at SS, +7.1 ps at FF | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Mode shift at 10 ns | setup +776.3 ps, hold +7.1 ps | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 5.7 ps from the mean clock | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Power at most 65.0 mW at TT on the workload (goal of release 1.3, kept) | 62.60 mW on the patched workload, an estimate; 66.94 mW in steady state (r26), above the goal, which judges the workload | r27 `6bbd2ba`, r25 `0c717e0`; r26 `d662370` | met on the workload; steady state open |
+| Metal-only ECO (goals of release 1.4) | 0 cells added, removed, moved and resized; base layers, placement, clock tree, M8, M9, V7 and V8 unchanged; 12 masks re-cut, M2 to M7 and V1 to V6 | r27 `6bbd2ba`, r25 `0c717e0`; r24 | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.3's shape by shape | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9; the ECO's wire on M2 to M7 | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| SLVT at most 32% of cells | 9.5% | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Clock slew at most 60 ps at TT | 42.3 ps; own clock tree report: clk skew 24.8 ps, insertion 197.1 ps at SS | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Static IR drop at most 3% per rail | 1.06% VDD (7.4 mV), 1.31% VSS (9.2 mV), an estimate | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0; the ECO's region in the platform's deck breaks no rule that release 1.3 keeps; lvs clean | r27 `6bbd2ba`, r25 `0c717e0` | met where drawn; see open items |
+| About 48,000 placed cells | 41,914 synthesized from the patched RTL (ceiling 96,000), 46,556 placed | r27 `6bbd2ba`, r25 `0c717e0` | M = 8 kept |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells; 30 spares and one tie cell used by release 1.4, 462 cells free | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Coverage 90% of lines and branches | 100% lines (598), 100% branches (192) on the patched RTL | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20 (r25, r27); seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (patched sources at `973d2cb`) | r27 `6bbd2ba`, r25 `0c717e0` | met |
 
 ## Open items and known weaknesses
 
+- Power in steady state is 66.94 mW for release 1.4 and 66.91 mW for release 1.3
+  (runs r26 and r23), 1.9 mW above the goal of 65.0 mW, which judges the bench's
+  workload. The workload's start-up, in which the bank pairs idle longer, keeps its
+  figure below the goal. The window of release 1.4 is one schedule period at the
+  end of its workload, since its bench enables the ports later, and that of release
+  1.3 two periods.
+- A port enabled, or restarted, at the clk edge that captures one of its samples
+  processes that sample from the survivors that it held when disabled, and takes
+  the start state only at its next sample (DR-43). The interface specification
+  gives the outcome, and software keeps the port's slots idle during the write. The
+  RTL is unchanged, since a fix is no metal-only change. A RESTART write held
+  across an APB reset can restart its port twice (DR-45).
+- The metal-only ECO stage derives patches of at most two spare gates for each
+  changed register, over at most 20 leaves, from the shapes INV, NAND2, NOR2, AND2
+  and OR2 that the spare masters can take, inputs paired or tied included. A change
+  beyond that needs a gate-level patch in `eco/`, which the stage does not yet read.
+  Timing misses would be mended by rerouting or spare buffers by hand, since the
+  stage runs no repair. The gates were bound to the nearest spares, which cost the
+  patched `port_enable` registers 146 ps of their 732 ps of setup slack, and the
+  worst shift-mode path 62.8 ps.
 - The survivor count rests on a reading of the plan's sizing rule: taken literally
   (first synthesis count against 48,000) it gives M = 9, which a 14-level select
   would allow. M = 8 was kept on the basis of placed cells including the SRAM-input
@@ -280,21 +407,24 @@ drop) are estimates.
   few edge windows, 54 of them also never drawn on release 1.1 (run r13, where 197
   drawn windows passed the deck). ASAP7 has no LVS deck, so lvs traces metal to the
   cells' pins and extracts no device.
-- Release 1.2 only: on its ECO layout the drc check drew one of the four windows
-  that hold the new cells, and the project's region check (the platform's deck on
-  the box of the new cells in both layouts) stood in for the others (runs r15 and
-  r16). `make signoff-eco` still runs it on an ECO layout.
+- The drc check draws its windows by content and may miss those of an ECO, so the
+  project's region check (the platform's deck on the box of the new or rewired cells
+  in both layouts) stands in for them: on release 1.2 for three of four windows
+  (runs r15 and r16), and on release 1.4 for the box of the 30 spares and 19
+  registers, where the ECO adds 20 markers of two parallel-run rules that release
+  1.3 breaks 4,138 times in the same box (runs r24 and r25). The draws of seeds 1
+  to 40 were not repeated on release 1.4.
 - The ECO stage serves changes that keep every register and its name. A patch that
   adds or removes a register would need the scan chains and the clock tree to take
-  it, which the stage does not do (flow notes, section 2.1). It places new cells in
-  the fill next to their pins and does not yet take them from the spare clusters,
-  so its changes are not metal-only. The committed frozen table is that of the last
-  ECO, release 1.2's on release 1.1.
+  it, which the stage does not do (flow notes, section 2.1). The committed frozen
+  table of the cell-adding mode (`signoff/dfse_eco_frozen.toml`) is that of its last
+  run, release 1.4's change made with new cells on release 1.3 (60 added, 34
+  removed), which was not released.
 - The SLVT share moves between 5% and 18% from one run of the repair to the next
-  with little change in slack (run r19). It is 9.5% in release 1.3.
-- The design check allows at most 12 bench runs, so the directed cases of release
-  1.2 run inside the runs `apb`, `tags` and `resets` rather than in runs of
-  their own. A `rst_n` pulse shorter than the specified 30 ns is not shown to fail
+  with little change in slack (run r19). It is 9.5% in releases 1.3 and 1.4.
+- The design check allows at most 12 bench runs, so the directed cases of releases
+  1.2 and 1.4 run inside the runs `apb`, `tags`, `enable` and `resets` rather than in
+  runs of their own. A `rst_n` pulse shorter than the specified 30 ns is not shown to fail
   the bench through the design: a scratch copy with the pulse cut to 5 and 8 ns
   passed, and at 3 ns it failed only on its own APB scheduling (DR-37, run r20).
 - The layout flow repairs the scan inputs for hold against an input 25 ps earlier
@@ -308,9 +438,11 @@ drop) are estimates.
   reads, a history bank enable stuck high while idle, and a merge flag's clear; at
   seeds 2 and 3 a merge flag's reset value, the history row valid's reset value, a
   removed duplicate's metric at 2043, a level compare that ignores the sign of a
-  level that never occurs, and a bank read enable while its data is unused. With the
-  bank clock gates, a bank enable stuck high also opens that pair's gate in idle
-  cycles, which costs power that the bench does not measure (run r20).
+  level that never occurs, and a bank read enable while its data is unused. The
+  same survivors remain on release 1.4's patched sources (run r25). With the bank
+  clock gates, a bank enable stuck high also opens that pair's gate in idle cycles,
+  which costs power that the bench does not measure. The bank enable check catches
+  it, and a fault of each sign-off configuration keeps that so.
 - A fault in the duplicate compare that removes a survivor differing from one ahead
   only by 0 against +2 in one pair of its oldest decision is not seen at the ports.
   In 800,000 model symbols a channel chosen for it changed the outputs only where 15
@@ -334,8 +466,10 @@ drop) are estimates.
 - The spare flops and clock gates are not dont_touch, since the tree builder stops on
   such a flop. They survive because no step of the flow removes an unloaded
   register or clock gate, and `make check-spares` fails on a missing spare. The
-  committed table `doc/spare_cells.csv` holds while the placement repeats, and `make
-  spare-table` must be run again after a change that moves the clusters.
+  committed tables `doc/spare_cells.csv` (the full layout, every spare free) and
+  `doc/spare_cells_eco.csv` (release 1.4, 31 cells used) hold while the placement
+  repeats, and `make spare-table` and `make eco-spare-table` must be run again
+  after a change that moves the clusters or takes other spares.
 - equiv and rtl compare the netlist with scan_en at 0. The scan chains are checked
   by the project's own shift simulation, not by the sign-off command.
 
@@ -345,15 +479,15 @@ drop) are estimates.
 |---|---|
 | `doc/` | the specification, interface, bank map, survivor count, design review, integration notes and flow notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `eco/` | the ECO stage's layout script, and the patches of an ECO while it is made |
+| `eco/` | the ECO stage's layout scripts (metal-only and cell-adding) and the patches of release 1.4 (RTL, reference model and bench) |
 | `model/` | the bit-exact reference model and its own test |
 | `tb/` | the self-checking testbench (held to the locked copies of release 1.2) and the pending list |
-| `sim/` | behavioural models of the two SRAM macros for simulation |
+| `sim/` | behavioural models of the two SRAM macros for simulation, and the bank enable check bound into the history |
 | `constraints/` | the SDC by clock and interface, for modes func and shift |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare cell, placement, clock-tree and routing scripts |
 | `tools/` | the make include, synthesis script and tool notes (see `tools/README.rst`) |
 | `scripts/` | the release set-up and the project's own checks |
-| `signoff/` | the sign-off configurations (full layout and ECO, with the ECO's generated frozen table) and the locked limits |
+| `signoff/` | the sign-off configurations (the metal-only ECO of the release, the full layout, the cell-adding ECO with its generated frozen table, and the steady-state power windows) and the locked limits |
 | `tests/` | test inputs (`tests/cases/`), fault patches and the own checks' test tops |
 | `runs/` | the runs table, run records, sign-off excerpts and the layout pictures |
 
@@ -367,20 +501,27 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 ## Building and testing
 
     make synth place           # synthesis and the flow through detailed placement
-    make gds                   # clock tree, routing, power recovery, fill and the merged GDS
-    make signoff               # the whole sign-off run on the layout of make gds, then the own checks
+    make gds                   # clock tree, routing, power recovery, fill and the merged GDS of the sources (release 1.3)
+    make eco                   # the ECO of the patches in eco/ on the start release, metal-only (ECO_MODE=metal, the default)
+    make eco ECO_MODE=cells    # the same change with new cells, as release 1.2 was made, in build/eco_cells
+    make signoff               # the release: make eco, the sign-off run of the ECO layout and the ECO's own checks
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
+    make signoff-base          # the sign-off run and own checks of the full layout of make gds
+    make power-steady          # power in the workload's steady-state window (STEADY_CONFIG=signoff/dfse_eco_steady.toml for the release)
     make power-breakdown       # power of the last sign-off run by kind of cell and by unit
     make checks                # the own checks alone, on the full layout
-    make spare-table           # the spare cell table of doc/ from the routed layout
-    make eco                   # an ECO on the routed layout of a start release (ECO_BASE_* variables)
-    make signoff-eco           # the sign-off run on the ECO layout, its own checks and region DRC
+    make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
+    make eco-masks             # the layers that differ between the start's GDS and the ECO's, the masks to cut again
+    make spare-table           # the spare cell tables of doc/ from the full layout
+    make eco-spare-table       # the spare tables of release 1.4, each spare used or free, and the free inventory
+    make check-bank-enables    # every bench run with each bank clock gate held to the schedule
     make eco-views             # the ECO layout's views, checked, compared and held to the start release's pins
+    make eco-picture           # the ECO layout's picture with the spares that it used marked
     make check-pin-plan        # the pin plan against a copy with two bits swapped, and its table
     make port-distances        # distance from each pin to its port registers
     make integration-figures   # clock insertion, skew and reference arrival of the routed block
-    make views                 # hand-off views: GDS, LEF, netlists, SPEF, SDC and Liberty of each mode at SS, TT, FF
+    make views                 # hand-off views of the full layout: GDS, LEF, netlists, SPEF, SDC and Liberty
     make check-views           # the views' check, and its damaged copies failing
     make compare-views         # port arcs of each model against the routed block
     make picture               # the layout picture
@@ -390,8 +531,10 @@ The test command, which CI runs on every landing, is
     bash .ci/run
 
 It installs its Debian packages, runs the lock, design check and bench with
+coverage on the sources, the patched copy's lint, model test and bench with
 coverage and mutants, the bench's own build with the assertion on the internal
 resets, the flow through placement with its gate, the own checks (the spare table
-among them) and their self-tests, the pin plan's check, the equivalence check of the
+and the bank enable check on the sources and on the patched copy among them) and
+their self-tests, the pin plan's check, the equivalence check of the
 placed netlist against the RTL and the early sign-off run, and ends with a line
 `ci: N passed, N failed`.
