@@ -226,7 +226,7 @@ SIGNOFF_ARGS ?=
 signoff: eco
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(if $(filter metal,$(ECO_MODE)),eco-check-spares) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(ECO_MODE_CHECKS) || status=1; \
 	exit $$status
 
 signoff-eco: signoff
@@ -254,7 +254,8 @@ power-breakdown:
 .PHONY: power-steady
 
 STEADY_CONFIG ?= signoff/dfse_steady.toml
-STEADY_WINDOW ?= $(if $(findstring eco,$(STEADY_CONFIG)),signoff/dfse_eco_steady_window.toml,signoff/dfse_steady_window.toml)
+# The window is the one that the configuration itself includes.
+STEADY_WINDOW ?= $(shell sed -n 's/.*"\(signoff\/[a-z_]*window\.toml\)".*/\1/p' $(STEADY_CONFIG))
 STEADY_RUN    ?= $(BUILD)/signoff/$(basename $(notdir $(STEADY_CONFIG)))
 
 power-steady:
@@ -282,18 +283,27 @@ ECO_BASE_COMMIT  ?= f5e1b6775d5ac465752a6b3bb59df6eb3a395be0
 ECO_BASE_DEF_SHA ?= a8fbb84ba199ef5a3c9101ae1adc0a4e13308c32c660504f5a23ecfd04bf08e8
 ECO_CORES        := 4
 
+# What differs between the modes: the change set and layout script, the
+# report's and mask comparison's strictness, the cells that the region DRC
+# boxes, and the spare tables among the own checks.
 ifeq ($(ECO_MODE),metal)
 ECO_DIR          := $(BUILD)/eco
-ECO_CHANGE_SET   := $(BUILD)/eco/patch.tcl
+ECO_CHANGE_SET   := $(ECO_DIR)/patch.tcl
 ECO_LAYOUT_TCL   := eco/metal.tcl
 ECO_REPORT_ARGS  := --metal
 ECO_CONFIG       := signoff/dfse_eco.toml
+ECO_MASKS_MODE   := --metal-only
+ECO_DRC_CELLS    := --names $(ECO_DIR)/log/region_cells.txt
+ECO_MODE_CHECKS  := eco-check-spares
 else ifeq ($(ECO_MODE),cells)
 ECO_DIR          := $(BUILD)/eco_cells
-ECO_CHANGE_SET   := $(BUILD)/eco_cells/change_set.tcl
+ECO_CHANGE_SET   := $(ECO_DIR)/change_set.tcl
 ECO_LAYOUT_TCL   := eco/layout.tcl
 ECO_REPORT_ARGS  :=
 ECO_CONFIG       := signoff/dfse_eco_cells.toml
+ECO_MASKS_MODE   :=
+ECO_DRC_CELLS    :=
+ECO_MODE_CHECKS  :=
 else
 $(error ECO_MODE is metal or cells, not $(ECO_MODE))
 endif
@@ -372,7 +382,6 @@ eco-synth: $(ECO_SYN_DIR)/dfse.v
 # The registers and outputs whose function differs. A register whose reset
 # value changes is renamed by synthesis, so it takes its start name first.
 ECO_NEW_NETLIST := $(ECO_SYN_DIR)/dfse_start_names.v
-ECO_COMPARED     = $(ECO_STAMP)_compare.sum
 
 $(ECO_STAMP)_compare.sum: FORCE $(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v
 	$(call update-stamp,$(ECO_BASE_DEF) $(ECO_SYN_DIR)/dfse.v scripts/eco_register_names.py tools/eco_compare.sh,$(TOOL_VERSIONS))
@@ -505,7 +514,7 @@ PYTHON_EXE ?= python3
 
 ECO_DRC = $(PYTHON_EXE) scripts/eco_drc_region.py $(ECO_BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
           $(ECO_LAYOUT_DIR)/dfse_final.def --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-          $(if $(filter metal,$(ECO_MODE)),--names $(ECO_DIR)/log/region_cells.txt)
+          $(ECO_DRC_CELLS)
 
 eco-drc: $(ECO_LAYOUT_DIR)/dfse_final.def
 	$(ECO_DRC) --work $(ECO_DIR)/drc/region
@@ -846,7 +855,7 @@ checks-self-test: check-scan-self-test check-reset-self-test check-bank-enables-
 .PHONY: eco-masks eco-masks-self-test eco-spare-table eco-check-spares
 
 ECO_MASKS      = $(PYTHON_EXE) scripts/gds_layers_compare.py
-ECO_MASKS_ARGS ?= $(if $(filter metal,$(ECO_MODE)),--metal-only)
+ECO_MASKS_ARGS ?= $(ECO_MASKS_MODE)
 ECO_MASKS_TEST := $(ECO_DIR)/masks_self_test
 ECO_START_GDS   = $(ECO_BASE_RESULTS)/6_final.gds
 

@@ -14,7 +14,6 @@ from pathlib import Path
 from constant_flops import CheckError, Function, load_cells
 from eco_change_set import ChangeSetError, Netlist
 
-TOP = "dfse"
 MAX_SUPPORT = 20
 MAX_CANDIDATES = 4000
 MAX_SOLUTIONS = 64
@@ -51,12 +50,6 @@ class Space:
             pattern = ((1 << (1 << index)) - 1) << (1 << index)
             repeat = self.all // ((1 << period) - 1)
             self.masks[variable] = pattern * repeat
-
-
-def shape_table(function, inputs):
-    """The table of a cell function over its own inputs, in their order."""
-    space = Space(inputs)
-    return eval(function.code, {"V": [space.masks[name] for name in function.inputs], "ALL": space.all}), space
 
 
 # Shapes that the search knows, as functions of inputs a, b, c, d
@@ -331,11 +324,10 @@ class Patch:
         self.dbu = dbu
         self.cells = cells
         self.start_nets = StartNets(start)
-        self.gates = []
         self.endpoints = []
         self.made = []
         self.spares = {}
-        self.shapes = {}
+        self.shapes = set()
         for name, (master, x, y) in places.items():
             match = SPARE.match(name)
             if not match or match.group(2) == "tie":
@@ -346,8 +338,7 @@ class Patch:
             if not options:
                 continue
             self.spares[name] = (int(match.group(1)), master, options, x, y)
-            for option in options:
-                self.shapes.setdefault(option[0], set()).add(master)
+            self.shapes.update(option[0] for option in options)
         if not self.spares:
             raise PatchError("the start layout has no spare cell of a known shape")
         self.ties = {}
@@ -363,8 +354,8 @@ class Patch:
         cone_leaves(self.new, new_net, leaves, set())
         cone_leaves(self.start, start_net, leaves, set())
         if len(leaves) > MAX_SUPPORT:
-            raise PatchError(f"{register}/{pin}: support of {len(leaves)} leaves, more than {MAX_SUPPORT}; "
-                             "write a gate-level patch in eco/ for it")
+            raise PatchError(f"{register}/{pin}: support of {len(leaves)} leaves, more than the "
+                             f"{MAX_SUPPORT} that the metal-only stage derives over")
         space = Space(sorted(leaves))
         target = evaluate(self.new, new_net, space, {})
         old = evaluate(self.start, start_net, space, {})
@@ -384,10 +375,10 @@ class Patch:
             table = self.made_table(index, known, space)
             if table is not None:
                 candidates.setdefault(table, ("made", index))
-        solutions = search(target, candidates, set(self.shapes), space)
+        solutions = search(target, candidates, self.shapes, space)
         if not solutions:
-            raise PatchError(f"{register}/{pin}: no patch of at most two spare gates; "
-                             "write a gate-level patch in eco/ for it")
+            raise PatchError(f"{register}/{pin}: no patch of at most two spare gates, "
+                             "which is the most that the metal-only stage derives")
         return solutions, len(leaves), len(known), complete
 
     def made_table(self, index, known, space):
@@ -547,11 +538,11 @@ class Patch:
             if net in used:
                 continue
             remaining = []
-            for instance, pin in self.readers(net):
+            for instance, pin in self.reader_index.get(net, []):
                 if (instance, pin) in lost.get(net, set()) or (instance, pin) in moved:
                     continue
                 remaining.append((instance, pin))
-            if remaining or self.drives_port(net):
+            if remaining or net in self.port_nets:
                 continue
             origin = self.start.source(net)
             if origin[0] != "gate" or SPARE.match(origin[1]):
@@ -565,12 +556,6 @@ class Patch:
                 lost.setdefault(input_net, set()).add((gate, label))
                 queue.append(input_net)
         return dead
-
-    def readers(self, net):
-        return self.reader_index.get(net, [])
-
-    def drives_port(self, net):
-        return net in self.port_nets
 
     def index_readers(self):
         self.reader_index = {}

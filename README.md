@@ -102,10 +102,12 @@ M9. The layers that differ between the GDS of release 1.3 and that of release 1.
 
 No layer below M1, nor M1, M8, M9, V7 or V8, differs.
 
-The next table gives the figures of release 1.4 against release 1.3 (run r20 at
-`3830abf`, with setup at FF from release 1.3's kept timing report; runs r25 at
-`0c717e0` and r27 at `6bbd2ba` for release 1.4; runs r23 and r26 for steady
-state).
+The next table gives the figures of release 1.4 against release 1.3. Release 1.3's
+come from run r20 at `3830abf`, except setup at FF and at the `port_enable` data
+pins, which come from the timing report of release 1.3's last sign-off run kept in
+the build, a run without a record of its own. Release 1.4's come from runs r25 at
+`0c717e0` and r27 at `6bbd2ba`, and setup at the `port_enable` pins from run r24 at
+`276e5cb`. Steady state comes from runs r23 at `bde7e44` and r26 at `d662370`.
 
 | Figure | Release 1.3 | Release 1.4 |
 |---|---|---|
@@ -349,7 +351,7 @@ drop) are estimates.
 | Sample to tentative decision at most 12 cycles | 10 | r27 `6bbd2ba`, r25 `0c717e0` | met |
 | One 4D symbol a cycle | 1000 symbols per kcycle | r27 `6bbd2ba`, r25 `0c717e0` | met |
 | Power at most 65.0 mW at TT on the workload (goal of release 1.3, kept) | 62.60 mW on the patched workload, an estimate; 66.94 mW in steady state (r26), above the goal, which judges the workload | r27 `6bbd2ba`, r25 `0c717e0`; r26 `d662370` | met on the workload; steady state open |
-| Metal-only ECO (goals of release 1.4) | 0 cells added, removed, moved and resized; base layers, placement, clock tree, M8, M9, V7 and V8 unchanged; 12 masks re-cut, M2 to M7 and V1 to V6 | r27 `6bbd2ba`, r25 `0c717e0`; r24 | met |
+| Metal-only ECO (goals of release 1.4) | 0 cells added, removed, moved and resized; base layers, placement, clock tree, M8, M9, V7 and V8 unchanged; 12 masks re-cut, M2 to M7 and V1 to V6 | r27 `6bbd2ba`, r25 `0c717e0`; r24 `39cc784` | met |
 | Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r27 `6bbd2ba`, r25 `0c717e0` | met |
 | Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.3's shape by shape | r27 `6bbd2ba`, r25 `0c717e0` | met |
 | Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9; the ECO's wire on M2 to M7 | r27 `6bbd2ba`, r25 `0c717e0` | met |
@@ -361,7 +363,7 @@ drop) are estimates.
 | Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r27 `6bbd2ba`, r25 `0c717e0` | met |
 | Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells; 30 spares and one tie cell used by release 1.4, 462 cells free | r27 `6bbd2ba`, r25 `0c717e0` | met |
 | Coverage 90% of lines and branches | 100% lines (598), 100% branches (192) on the patched RTL | r27 `6bbd2ba`, r25 `0c717e0` | met |
-| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20 (r25, r27); seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (patched sources at `973d2cb`) | r27 `6bbd2ba`, r25 `0c717e0` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20 (r25, r27); seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 19 of 20 (runs of their own on the patched sources at `973d2cb`, given in run r25's record) | r27 `6bbd2ba`, r25 `0c717e0` | met |
 
 ## Open items and known weaknesses
 
