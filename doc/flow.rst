@@ -38,7 +38,8 @@ constraints and scripts come from its own commit, so the sources of the checkout
 hold the change itself. Release 1.2 was made this way from release 1.1, with the
 change as patches, and release 1.3 holds that change in its sources. Release 1.4 was
 made from release 1.3 in metal alone (section 2.4), with its change as the patches
-of ``eco/``. The stage ends with the report ``build/eco/report.txt``.
+of ``eco/``, which the sources hold since. With no patch in ``eco/`` the stage on
+these sources repeats release 1.4's change on release 1.3. The stage ends with the report ``build/eco/report.txt``.
 
 The stage assumes the following.
 

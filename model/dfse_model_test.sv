@@ -109,8 +109,15 @@ module dfse_model_test;
     int unsigned    held_metrics   [M];
     logic [11:0]    held_decisions [M][3];
 
+    // Every port is disabled after power-up
     function new();
       model = new();
+      enable_all(model);
+    endfunction
+
+    static function void enable_all(dfse_model #(M) target);
+      target.configure(8'hFF, 8'h00);
+      target.edge_done();
     endfunction
 
     function void run();
@@ -840,6 +847,109 @@ module dfse_model_test;
     endfunction
 
     // -------------------------------------------------------------------------
+    // Configuration at a clk edge
+    // -------------------------------------------------------------------------
+
+    function bit same_survivors(dfse_model #(M) other, int unsigned port);
+      bit same;
+
+      same = 1'b1;
+      for (int j = 0; j < M; j++) begin
+        same &= model.survivor_state(port, j)  == other.survivor_state(port, j);
+        same &= model.survivor_metric(port, j) == other.survivor_metric(port, j);
+        for (int age = 1; age <= 3; age++) begin
+          same &= model.survivor_decision(port, j, age) == other.survivor_decision(port, j, age);
+        end
+      end
+      return same;
+    endfunction
+
+    // Processed samples up to the next slot of port
+    function void run_until(int unsigned port);
+      logic [11:0] symbol;
+      logic [31:0] z;
+      bit          tent_valid;
+      logic [11:0] tent_data;
+
+      while (model.slots_done() % PORTS != port) begin
+        z = next_sample(model.slots_done() % PORTS, symbol);
+        model.slot(1'b1, z, port_taps[model.slots_done() % PORTS], tent_valid, tent_data);
+        model.edge_done();
+      end
+    endfunction
+
+    // Port 3 is enabled, then restarted, at the edge of its own sample. That
+    // sample extends the survivors held, as in a copy of the model without
+    // the change, and the next one starts afresh, as in a new model. The core
+    // reset keeps the enables, and the APB reset clears them.
+    function void check_configure();
+      dfse_model #(M) copy;
+      dfse_model #(M) fresh;
+      logic [11:0]    symbol;
+      logic [31:0]    z;
+      bit             tent_valid;
+      logic [11:0]    tent_data;
+      bit             copy_valid;
+      logic [11:0]    copy_data;
+      bit             fresh_valid;
+      logic [11:0]    fresh_data;
+      string          change;
+
+      start_traffic(10, 0.0);
+      for (int k = 0; k < 300; k++) begin
+        z = next_sample(k % PORTS, symbol);
+        model.slot(1'b1, z, port_taps[k % PORTS], tent_valid, tent_data);
+      end
+
+      // Port 3 disabled for one of its slots
+      model.configure(8'hF7, 8'h00);
+      model.edge_done();
+      check_log::check(!model.accepts(3) && model.accepts(2), $sformatf("M=%0d configure: enables %02h", M, model.enabled));
+      run_until(3);
+      idle_slot();
+      model.edge_done();
+
+      for (int step = 0; step < 2; step++) begin
+        change = step == 0 ? "enable" : "restart";
+        run_until(3);
+        copy         = new model;
+        copy.enabled = 8'hFF;
+        model.configure(8'hFF, step == 0 ? 8'h00 : 8'h08);
+        z = next_sample(3, symbol);
+        model.slot(1'b1, z, port_taps[3], tent_valid, tent_data);
+        model.edge_done();
+        copy.slot(1'b1, z, port_taps[3], copy_valid, copy_data);
+        check_log::check(tent_valid && tent_data == copy_data && same_survivors(copy, 3),
+                         $sformatf("M=%0d configure: %0s at the port's own sample did not extend the held survivors", M, change));
+        check_log::check(model.start_pending[3], $sformatf("M=%0d configure: no start state due after the %0s", M, change));
+
+        fresh = new();
+        enable_all(fresh);
+        run_until(3);
+        z = next_sample(3, symbol);
+        model.slot(1'b1, z, port_taps[3], tent_valid, tent_data);
+        model.edge_done();
+        while (fresh.slots_done() % PORTS != 3) begin
+          fresh.slot(1'b0, '0, '0, fresh_valid, fresh_data);
+        end
+        fresh.slot(1'b1, z, port_taps[3], fresh_valid, fresh_data);
+        check_log::check(tent_data == fresh_data && same_survivors(fresh, 3) && !model.start_pending[3],
+                         $sformatf("M=%0d configure: the sample after the %0s did not start afresh, or once only", M, change));
+      end
+
+      // Resets of each domain
+      model.configure(8'h5A, 8'h00);
+      model.edge_done();
+      model.reset();
+      check_log::check(model.enabled == 8'h5A, $sformatf("M=%0d configure: core reset changed the enables to %02h", M, model.enabled));
+      model.configuration_reset();
+      model.edge_done();
+      check_log::check(model.enabled == 8'h00, $sformatf("M=%0d configure: APB reset left enables %02h", M, model.enabled));
+      enable_all(model);
+      $display("M=%-2d configure:     a port enabled or restarted at its own sample starts at the next one", M);
+    endfunction
+
+    // -------------------------------------------------------------------------
     // APB registers
     // -------------------------------------------------------------------------
 
@@ -869,12 +979,12 @@ module dfse_model_test;
       logic [31:0]        id;
 
       registers = new();
-      id        = {16'hDF5E, 8'(M), 8'h03};
+      id        = {16'hDF5E, 8'(M), 8'h04};
 
       // Reset values and decode
       check_register_read(registers, ADDR_ID, id, 1'b0, "reset");
       check_register_read(registers, ADDR_ID | 12'h003, id, 1'b0, "byte offset");
-      check_register_read(registers, ADDR_CTRL, 32'h0000_00FF, 1'b0, "reset");
+      check_register_read(registers, ADDR_CTRL, 32'h0000_0000, 1'b0, "reset");
       check_register_read(registers, ADDR_RESTART, 32'h0, 1'b0, "reset");
       check_register_read(registers, ADDR_STATUS, 32'h0, 1'b0, "reset");
       check_register_read(registers, 12'h010, 32'h0, 1'b1, "unmapped");
@@ -940,7 +1050,7 @@ module dfse_model_test;
                        $sformatf("M=%0d registers: event outcomes against a clear", M));
 
       registers.reset();
-      check_register_read(registers, ADDR_CTRL, 32'h0000_00FF, 1'b0, "reset again");
+      check_register_read(registers, ADDR_CTRL, 32'h0000_0000, 1'b0, "reset again");
       check_register_read(registers, ADDR_STATUS, 32'h0, 1'b0, "reset again");
       $display("M=%-2d registers:     ID %08h, CTRL, RESTART clear at setup, STATUS events win", M, id);
     endfunction
@@ -963,6 +1073,11 @@ module dfse_model_test;
     check_6.run();
     check_8.run();
     check_12.run();
+
+    // Last, so that the other checks draw the same numbers as before
+    check_6.check_configure();
+    check_8.check_configure();
+    check_12.check_configure();
 
     $display("%0d checks, %0d failed", check_log::checks, check_log::failures);
     if (check_log::failures == 0 && check_log::checks > 0) begin

@@ -32,7 +32,7 @@ module dfse_apb_regs #(
 );
 
   localparam logic [15:0] ID_PART     = 16'hDF5E;
-  localparam logic [7:0]  ID_REVISION = 8'h03;
+  localparam logic [7:0]  ID_REVISION = 8'h04;
   localparam logic [31:0] ID_VALUE    = {ID_PART, 8'(M), ID_REVISION};
 
   // ---------------------------------------------------------------------------
@@ -79,7 +79,7 @@ module dfse_apb_regs #(
 
   always_ff @(posedge pclk) begin
     if (!rst_apb_n) begin
-      ctrl   <= 8'hFF;
+      ctrl   <= 8'h00;
       status <= 8'd0;
     end else begin
       if (complete && pwrite && select_ctrl) begin

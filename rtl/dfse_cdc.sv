@@ -79,7 +79,7 @@ module dfse_cdc (
   always_ff @(posedge clk) begin
     if (!rst_cfg_n) begin
       config_acknowledge <= 1'b0;
-      port_enable        <= 8'hFF;
+      port_enable        <= 8'h00;
       restart            <= 8'd0;
     end else begin
       config_acknowledge <= config_request_seen;

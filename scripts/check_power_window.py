@@ -109,7 +109,7 @@ def check_window(window_path, report_path, activity_path):
 
 def self_test():
     cases = ROOT / "tests" / "cases"
-    window = ROOT / "signoff" / "dfse_steady_window.toml"
+    window = cases / "power_window_two_periods.toml"
     report = cases / "power_window_steady.json"
     activity = cases / "power_window_steady.tcl"
     runs = [

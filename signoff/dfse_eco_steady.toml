@@ -5,7 +5,7 @@
 
 # The power check alone, on the ECO layout and its patched bench, in the
 # same window as the release layout.
-include = ["signoff/dfse.limits.toml", "signoff/dfse_common.toml", "signoff/dfse_eco_steady_window.toml"]
+include = ["signoff/dfse.limits.toml", "signoff/dfse_common.toml", "signoff/dfse_steady_window.toml"]
 design  = "build/eco/src/design.json"
 
 [files]

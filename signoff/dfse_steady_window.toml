@@ -3,12 +3,11 @@
 # Steady-state power window of the workload run
 # =============================================================================
 
-# Two schedule periods of 1,024 cycles. Edge n falls at n - 0.5 ns. With the
-# schedule started at edge S, every bank role and the reorder buffer's
-# alternation run from edge S + 895, final decisions leave at every edge
-# from S + 896, and the run ends at S + 3,157 ns. The window therefore holds
-# for S from 91 to 304 (release 1.3: S = 114). make power-steady checks it
-# on every run.
+# One schedule period of 1,024 cycles. The bench brings the ports up from
+# power-up, so the last port is enabled at clk edge 558, final decisions
+# leave at every edge from edge 1,454, and the run ends at 3,475 ns. Two
+# periods no longer fit after that, so the window is one period at the end of
+# the run. make power-steady checks it on every run.
 [power]
-from_ns = 1200
-to_ns   = 3248
+from_ns = 2400
+to_ns   = 3424

@@ -29,11 +29,12 @@ SIGNOFF PASS in a clean checkout of that commit, with the ECO stage run from
 scratch (run r27), against the record of run r25 on the same routed DEF, and the
 project's own checks passed. The pending list (`tb/pending`) holds no item.
 
-The sources in `rtl/`, `model/` and `tb/` are those of release 1.3, and the bench,
+The sources in `rtl/`, `model/` and `tb/` hold release 1.4's function, and the bench,
 its reference model and its case files are held to the locked copies of release
-1.2. The change of release 1.4 is the pair of patches in `eco/`, which the ECO stage
-applies to a copy, and `make gds` still builds release 1.3's full layout of the
-sources, which is the ECO's start.
+1.4. `make gds` builds the full layout of these sources, which is the next
+base-layer revision's, and `git checkout 6bbd2ba && make eco` rebuilds release 1.4.
+With no patch in `eco/`, `make eco` on these sources repeats release 1.4's change on
+release 1.3's layout.
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
 of the design review, and after the second (run r06) for DR-24. The power grid was
@@ -62,8 +63,8 @@ release 1.3.
 
 The base masks of release 1.3 are kept. The change is made in metal alone on that
 release's spare cells, with no cell added, removed, moved or resized, fill
-included. The RTL patch and the patch of the reference model and bench are in
-`eco/`. The ECO stage's metal-only mode (`ECO_MODE=metal`, the default; flow notes,
+included. The RTL patch and the patch of the reference model and bench were in
+`eco/` at that commit, and the sources hold them since. The ECO stage's metal-only mode (`ECO_MODE=metal`, the default; flow notes,
 section 2.4) rebuilds release 1.3 from its commit, derives each changed register's
 new next state from nets that release 1.3's routed netlist already has, binds the
 gates to the nearest free spares, moves the inputs of gates that then drive nothing
@@ -481,7 +482,7 @@ drop) are estimates.
 |---|---|
 | `doc/` | the specification, interface, bank map, survivor count, design review, integration notes and flow notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `eco/` | the ECO stage's layout scripts (metal-only and cell-adding) and the patches of release 1.4 (RTL, reference model and bench) |
+| `eco/` | the ECO stage's layout scripts (metal-only and cell-adding) and the patches of an ECO, none at present |
 | `model/` | the bit-exact reference model and its own test |
 | `tb/` | the self-checking testbench (held to the locked copies of release 1.2) and the pending list |
 | `sim/` | behavioural models of the two SRAM macros for simulation, and the bank enable check bound into the history |
