@@ -1,0 +1,261 @@
+===========================
+Valparaiso-DFSE open items
+===========================
+
+Release 1.4 (commit ``6bbd2ba``) is signed off by run r27 against the record of run
+r25. The points below are open, rest on estimates, or are known weaknesses of the
+block, its flow and its checks. Each gives, where they exist, the runs and the
+findings of the design review that hold its evidence.
+
+1 Power
+=======
+
+1.1 Steady-state power
+----------------------
+
+Power in steady state is 66.94 mW for release 1.4 and 66.91 mW for release 1.3
+(runs r26 and r23), 1.9 mW above the goal of 65.0 mW. The goal judges the bench's
+workload, whose start-up keeps its figure below the goal, because the bank pairs
+idle longer in it. The window of release 1.4 is one schedule period at the end of
+its workload, since its bench enables the ports later, and that of release 1.3 was
+two periods. Runs r23 and r26 hold the windows and their figures, both estimates.
+
+1.2 Typical-only SRAM views
+---------------------------
+
+The static IR drop and power rest on the SRAMs' typical-only power views. In those
+views each macro draws 1.345 pJ on each clock edge, and sign-off adds the detector
+specification's 1.5 or 1.0 mW for each macro on top, so the macros carry 34.39 of
+the 63.89 mW (run r20). Glitch power is not counted. Every figure of power and drop
+is therefore an estimate.
+
+Hold at the SRAM data inputs rests on their typical-only timing views. The flow
+repairs those inputs with 10 ps more hold uncertainty than the sign-off
+constraints.
+
+1.3 Bank clock gates
+--------------------
+
+The bank clock gates save 8.2 mW on the bench's 3,271-cycle workload, in which
+nothing is read before the schedule's third period, and 5.4 mW in steady state
+(detector specification, section 8.3). Both figures are given because of finding
+DR-41 of the design review, and run r19 holds the measurement on the workload.
+
+The bank enable check (``make check-bank-enables``) holds each gate to the schedule
+in every cycle, through and after each reset (DR-42). It fails on a pair's enable
+held high, which no bench run sees (section 5.2). The design review gives the
+check's outcome for DR-42, on a copy with one pair's enable held high.
+
+2 Function and interface
+========================
+
+2.1 Port enabled at its own sample
+----------------------------------
+
+A port enabled, or restarted, at the clk edge that captures one of its samples
+processes that sample from the survivors that it held when disabled, and takes the
+start state only at its next sample (DR-43). The interface specification gives the
+outcome, and software keeps the port's slots idle during the write. The RTL is
+unchanged, since a fix is no metal-only change. Bench run ``enable`` takes CTRL and
+RESTART at the edge of the port's own sample, and run ``apb`` the first CTRL write
+after an APB reset with every slot valid. Both pass on the patched sources (run
+r25), and the model checks the rule at M = 6, 8 and 12.
+
+A RESTART write held across an APB reset can restart its port twice (DR-45). The
+interface specification gives both completions and both handshakes. Bench run
+``resets`` holds CTRL and RESTART writes across a 30 ns ``presetn`` pulse and
+passes (run r25).
+
+2.2 Survivor count
+------------------
+
+The survivor count rests on a reading of the plan's sizing rule. Taken literally,
+with the first synthesis count against 48,000, it gives M = 9, which a 14-level
+select would allow. M = 8 was kept on the basis of placed cells including the
+SRAM-input hold buffers (DR-15, survivor count document, section 5). The first
+synthesis count is that of run r01.
+
+2.3 Select network flops
+------------------------
+
+Some flops of the select network hold equal, not constant, values (the parent bits
+within one stage-3 key that can only be a survivor's own or 7), and stay. The
+constant ones were removed for DR-24 (run r08).
+
+2.4 STATUS read cycle
+---------------------
+
+The ports do not show which pclk cycle a STATUS read samples, so the bench checks
+that a set wins over a clear in the same cycle only through the order of events.
+The rule itself comes from DR-4 of the design review.
+
+3 ECO stage
+===========
+
+3.1 Metal-only patches
+----------------------
+
+The metal-only ECO stage derives patches of at most two spare gates for each
+changed register, over at most 20 leaves, from the shapes INV, NAND2, NOR2, AND2 and
+OR2 that the spare masters can take, with inputs paired or tied. A change beyond
+that needs a gate-level patch in ``eco/``, which the stage does not yet read. The
+stage runs no repair, so timing misses would be mended by rerouting or spare buffers
+by hand.
+
+The gates were bound to the nearest spares. That cost the patched ``port_enable``
+registers 146 ps of their 732 ps of setup slack, and the worst shift-mode path
+62.8 ps (release history, section 3.3).
+
+3.2 Registers and the cell-adding mode
+--------------------------------------
+
+The ECO stage serves changes that keep every register and its name. A patch that
+adds or removes a register would need the scan chains and the clock tree to take
+it, which the stage does not do (flow notes, section 2.1).
+
+The committed frozen table of the cell-adding mode
+(``signoff/dfse_eco_frozen.toml``) is that of its last run, release 1.4's change
+made with new cells on release 1.3 (60 added, 34 removed), which was not released.
+
+3.3 DRC of an ECO
+-----------------
+
+The drc check draws its windows by content and may miss those of an ECO. The
+project's region check, which runs the platform's deck on the box of the new or
+rewired cells in both layouts, stands in for them. The next table gives the ECOs on which
+it stood in for the drawn windows.
+
+=======  =========================================================  ============
+Release  Region check                                               Runs
+=======  =========================================================  ============
+1.2      three of four windows                                      r15, r16
+1.4      the box of the 30 spares and 19 registers, where the ECO   r24, r25
+         adds 20 markers of two parallel-run rules that release
+         1.3 breaks 4,138 times in the same box
+=======  =========================================================  ============
+
+The draws of seeds 1 to 40 were not repeated on release 1.4.
+
+3.4 Spare cells
+---------------
+
+The spare flops and clock gates are not dont_touch, since the tree builder stops on
+such a flop. They survive because no step of the flow removes an unloaded register
+or clock gate, and ``make check-spares`` fails on a missing spare (flow notes,
+sections 3.3 and 3.5).
+
+The committed tables ``doc/spare_cells.csv`` (the full layout, every spare free) and
+``doc/spare_cells_eco.csv`` (release 1.4, 31 cells used) hold while the placement
+repeats. ``make spare-table`` and ``make eco-spare-table`` must be run again after a
+change that moves the clusters or takes other spares.
+
+4 Layout and sign-off checks
+============================
+
+4.1 DRC windows and LVS
+-----------------------
+
+The drc check runs on 52 of the die's 260 windows a run, and its deck passed on the
+52 of seed 0 on the release 1.3 layout (run r20). Over seeds 1 to 40 it drew 202 of
+the 260 windows on that layout (77.7%), read from the clips alone with no deck run
+(run r21). The 58 never drawn are the east column, the macro interiors and a few
+edge windows, 54 of them also never drawn on release 1.1 (run r13, where 197 drawn
+windows passed the deck). ``runs/r21_drc_windows.txt`` lists them.
+
+ASAP7 has no LVS deck, so lvs traces metal to the cells' pins and extracts no
+device.
+
+4.2 SLVT share
+--------------
+
+The SLVT share moves between 5% and 18% from one run of the repair to the next with
+little change in slack (run r19). It is 9.5% in releases 1.3 and 1.4, against the
+limit of 32%.
+
+4.3 Scan input hold
+-------------------
+
+The layout flow repairs the scan inputs for hold against an input 25 ps earlier
+than sign-off's, because their routed wires from the scan pins to far chain heads
+gave up to 24 ps less hold than the global-route estimate (run r12). The value
+holds for this layout's chains.
+
+4.4 West pins
+-------------
+
+About a third of the west pins meet a supply via landing 2.3 um into the core, and
+the router leaves them with a short jog (DR-27). Run r12 routed them with no routing
+or DRC violation.
+
+4.5 Hand-off views
+------------------
+
+The hand-off GDS holds the SRAMs as empty cells, since the kit ships no layout for
+them. The timing models leave the 5% OCV on output delays to the level above. The
+abstract obstructs the inside of the die on every layer in use, and leaves the pins
+and the M9 straps clear. Run r11 gives these limits of the views.
+
+4.6 Scan in equivalence
+-----------------------
+
+equiv and rtl compare the netlist with scan_en at 0 (runs r04 and r06). The scan
+chains are checked by the project's own shift simulation, not by the sign-off
+command.
+
+5 Verification
+==============
+
+5.1 Bench runs and reset pulses
+-------------------------------
+
+The design check allows at most 12 bench runs, so the directed cases of releases
+1.2 and 1.4 run inside the runs ``apb``, ``tags``, ``enable`` and ``resets`` rather
+than in runs of their own.
+
+A ``rst_n`` pulse shorter than the specified 30 ns is not shown to fail the bench
+through the design. A scratch copy with the pulse cut to 5 and 8 ns passed, and at
+3 ns it failed only on its own APB scheduling (DR-37, run r20).
+
+5.2 Surviving mutants
+---------------------
+
+Some mutants survive and change nothing at the ports, by reasoning and not by proof
+(run r09). The next table gives them.
+
+=============  ============================================================
+Draw           Surviving mutants
+=============  ============================================================
+default        a reorder write enable stuck high during reads, a history bank
+               enable stuck high while idle, and a merge flag's clear
+seeds 2 and 3  a merge flag's reset value, the history row valid's reset
+               value, a removed duplicate's metric at 2043, a level compare
+               that ignores the sign of a level that never occurs, and a bank
+               read enable while its data is unused
+=============  ============================================================
+
+The same survivors remain on release 1.4's patched sources (run r25). With the bank
+clock gates, a bank enable stuck high also opens that pair's gate in idle cycles,
+which costs power that the bench does not measure. The bank enable check catches
+it, and a fault of each sign-off configuration keeps that so.
+
+5.3 Duplicate compare
+---------------------
+
+A fault in the duplicate compare that removes a survivor differing from one ahead
+only by 0 against +2 in one pair of its oldest decision is not seen at the ports. In
+800,000 model symbols a channel chosen for it changed the outputs only where 15 to
+61% of the final decisions were already wrong. Two searches of 60,000 chunks of 64
+symbols each (22.9 and 21.6 million symbols) found one wrong removal each and no
+changed decision. No run record holds these model runs and searches.
+
+The related fault that keeps an exact duplicate is caught at any seed by a directed
+case (``tests/cases/duplicate_bit.txt``), and a fault entry of the sign-off
+configuration keeps that so (runs r08, r16 and r20).
+
+5.4 Internal reset assertion
+----------------------------
+
+The assertion that the internal resets change only at a clock edge reaches inside
+the design, which the sign-off bench may not do. It therefore runs in the bench's own
+build (``tb/run.sh``, in CI, on the sources of the release) and not in the sign-off
+run.
