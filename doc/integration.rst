@@ -589,8 +589,9 @@ The abstract of release 1.3 has the pins of release 1.2, shape by shape (section
 9 Known limitations
 ===================
 
-The following points are open or rest on estimates. They are the open items of the
-README, as they bear on the chip.
+The following points are open or rest on estimates. They are the block's open items
+as they bear on the chip, and the open items document gives each in full, with its
+evidence, in sections 1 to 5.
 
 - The survivor count is 8, read from the ID register. A literal reading of the plan's
   sizing rule would give 9, which the select network would also allow. The survivor
