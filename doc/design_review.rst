@@ -33,7 +33,13 @@ DR-46 come from a reading of register revision 4 and the plan of the metal-only 
 patch was written, by a reviewer who had the requirements, the interface
 specification, the integration notes, the flow notes and the release 1.3 layout,
 and who worked each case in a simulation of the whole block with the change
-applied to a copy. The writer of the patched bench found the second half of DR-45.
+applied to a copy. The writer of the patched bench found the second half of DR-45. Findings
+DR-47 to DR-49 come from a reading of the power plan of release 1.5 (specification,
+section 8.2: the history's lo macro alone in merge reads and the reorder buffer with
+two decisions a row) before the RTL was changed, by a reviewer who had the
+specification, the bank map, the interface specification and the RTL of release
+1.4, and who ran the bench and an extended bank enable check on a copy with both
+measures applied.
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +460,45 @@ applied to a copy. The writer of the patched bench found the second half of DR-4
        holds cells added, removed, moved and resized to 0. The mask comparison
        fails on any layer below M1 in metal mode.
      - The sign-off record of release 1.4 and ``make eco-masks``.
+   * - DR-47
+     - The plan said that no register is added. The hi macro's chip enable needs a
+       register of its own in each pair, because no bank register tells a merge
+       read from a decode read: bank 1 at cycle 0 of period 2 (merge) and bank 0 at
+       cycle 112 of period 2 (decode, start survivor 0) present the same enable,
+       write, load and start, yet the hi macro is read only in the second. With
+       the reorder buffer's 117 holding registers the scan chains grow by 121
+       flops.
+     - m
+     - The specification counts one enable register a pair and the reorder
+       buffer's holding registers, and states that no register is behind a
+       gated clock (sections 7 and 8.2).
+     - The scan shift check on the new layout, with the chain lengths of the
+       stitch.
+   * - DR-48
+     - The cost of the reorder buffer's measure was undercounted. Synthesis of the
+       reorder buffer alone grows from 213 cells (68 flops) to 606 (185 flops). The
+       new flops' clock pins alone draw 0.15 mW, and a write-data register that
+       loads every cycle toggles the macros' data pins in cycles that do not
+       write, about 0.085 mW more. The measure then saves about 2.35 mW, not 2.5.
+     - m
+     - The write data loads only in the cycles that write a row. The
+       specification gives the cost as about 400 cells and 0.3 mW (section 8.2).
+     - The steady-state power check with its breakdown by unit, and the cell count
+       of synthesis.
+   * - DR-49
+     - A check of the enables alone cannot see a measure that is silently lost.
+       With a reorder gate's test input tied high, or each hi enable equal to its
+       pair's, every bench run and the bank enable check of release 1.4 pass. The
+       reorder gates, like the pairs, pass accesses up to ``d+3`` after a core
+       reset, so a check that wants them closed at once fails in runs ``resets``,
+       ``tags`` and ``coef``.
+     - m
+     - The bank enable check holds the enable and the gated clock of all ten
+       gates to the schedule, closed from ``d+4`` of each core reset, and its
+       self-test holds a hi gate, a reorder gate and every gate's test input
+       open.
+     - ``make check-bank-enables`` and its self-test over every bench run, and
+       the sign-off fault list.
 
 2 Results of the covering tests and runs
 ========================================

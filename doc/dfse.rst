@@ -249,9 +249,10 @@ the stage 1 register, so its candidates saturate in stage 3 without new logic th
 4 History schedule
 ==================
 
-Each bank pair holds 32 symbols of every port, at row ``32 s + p``. The lo macro holds
-entries 0 to 3 and the hi macro entries 4 to 7, and both take one address and one
-enable. Period ``j`` is the 256 cycles in which block ``j`` is written. In period
+Each bank pair holds 32 symbols of every port, at row ``32 s + p``. Both macros take
+one address. The lo macro holds every entry's parent and the decisions of entries 0
+to 2, and the hi macro the decisions of entries 3 to 7, so that a merge read, which
+follows parents alone, clocks the lo macro only (section 8.3). Period ``j`` is the 256 cycles in which block ``j`` is written. In period
 ``j`` the banks take the roles that the next table gives.
 
 =============  ===============================================================
@@ -267,8 +268,9 @@ Each traceback step reads one row and selects the parent of the current survivor
 the same cycle. The pointer select sits beside each bank pair, so that only the
 selected entry travels to the engines.
 
-The reorder buffer holds one decision and its valid bit a row, at row ``32 s + p``.
-Macro 0 takes even blocks and macro 1 odd blocks. With single-port macros the only
+The reorder buffer holds two decisions with their valid bits a row, positions
+``2q`` and ``2q + 1`` of port ``s`` at row ``16 s + q``. Macro 0 takes even blocks and
+macro 1 odd blocks. With single-port macros the only
 schedule is back to back, in which a macro is written for 256 cycles and then read
 for 256. The delays therefore satisfy
 
@@ -524,90 +526,130 @@ Others           132        0.07       346          0.00      0.07
 8.2 Measures
 ------------
 
-The breakdown leaves few registers that load less than every cycle. On the
-workload every pipeline stage of the recursion loads every cycle, the coefficient
-file is already gated per port, and the registers with an enable outside it (about
-190) draw 0.2 mW. The history macros, by contrast, are clocked in every cycle but
-accessed in three of four. In each period one bank pair is written, one is read by
-the merge engine and the decode reads move from one pair to the next at cycle Dd,
-so each pair idles for 256 of every 1,024 cycles.
+In steady state the ten macros take 22.89 mW from their clock pins and inputs
+(release 1.4, run r26), the largest share that the design can change. Each macro
+clock edge costs the same energy whether it reads, writes or only passes with the
+chip enable low, so a macro's power follows the edges that reach it, not its
+accesses. Two groups of macros take edges that do no work:
 
-The next table gives the measures in the order in which they are tried, each with
-its expected saving and cost.
+- a history pair's hi macro in merge reads, because the merge pass follows parents
+  alone but entries 4 to 7 sat in the hi macro, and
+- each reorder macro at every edge, because a row held one decision in 13 of its 32
+  bits.
+
+The registers, by contrast, load in nearly every cycle. Every pipeline stage of the
+recursion loads every cycle, the coefficient file is already gated per port, and the
+registers with an enable outside it (about 190) draw 0.2 mW.
+
+The next table gives the measures of release 1.5 in the order in which they are
+tried, each with its expected saving in steady state and its cost. A clock
+transition costs 1.345 pJ at a macro's clock pin, so an always-clocked macro draws
+2.69 mW at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 12 43
+   :widths: 5 37 12 46
 
    * - Step
      - Measure
      - Saving, mW
      - Cost
    * - 1
-     - clock gate on each history bank pair, open in the cycles that access it
-     - 5.4
-     - 4 clock gates and a tree buffer behind each; the macros' clock comes later
-       unless the tree leads it
+     - history lo macro alone in merge reads: every parent in the lo macro, a
+       clock gate and chip enable for each macro, the hi macro clocked only in
+       writes and decode reads (section 8.3)
+     - 2.69 less 0.05
+     - 4 clock gates, 4 tree buffers and 4 enable registers; no setup cost, since
+       the merge select takes 3-bit parents from one macro
+   * - 1
+     - reorder buffer with two decisions a row, each macro clocked only in the
+       128 writes and 128 reads of its 256-cycle window (section 8.3)
+     - 2.69 less 0.3
+     - 117 holding registers, 2 clock gates and their buffers, about 400 cells
+       (+0.9%); a 2-to-1 select ahead of the ``dec_data`` register, on a path
+       with about 500 ps of slack at SS
    * - 2
-     - SRAM clocks taken from higher in the tree than the register leaves, so that
-       fewer hold buffers are needed at the macro inputs
-     - 0.5 to 1.0
-     - setup at the macro inputs, which have slack, and clock skew
-   * - 3
-     - cells downsized and moved to LVT on paths with slack, after global route
-     - 0.5 to 1.5
+     - cells downsized and moved to a higher threshold on paths with slack, after
+       global route
+     - 0.1 to 0.5
      - setup slack at SS, never spent below 0
-   * - 4
-     - clock tree with fewer and smaller buffers
-     - 0.3 to 0.6
-     - skew and clock slew, held to their limits
+   * - 3
+     - fewer hold buffers at the SRAM inputs, through the macros' clock arrival
+       and placement rather than less hold margin
+     - up to 0.7
+     - clock skew, held to its limit
+
+Both macro measures come from one breakdown and go into one run, judged after the
+clock tree by the steady-state power check. Together they are expected to take
+release 1.4's 66.94 mW to about 62.0 mW, so steps 2 and 3 are tried only if that
+run misses the goal.
 
 Clock gates on the register groups that load less than every cycle (history bank
 registers, traceback and reorder control) would save under 0.2 mW against a gate,
-its enable logic and its tree branch each, so they are not used. Reading one macro
-of a pair in a traceback step, which would halve the read power of the merge and
-decode reads, needs the next survivor's half before the read, inside the traceback
-loop of section 4, and is not used.
+its enable logic and its tree branch each, so they are not used. Leaving the hi
+macro out of decode reads whose survivor lies in the lo macro would need that
+survivor before the read, inside the traceback loop of section 4, and is not used.
 
-8.3 History bank clock gates
-----------------------------
+8.3 SRAM clock gates
+--------------------
 
-Each bank pair has one clock gate in its wrapper, whose enable is the registered
-macro enable that also drives both macros' chip enables. The gate therefore passes
-exactly the clock edges at which the pair is read or written, and the macros keep
-their read data between accesses as before. The test enable is ``scan_en``, so the
-gate is open in shift, and no register is clocked by a gated macro clock, so the
-scan chains do not change. The schedule of section 4, and with it the latency of
-896 cycles, does not change.
+Each of the ten macros has a clock gate of its own, whose enable is the registered
+chip enable of that macro. The gate therefore passes exactly the clock edges at
+which the macro is read or written, and the macro keeps its read data between
+accesses. The test enable is ``scan_en``, so every gate is open in shift. No
+register is clocked by a gated clock, so the scan chains take the new enable and
+holding registers like any other. The schedule of section 4, and with it the
+latency of 896 cycles, does not change. The next table gives the cycles in which
+each gate is open.
 
-The enable register has no reset. It is loaded every cycle from the pair's access
-request, which is low while the core is in reset. After power-up with ``rst_n``
-low, the gated clock is unknown up to the fifth clock edge and stays low from the
-sixth on. After ``rst_n`` falls at a clock edge ``d``, the gate still passes the
-accesses that were requested before, up to edge ``d+3``, and is closed from ``d+4``.
-The function is not affected, because no row is read after the schedule restarts
-before it has been written again.
+==================  =====================================================
+Macro               Open in the cycles that
+==================  =====================================================
+History lo          write the pair, or read it for merge or decode
+History hi          write the pair, or read it for decode
+Reorder             write a row (even positions of its write window), or
+                    read a row (even positions of its read window)
+==================  =====================================================
+
+In a merge read the hi macro is not clocked, so its output holds the row of its
+last access. The pointer select still takes the entry of the current survivor, but
+only its parent bits, which come from the lo macro, leave the bank as
+``merge_parent``. The decision bits of that entry are never used, and are unknown
+after power-up until the hi macro is first read.
+
+In the reorder buffer the write data register loads only in the cycles that write a
+row, so that the macros' data pins change no more often than their clocks. The odd
+half of a row read at an even position waits in the holding register of its port
+and leaves eight cycles later, at the same edge as it did from the macro in release
+1.4.
+
+The enable registers have no reset. Each is loaded every cycle from its macro's
+access request, which is low while the core is in reset. After power-up with
+``rst_n`` low, a gated clock is unknown up to the fifth clock edge and stays low
+from the sixth on. After ``rst_n`` falls at a clock edge ``d``, a gate still passes
+the accesses that were requested before, up to edge ``d+3``, and is closed from
+``d+4``. The function is not affected, because no row is read after the schedule
+restarts before it has been written again.
 
 A gate whose enable stays high changes no output, only power, so the testbench
 cannot see it. The bank enable check (``make check-bank-enables``) therefore runs
-every bench run in the four-state simulator with assertions bound into the
-history. They hold each pair's gate enable in every cycle to the accesses that the
-schedule of section 4 gives for the history's period and cycle counters, require it
-low from edge ``d+4`` for as long as ``rst_n`` stays low, and hold the gated clock
-to the enable.
+every bench run in the four-state simulator with assertions bound into the design.
+They hold each history gate's enable in every cycle to the accesses that the
+schedule of section 4 gives for the history's period and cycle counters, each
+reorder gate's enable to the even positions of its windows, counted from the first
+decode write after the core reset, require every enable low from edge ``d+4`` for as
+long as ``rst_n`` stays low, and hold each gated clock, at the gate and at the
+macro's clock pin, to its enable.
 
-A clock gate cannot drive the two 25 fF macro clock pins within the 60 ps clock
-slew limit (an ICGx2 gives about 200 ps at TT). The tree builder therefore puts a
-buffer of its own behind each gate, and the flow takes each gate's clock, and the
-clock of each reorder macro's leaf, from a point of the tree ``SRAM_CLOCK_LEAD``
-buffers above their register leaves. The macros are then clocked ahead of the
-registers that feed them, which saves hold buffers at their inputs and leaves their
-read paths more time.
+A clock gate cannot drive a 25 fF macro clock pin within the 60 ps clock slew limit
+with margin, so the tree builder puts a buffer of its own behind each gate. The
+flow takes each gate's clock from a point of the tree ``SRAM_CLOCK_LEAD`` buffers
+above the register leaves.
 
-The pairs idle for 256 of every 1,024 cycles in steady state, which saves 5.4 mW.
-On the testbench's workload nothing is read before the schedule's third period and
-three pairs are busy only from edge 749 on, so the pairs idle for 36.5% of its
-3,271 cycles and the measured saving is larger.
+In steady state each pair's lo macro idles for 256 of every 1,024 cycles and its hi
+macro for 512, and each reorder macro for half its cycles. On the testbench's
+workload nothing is read before the schedule's third period, so the macros idle
+for longer and the saving on the whole workload is larger.
 
 8.4 Results
 -----------
