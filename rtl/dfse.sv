@@ -347,6 +347,7 @@ module dfse
   dfse_reorder u_reorder (
     .clk            (clk),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .order_write    (order_write),
     .order_valid    (order_valid),
     .order_decision (order_decision),

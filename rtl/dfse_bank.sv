@@ -9,6 +9,7 @@ module dfse_bank (
 
   // Access of the next cycle
   input  logic         access_enable,
+  input  logic         access_decisions,
   input  logic         access_write,
   input  logic [7:0]   access_address,
   input  logic         trace_load,
@@ -21,65 +22,95 @@ module dfse_bank (
   output logic [14:0]  entry
 );
 
-  localparam int ENTRY_W = 15;
-  localparam int HALF_W  = 60;
+  localparam int ENTRIES   = 8;
+  localparam int ENTRY_W   = 15;
+  localparam int PARENT_W  = 3;
+  localparam int DECIDE_W  = 12;
+  localparam int LO_DECIDE = 3;
+  localparam int PARENT_LO = LO_DECIDE * DECIDE_W;
 
   // ---------------------------------------------------------------------------
   // Macro pins
   // ---------------------------------------------------------------------------
 
-  logic       macro_enable;
+  logic       lo_enable;
+  logic       hi_enable;
   logic       macro_write;
   logic [7:0] macro_address;
   logic       load_pending;
   logic [2:0] start_pending;
 
   always_ff @(posedge clk) begin
-    macro_enable  <= access_enable;
+    lo_enable     <= access_enable;
+    hi_enable     <= access_enable && access_decisions;
     macro_write   <= access_write;
     macro_address <= access_address;
     load_pending  <= trace_load;
     start_pending <= trace_start;
   end
 
-  // Entries 0 to 3 in the lo macro and 4 to 7 in the hi macro. Bits 63:60
-  // of each word are spare, written as zero and never read.
+  // Row layout
+  logic [59:0]  lo_write;
+  logic [59:0]  hi_write;
+  logic [119:0] read_row;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  lo_word;
   logic [63:0]  hi_word;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [119:0] read_row;
 
-  // The pair is clocked only at the edges that read or write it, since each
-  // macro clock edge costs the same power whether it accesses or not
-  logic macro_clock;
+  // The lo macro holds every parent, so a merge read clocks it alone. The hi
+  // macro then keeps the row of its last access, and the decision bits of a
+  // merge entry are never used.
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      lo_write[PARENT_LO + PARENT_W*j +: PARENT_W] = write_data[ENTRY_W*j + DECIDE_W +: PARENT_W];
+      read_row[ENTRY_W*j + DECIDE_W +: PARENT_W]   = lo_word[PARENT_LO + PARENT_W*j +: PARENT_W];
+      if (j < LO_DECIDE) begin
+        lo_write[DECIDE_W*j +: DECIDE_W]   = write_data[ENTRY_W*j +: DECIDE_W];
+        read_row[ENTRY_W*j +: DECIDE_W]    = lo_word[DECIDE_W*j +: DECIDE_W];
+      end else begin
+        hi_write[DECIDE_W*(j-LO_DECIDE) +: DECIDE_W] = write_data[ENTRY_W*j +: DECIDE_W];
+        read_row[ENTRY_W*j +: DECIDE_W]              = hi_word[DECIDE_W*(j-LO_DECIDE) +: DECIDE_W];
+      end
+    end
+  end
 
-  dfse_clock_gate u_gate (
+  // Each macro is clocked only at the edges that access it, since each macro
+  // clock edge costs the same power whether it accesses or not
+  logic lo_clock;
+  logic hi_clock;
+
+  dfse_clock_gate u_lo_gate (
     .clk         (clk),
-    .enable      (macro_enable),
+    .enable      (lo_enable),
     .test_enable (scan_en),
-    .gated_clk   (macro_clock)
+    .gated_clk   (lo_clock)
+  );
+
+  dfse_clock_gate u_hi_gate (
+    .clk         (clk),
+    .enable      (hi_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hi_clock)
   );
 
   dfse_sram_256x64 u_lo (
-    .clk   (macro_clock),
-    .ce    (macro_enable),
+    .clk   (lo_clock),
+    .ce    (lo_enable),
     .we    (macro_write),
     .addr  (macro_address),
-    .wdata ({4'd0, write_data[HALF_W-1:0]}),
+    .wdata ({4'd0, lo_write}),
     .rdata (lo_word)
   );
 
   dfse_sram_256x64 u_hi (
-    .clk   (macro_clock),
-    .ce    (macro_enable),
+    .clk   (hi_clock),
+    .ce    (hi_enable),
     .we    (macro_write),
     .addr  (macro_address),
-    .wdata ({4'd0, write_data[2*HALF_W-1:HALF_W]}),
+    .wdata ({4'd0, hi_write}),
     .rdata (hi_word)
   );
-
-  assign read_row = {hi_word[HALF_W-1:0], lo_word[HALF_W-1:0]};
 
   // ---------------------------------------------------------------------------
   // Pointer select
@@ -90,7 +121,7 @@ module dfse_bank (
   logic [2:0] start;
 
   always_ff @(posedge clk) begin
-    read_done <= macro_enable && !macro_write;
+    read_done <= lo_enable && !macro_write;
     load      <= load_pending;
     start     <= start_pending;
   end

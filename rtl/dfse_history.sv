@@ -94,6 +94,7 @@ module dfse_history (
 
   logic [BANKS-1:0] writer;
   logic [BANKS-1:0] access_enable;
+  logic [BANKS-1:0] access_decisions;
   logic [7:0]       access_address [BANKS];
   logic [BANKS-1:0] trace_load;
   logic [2:0]       trace_start    [BANKS];
@@ -107,58 +108,63 @@ module dfse_history (
     assign merger       = merge_bank == 2'(bank);
     assign decoder      = decode_bank == 2'(bank);
 
-    assign access_enable[bank]  = (writer[bank] && row_valid) || (merger && merge_read) || (decoder && decode_read);
-    assign access_address[bank] = writer[bank] ? write_address : (merger ? merge_address : decode_address);
-    assign trace_load[bank]     = merger ? merge_load : decode_load;
-    assign trace_start[bank]    = merger ? 3'd0 : decode_start;
+    assign access_enable[bank]    = (writer[bank] && row_valid) || (merger && merge_read) || (decoder && decode_read);
+    assign access_decisions[bank] = (writer[bank] && row_valid) || (decoder && decode_read);
+    assign access_address[bank]   = writer[bank] ? write_address : (merger ? merge_address : decode_address);
+    assign trace_load[bank]       = merger ? merge_load : decode_load;
+    assign trace_start[bank]      = merger ? 3'd0 : decode_start;
   end
 
   dfse_bank u_bank0 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .access_enable  (access_enable[0]),
-    .access_write   (writer[0]),
-    .access_address (access_address[0]),
-    .trace_load     (trace_load[0]),
-    .trace_start    (trace_start[0]),
-    .write_data     (write_data),
-    .entry          (entry[0])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .access_enable    (access_enable[0]),
+    .access_decisions (access_decisions[0]),
+    .access_write     (writer[0]),
+    .access_address   (access_address[0]),
+    .trace_load       (trace_load[0]),
+    .trace_start      (trace_start[0]),
+    .write_data       (write_data),
+    .entry            (entry[0])
   );
 
   dfse_bank u_bank1 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .access_enable  (access_enable[1]),
-    .access_write   (writer[1]),
-    .access_address (access_address[1]),
-    .trace_load     (trace_load[1]),
-    .trace_start    (trace_start[1]),
-    .write_data     (write_data),
-    .entry          (entry[1])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .access_enable    (access_enable[1]),
+    .access_decisions (access_decisions[1]),
+    .access_write     (writer[1]),
+    .access_address   (access_address[1]),
+    .trace_load       (trace_load[1]),
+    .trace_start      (trace_start[1]),
+    .write_data       (write_data),
+    .entry            (entry[1])
   );
 
   dfse_bank u_bank2 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .access_enable  (access_enable[2]),
-    .access_write   (writer[2]),
-    .access_address (access_address[2]),
-    .trace_load     (trace_load[2]),
-    .trace_start    (trace_start[2]),
-    .write_data     (write_data),
-    .entry          (entry[2])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .access_enable    (access_enable[2]),
+    .access_decisions (access_decisions[2]),
+    .access_write     (writer[2]),
+    .access_address   (access_address[2]),
+    .trace_load       (trace_load[2]),
+    .trace_start      (trace_start[2]),
+    .write_data       (write_data),
+    .entry            (entry[2])
   );
 
   dfse_bank u_bank3 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .access_enable  (access_enable[3]),
-    .access_write   (writer[3]),
-    .access_address (access_address[3]),
-    .trace_load     (trace_load[3]),
-    .trace_start    (trace_start[3]),
-    .write_data     (write_data),
-    .entry          (entry[3])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .access_enable    (access_enable[3]),
+    .access_decisions (access_decisions[3]),
+    .access_write     (writer[3]),
+    .access_address   (access_address[3]),
+    .trace_load       (trace_load[3]),
+    .trace_start      (trace_start[3]),
+    .write_data       (write_data),
+    .entry            (entry[3])
   );
 
   // ---------------------------------------------------------------------------
