@@ -813,11 +813,12 @@ spare-table: $(LAYOUT_DIR)/dfse_final.def
 	$(SPARE_TABLE) $< $(SPARE_LIST) -o doc/spare_cells.csv --status doc/spare_cells_status.csv
 
 # -----------------------------------------------------------------------------
-# History bank clock gates against the schedule
+# SRAM clock gates against the schedule
 # -----------------------------------------------------------------------------
 
 # Every bench run of a source tree goes through the four-state simulator with
-# sim/dfse_bank_enable_check.sv bound into the history. BANK_DESIGN names the
+# sim/dfse_bank_enable_check.sv bound into the core, where it holds the gates
+# of the history macros and of the reorder buffer. BANK_DESIGN names the
 # design.json of another tree, such as the ECO stage's copy.
 .PHONY: check-bank-enables check-bank-enables-self-test eco-check-bank-enables
 
@@ -828,8 +829,8 @@ BANK_CHECK   = python3 scripts/check_bank_enables.py --cells $(CELL_MODELS) --si
 check-bank-enables: $(CELL_MODELS)
 	$(BANK_CHECK) $(BANK_DESIGN) --work $(BANK_WORK)
 
-# A pair held open, a gate open outside shift, a failing bench run, a missing
-# simulator, a time-out and unread output must each fail.
+# A history pair held open, a gate open outside shift, a failing bench run, a
+# missing simulator, a time-out and unread output must each fail.
 check-bank-enables-self-test: $(CELL_MODELS)
 	$(BANK_CHECK) --self-test --work $(CHECKS_DIR)/bank_enables
 

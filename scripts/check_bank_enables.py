@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # check_bank_enables.py
-# History bank clock gates against the schedule
+# SRAM clock gates against the schedule
 # =============================================================================
 
 import argparse
@@ -19,12 +19,16 @@ from timed_command import CommandTimeout, run_logged
 ROOT = Path(__file__).resolve().parent.parent
 
 CHECK_FILE = "dfse_bank_enable_check.sv"
-ASSERTIONS = ("enable_follows_schedule", "enable_closed_in_reset", "gated_clock_follows_enable")
+ASSERTIONS = ("enable_follows_schedule", "reorder_enable_follows_windows", "enable_closed_in_reset",
+              "gated_clock_follows_enable")
 TIMEOUT_S = 600
 
 BENCH = re.compile(r"BENCH (PASS$|FAIL.*)")
 SUMMARY = re.compile(r"BANK ENABLES edges (\d+) checked (\d+) held_closed (\d+) "
-                     r"accesses (\d+) (\d+) (\d+) (\d+) failures (\d+)$")
+                     r"lo (\d+) (\d+) (\d+) (\d+) hi (\d+) (\d+) (\d+) (\d+) reorder (\d+) (\d+) "
+                     r"failures (\d+)$")
+GATES = [f"pair {pair} {half}" for half in ("lo", "hi") for pair in range(4)] + \
+        [f"reorder macro {buffer}" for buffer in range(2)]
 FAILED = re.compile(r"(?:ERROR: \S+: )?(" + "|".join(ASSERTIONS) + r"): (.*)$")
 
 
@@ -99,7 +103,7 @@ def judge(returncode, lines, log):
         if match:
             values = [int(value) for value in match.groups()]
             figures = {"edges": values[0], "checked": values[1], "held_closed": values[2],
-                       "accesses": values[3:7], "failures": values[7]}
+                       "accesses": values[3:13], "failures": values[13]}
             continue
         if stripped.startswith("BANK ENABLES"):
             unread.append(stripped)
@@ -122,6 +126,9 @@ def judge(returncode, lines, log):
             failures.append(("run", "no edge was checked against the schedule"))
         if figures["held_closed"] == 0:
             failures.append(("run", "no edge was checked in reset"))
+        closed = [gate for gate, count in zip(GATES, figures["accesses"]) if count == 0]
+        if closed:
+            failures.append(("run", f"no access of {', '.join(closed)} was seen"))
         shown = sum(len(texts) for texts in failed.values())
         if figures["failures"] != shown:
             failures.append(("run", f"the check counted {figures['failures']} failures and the log shows {shown}"))
@@ -193,7 +200,7 @@ def self_test(template, cells, work, timeout):
     design = ROOT / "design.json"
     workload = ["+test=workload +seed=1"]
     cases = [
-        ("pair 1 enable held high", ROOT / "tests" / "faults" / "bank_enable_stuck.patch",
+        ("pair 1 held open", ROOT / "tests" / "faults" / "bank_enable_stuck.patch",
          template, timeout, workload, "enable_follows_schedule"),
         ("gate open outside shift", ROOT / "tests" / "cases" / "bank_gate_always_open.sed",
          template, timeout, workload, "gated_clock_follows_enable"),
@@ -232,8 +239,8 @@ def self_test(template, cells, work, timeout):
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Bench runs in the four-state simulator with the history "
-                                                 "bank clock gates held to the schedule.")
+    parser = argparse.ArgumentParser(description="Bench runs in the four-state simulator with the SRAM "
+                                                 "clock gates held to the schedule.")
     parser.add_argument("design", type=Path, nargs="?", default=Path("design.json"),
                         help="design.json of the tree; its files are relative to the project's root")
     parser.add_argument("--simulate", required=True,
@@ -264,9 +271,11 @@ def main():
     failed = []
     for name, failures, figures, seconds in results:
         if figures:
-            accesses = " ".join(str(count) for count in figures["accesses"])
+            accesses = figures["accesses"]
             print(f"  {name}: {figures['checked']} of {figures['edges']} edges against the schedule, "
-                  f"{figures['held_closed']} held closed in reset, pair accesses {accesses} ({seconds:.1f} s)")
+                  f"{figures['held_closed']} held closed in reset, accesses lo {' '.join(map(str, accesses[0:4]))}, "
+                  f"hi {' '.join(map(str, accesses[4:8]))}, reorder {' '.join(map(str, accesses[8:10]))} "
+                  f"({seconds:.1f} s)")
         for _, text in failures:
             print(f"  {name}: {text}")
         if failures:
@@ -276,7 +285,7 @@ def main():
     if failed:
         print(f"bank enables: FAIL on {', '.join(failed)} ({len(failed)} of {len(results)} runs, {tree})")
         return 1
-    print(f"bank enables: PASS, every clock gate of the history follows the schedule in {len(results)} runs ({tree})")
+    print(f"bank enables: PASS, every SRAM clock gate follows the schedule in {len(results)} runs ({tree})")
     return 0
 
 

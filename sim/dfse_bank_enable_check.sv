@@ -1,59 +1,156 @@
 // =============================================================================
 // dfse_bank_enable_check.sv
-// History bank clock gates held to the schedule
+// SRAM clock gates held to the schedule
 // =============================================================================
 
 `timescale 1ns/1ps
 
 module dfse_bank_enable_check (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       scan_en,
+  input logic        clk,
+  input logic        rst_n,
+  input logic        scan_en,
 
   // Schedule counters of the row on row_*
-  input logic       row_valid,
-  input logic [1:0] period,
-  input logic [7:0] cycle,
-  input logic [1:0] begun,
+  input logic        row_valid,
+  input logic [1:0]  period,
+  input logic [7:0]  cycle,
+  input logic [1:0]  begun,
 
-  // Clock gate of each bank pair
-  input logic [3:0] enable,
-  input logic [3:0] gated_clk
+  // Decode writes into the reorder buffer
+  input logic        order_write,
+
+  // Gates, lo of pairs 0 to 3, hi of pairs 0 to 3, reorder macros 0 and 1
+  input logic [9:0]  enable,
+  input logic [9:0]  gated_clk,
+  input logic [9:0]  macro_clk
 );
 
   localparam int         PAIRS        = 4;
+  localparam int         BUFFERS      = 2;
+  localparam int         GATES        = 2 * PAIRS + BUFFERS;
+  localparam int         FIRST_HI     = PAIRS;
+  localparam int         FIRST_BUFFER = 2 * PAIRS;
   localparam logic [7:0] DECODE_START = 8'd112;
+  localparam int         WINDOW       = 256;
+
+  function automatic string gate_name(int gate);
+    if (gate < FIRST_HI) begin
+      return $sformatf("pair %0d lo", gate);
+    end
+    if (gate < FIRST_BUFFER) begin
+      return $sformatf("pair %0d hi", gate - FIRST_HI);
+    end
+    return $sformatf("reorder macro %0d", gate - FIRST_BUFFER);
+  endfunction
+
+  function automatic string window_text(int cycles);
+    if (cycles < 0) begin
+      return "before the first decode write";
+    end
+    return $sformatf("window %0d, slot %0d", cycles / WINDOW, cycles % WINDOW);
+  endfunction
 
   // ---------------------------------------------------------------------------
-  // Accesses of the schedule
+  // History accesses
   // ---------------------------------------------------------------------------
 
   // In period j, pair j mod 4 is written, pair j-1 is merge-read, pair j-2 is
   // decode-read from cycle Dd and pair j-3 until cycle Dd. Block j-1 is merged
   // only when block j-2 exists to be decoded, so nothing is read before the
-  // third period, and the reads until Dd start in the fourth.
-  logic [PAIRS-1:0] scheduled;
+  // third period, and the reads until Dd start in the fourth. The merge reads
+  // take parents alone, which the lo macro holds.
+  logic [PAIRS-1:0] writing;
+  logic [PAIRS-1:0] merging;
+  logic [PAIRS-1:0] decoding;
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
+      writing[pair]  = 1'b0;
+      merging[pair]  = 1'b0;
+      decoding[pair] = 1'b0;
       case (2'(period - 2'(pair)))
-        2'd0:    scheduled[pair] = row_valid;
-        2'd1:    scheduled[pair] = begun >= 2'd2;
-        2'd2:    scheduled[pair] = begun >= 2'd2 && cycle >= DECODE_START;
-        2'd3:    scheduled[pair] = begun == 2'd3 && cycle < DECODE_START;
-        default: scheduled[pair] = 1'bx;
+        2'd0: writing[pair]  = row_valid;
+        2'd1: merging[pair]  = begun >= 2'd2;
+        2'd2: decoding[pair] = begun >= 2'd2 && cycle >= DECODE_START;
+        2'd3: decoding[pair] = begun == 2'd3 && cycle < DECODE_START;
+        default: begin
+          writing[pair]  = 1'bx;
+          merging[pair]  = 1'bx;
+          decoding[pair] = 1'bx;
+        end
       endcase
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Reorder windows
+  // ---------------------------------------------------------------------------
+
+  // The core takes its reset at edge d+2, so the window count is cleared two
+  // edges after every edge that samples rst_n low.
+  logic [1:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], !rst_n};
+  end
+
+  // Decode writes run without a gap once the first of them after the core
+  // reset opens window 0 (block 0, port 0, position 31), so cycle n after that
+  // write is slot n mod 256 of window n / 256. Window w writes macro w mod 2
+  // at slot i with position 31 - i mod 32 of port i / 32, and from window 1
+  // reads the other macro at slot i with position i / 8 of port i mod 8. A row
+  // holds an even and an odd position, so a macro is enabled at the even
+  // positions alone.
+  int order_cycles = -1;
+  int order_now;
+  int window;
+  int slot;
+  int write_position;
+  int read_position;
+
+  assign order_now      = order_cycles >= 0 ? order_cycles : (order_write === 1'b1 ? 0 : -1);
+  assign window         = order_now / WINDOW;
+  assign slot           = order_now % WINDOW;
+  assign write_position = 31 - slot % 32;
+  assign read_position  = slot / 8;
+
+  always_ff @(posedge clk) begin
+    if (reset_seen[1]) begin
+      order_cycles <= -1;
+    end else begin
+      order_cycles <= order_now >= 0 ? order_now + 1 : -1;
+    end
+  end
+
+  logic [BUFFERS-1:0] buffering;
+
+  always_comb begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      if (order_now < 0) begin
+        buffering[buffer] = 1'b0;
+      end else if (window % BUFFERS == buffer) begin
+        buffering[buffer] = order_write && write_position % 2 == 0;
+      end else begin
+        buffering[buffer] = window >= 1 && read_position % 2 == 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Expected enables
+  // ---------------------------------------------------------------------------
+
   // The request of one cycle sets the enable at the next edge, and the gate
   // passes the edge after that.
-  logic [PAIRS-1:0] expected;
-  logic [PAIRS-1:0] passed;
+  logic [GATES-1:0] scheduled;
+  logic [GATES-1:0] expected;
+  logic [GATES-1:0] passed;
+
+  assign scheduled = {buffering, writing | decoding, writing | merging | decoding};
 
   always_ff @(posedge clk) begin
     expected <= scheduled;
-    passed   <= enable | {PAIRS{scan_en}};
+    passed   <= enable | {GATES{scan_en}};
   end
 
   // ---------------------------------------------------------------------------
@@ -86,7 +183,7 @@ module dfse_bank_enable_check (
   int checked     = 0;
   int held_closed = 0;
   int failures    = 0;
-  int accesses [PAIRS] = '{default: 0};
+  int accesses [GATES] = '{default: 0};
 
   always_ff @(posedge clk) begin
     edges <= edges + 1;
@@ -98,59 +195,84 @@ module dfse_bank_enable_check (
     end
   end
 
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
     always_ff @(posedge clk) begin
-      if (settled && enable[pair] === 1'b1) begin
-        accesses[pair] <= accesses[pair] + 1;
+      if (settled && enable[gate] === 1'b1) begin
+        accesses[gate] <= accesses[gate] + 1;
       end
     end
 
-    enable_follows_schedule: assert property (@(posedge clk)
-        settled |-> !$isunknown(expected[pair]) && enable[pair] === expected[pair])
-      else begin
-        failures++;
-        $error("enable_follows_schedule: pair %0d clock gate enable %b, schedule %b (period %0d, cycle %0d, periods begun %0d)",
-               pair, $sampled(enable[pair]), $sampled(expected[pair]), $past(period), $past(cycle), $past(begun));
-      end
+    if (gate < FIRST_BUFFER) begin : g_history
+      enable_follows_schedule: assert property (@(posedge clk)
+          settled |-> !$isunknown(expected[gate]) && enable[gate] === expected[gate])
+        else begin
+          failures++;
+          $error("enable_follows_schedule: %s clock gate enable %b, schedule %b (period %0d, cycle %0d, periods begun %0d)",
+                 gate_name(gate), $sampled(enable[gate]), $sampled(expected[gate]),
+                 $past(period), $past(cycle), $past(begun));
+        end
+    end else begin : g_reorder
+      reorder_enable_follows_windows: assert property (@(posedge clk)
+          settled |-> !$isunknown(expected[gate]) && enable[gate] === expected[gate])
+        else begin
+          failures++;
+          $error("reorder_enable_follows_windows: %s clock gate enable %b, schedule %b (%s)",
+                 gate_name(gate), $sampled(enable[gate]), $sampled(expected[gate]), window_text($past(order_now)));
+        end
+    end
 
     enable_closed_in_reset: assert property (@(posedge clk)
-        closing |-> enable[pair] === 1'b0)
+        closing |-> enable[gate] === 1'b0)
       else begin
         failures++;
-        $error("enable_closed_in_reset: pair %0d clock gate enable %b at edge d+%0d, rst_n sampled low from edge d",
-               pair, $sampled(enable[pair]), $sampled(low_edges));
+        $error("enable_closed_in_reset: %s clock gate enable %b at edge d+%0d, rst_n sampled low from edge d",
+               gate_name(gate), $sampled(enable[gate]), $sampled(low_edges));
       end
 
-    // The gated clock is sampled in its high phase, which holds the enable
-    // that the gate latched before the rising edge.
+    // The clocks are sampled in their high phase, which holds the enable
+    // that the gate latched before the rising edge. The macro must take the
+    // gated clock itself.
     gated_clock_follows_enable: assert property (@(negedge clk)
-        settled |-> gated_clk[pair] === passed[pair])
+        settled |-> gated_clk[gate] === passed[gate] && macro_clk[gate] === gated_clk[gate])
       else begin
         failures++;
-        $error("gated_clock_follows_enable: pair %0d gated clock %b after an edge with enable %b",
-               pair, $sampled(gated_clk[pair]), $sampled(passed[pair]));
+        $error("gated_clock_follows_enable: %s gated clock %b and macro clock %b after an edge with enable %b",
+               gate_name(gate), $sampled(gated_clk[gate]), $sampled(macro_clk[gate]), $sampled(passed[gate]));
       end
   end
 
   final begin
-    $display("BANK ENABLES edges %0d checked %0d held_closed %0d accesses %0d %0d %0d %0d failures %0d",
-             edges, checked, held_closed, accesses[0], accesses[1], accesses[2], accesses[3], failures);
+    $display("BANK ENABLES edges %0d checked %0d held_closed %0d lo %0d %0d %0d %0d hi %0d %0d %0d %0d reorder %0d %0d failures %0d",
+             edges, checked, held_closed, accesses[0], accesses[1], accesses[2], accesses[3],
+             accesses[4], accesses[5], accesses[6], accesses[7], accesses[8], accesses[9], failures);
   end
 
 endmodule
 
-// The check reaches into the history, so it is bound only by the project's
-// own simulation and never by the sign-off bench.
+// The check reaches into the history and the reorder buffer, so it is bound
+// only by the project's own simulation and never by the sign-off bench.
 bind dfse dfse_bank_enable_check bank_enable_check (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .scan_en   (scan_en),
-  .row_valid (u_history.row_valid),
-  .period    (u_history.period_now),
-  .cycle     (u_history.period_cycle),
-  .begun     (u_history.period_count),
-  .enable    ({u_history.u_bank3.u_gate.enable, u_history.u_bank2.u_gate.enable,
-               u_history.u_bank1.u_gate.enable, u_history.u_bank0.u_gate.enable}),
-  .gated_clk ({u_history.u_bank3.u_gate.gated_clk, u_history.u_bank2.u_gate.gated_clk,
-               u_history.u_bank1.u_gate.gated_clk, u_history.u_bank0.u_gate.gated_clk})
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .scan_en     (scan_en),
+  .row_valid   (u_history.row_valid),
+  .period      (u_history.period_now),
+  .cycle       (u_history.period_cycle),
+  .begun       (u_history.period_count),
+  .order_write (u_reorder.order_write),
+  .enable      ({u_reorder.u_gate1.enable,              u_reorder.u_gate0.enable,
+                 u_history.u_bank3.u_hi_gate.enable,    u_history.u_bank2.u_hi_gate.enable,
+                 u_history.u_bank1.u_hi_gate.enable,    u_history.u_bank0.u_hi_gate.enable,
+                 u_history.u_bank3.u_lo_gate.enable,    u_history.u_bank2.u_lo_gate.enable,
+                 u_history.u_bank1.u_lo_gate.enable,    u_history.u_bank0.u_lo_gate.enable}),
+  .gated_clk   ({u_reorder.u_gate1.gated_clk,           u_reorder.u_gate0.gated_clk,
+                 u_history.u_bank3.u_hi_gate.gated_clk, u_history.u_bank2.u_hi_gate.gated_clk,
+                 u_history.u_bank1.u_hi_gate.gated_clk, u_history.u_bank0.u_hi_gate.gated_clk,
+                 u_history.u_bank3.u_lo_gate.gated_clk, u_history.u_bank2.u_lo_gate.gated_clk,
+                 u_history.u_bank1.u_lo_gate.gated_clk, u_history.u_bank0.u_lo_gate.gated_clk}),
+  .macro_clk   ({u_reorder.u_buf1.clk,                  u_reorder.u_buf0.clk,
+                 u_history.u_bank3.u_hi.clk,            u_history.u_bank2.u_hi.clk,
+                 u_history.u_bank1.u_hi.clk,            u_history.u_bank0.u_hi.clk,
+                 u_history.u_bank3.u_lo.clk,            u_history.u_bank2.u_lo.clk,
+                 u_history.u_bank1.u_lo.clk,            u_history.u_bank0.u_lo.clk})
 );
