@@ -829,8 +829,9 @@ BANK_CHECK   = python3 scripts/check_bank_enables.py --cells $(CELL_MODELS) --si
 check-bank-enables: $(CELL_MODELS)
 	$(BANK_CHECK) $(BANK_DESIGN) --work $(BANK_WORK)
 
-# A history pair held open, a gate open outside shift, a failing bench run, a
-# missing simulator, a time-out and unread output must each fail.
+# A history pair held open, a reorder macro held open, a gate open outside
+# shift, a failing bench run, a missing simulator, a time-out and unread
+# output must each fail.
 check-bank-enables-self-test: $(CELL_MODELS)
 	$(BANK_CHECK) --self-test --work $(CHECKS_DIR)/bank_enables
 
