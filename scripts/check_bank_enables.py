@@ -202,6 +202,8 @@ def self_test(template, cells, work, timeout):
     cases = [
         ("pair 1 held open", ROOT / "tests" / "faults" / "bank_enable_stuck.patch",
          template, timeout, workload, "enable_follows_schedule"),
+        ("hi macros held open", ROOT / "tests" / "cases" / "hi_gate_held_open.sed",
+         template, timeout, workload, "enable_follows_schedule"),
         ("reorder macro 1 held open", ROOT / "tests" / "cases" / "reorder_gate_held_open.sed",
          template, timeout, workload, "reorder_enable_follows_windows"),
         ("gate open outside shift", ROOT / "tests" / "cases" / "bank_gate_always_open.sed",

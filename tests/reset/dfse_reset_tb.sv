@@ -225,6 +225,32 @@ module dfse_reset_tb;
     penable = 1'b0;
   endtask
 
+  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+    int waits;
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = address;
+    pwdata  = value;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits   = 0;
+    while (pready !== 1'b1 && waits < APB_WAIT_MAX) begin
+      @(negedge pclk);
+      waits++;
+    end
+    if (pready !== 1'b1) begin
+      unknown_apb++;
+      note($sformatf("write of %03h did not complete, pready %b", address, pready));
+    end
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    pwdata  = 32'd0;
+  endtask
+
   task automatic coefficient_write(int port, int tap, logic [31:0] value);
     @(negedge clk);
     coef_valid = 1'b1;
@@ -293,6 +319,10 @@ module dfse_reset_tb;
     apb_read(12'h004);
     apb_read(12'h00C);
     apb_read(12'h100);
+
+    // Ports come up disabled, so software enables them
+    apb_write(12'h004, 32'h0000_00FF);
+    clk_cycles(20);
 
     // Traffic with the taps as reset, past the first final decisions. Every
     // tentative decision is +2 on each pair only if no tap survived as unknown.
