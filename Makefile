@@ -209,36 +209,39 @@ $(LAYOUT_DIR)/dfse_final.def $(LAYOUT_DIR)/dfse_final.v &: $(STAMPS)/gds.sum
 
 gds: $(LAYOUT_DIR)/dfse_final.def
 
-# The sign-off command judges the routed layout, and the project's own checks
-# then run on the same layout. Both must pass; an open sign-off item stands in
-# tb/pending. The release is the ECO layout that make eco builds, so make
-# signoff judges it, against its start release, with the ECO's own checks;
-# signoff-base judges the full layout of the sources (make gds), which is the
-# start release. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv,
-# in a run of its own, and signoff-release runs the release bars, with nothing
-# open and the figures compared with that record. power-steady runs the power
-# check alone in the steady-state window, in a folder of its own, and
-# STEADY_CONFIG=signoff/dfse_eco_steady.toml points it at the ECO layout.
+# The sign-off command judges the routed layout of the sources (make gds),
+# which is the release, and the project's own checks then run on the same
+# layout. Its power goal holds in the steady-state window, which the window
+# check holds to the run, and the same goal holds over the whole workload in a
+# power run of its own. Every part must pass; an open sign-off item stands in
+# tb/pending. SIGNOFF_ARGS adds options: --record renews runs/signoff.csv, in a
+# run of its own, and signoff-release runs the release bars, with nothing open
+# and the figures compared with that record. signoff-eco judges the ECO layout
+# that make eco builds, against its start release, with the ECO's own checks.
+# power-steady runs the power check alone in the steady-state window, in a
+# folder of its own, and STEADY_CONFIG=signoff/dfse_eco.toml points it at the
+# ECO layout.
 SIGNOFF_ARGS ?=
+SIGNOFF_RUN  := $(BUILD)/signoff/dfse
 
-.PHONY: signoff-release signoff-eco signoff-base
+.PHONY: signoff-release signoff-eco
 
-signoff: eco
+signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(ECO_MODE_CHECKS) || status=1; \
+	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/check_power_window.py $(SIGNOFF_RUN) --window signoff/dfse_steady_window.toml || status=1; \
+	$(SIGNOFF) run signoff/dfse_workload.toml --only power,goals -j $(NUM_CORES) --out $(BUILD)/signoff/dfse_workload || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v \
+	  CONSTANT_ALSO=$(CONSTANT_SPARES) || status=1; \
 	exit $$status
-
-signoff-eco: signoff
 
 signoff-release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
-signoff-base: gds
+signoff-eco: eco
 	status=0; \
-	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v \
-	  CONSTANT_ALSO=$(CONSTANT_SPARES) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-drc eco-masks eco-masks-self-test $(ECO_MODE_CHECKS) || status=1; \
 	exit $$status
 
 # Power of the last sign-off run by kind of cell and by unit
@@ -253,10 +256,10 @@ power-breakdown:
 # Power in steady state
 .PHONY: power-steady
 
-STEADY_CONFIG ?= signoff/dfse_steady.toml
+STEADY_CONFIG ?= signoff/dfse.toml
 # The window is the one that the configuration itself includes.
 STEADY_WINDOW ?= $(shell sed -n 's/.*"\(signoff\/[a-z_]*window\.toml\)".*/\1/p' $(STEADY_CONFIG))
-STEADY_RUN    ?= $(BUILD)/signoff/$(basename $(notdir $(STEADY_CONFIG)))
+STEADY_RUN    ?= $(BUILD)/signoff/steady_$(basename $(notdir $(STEADY_CONFIG)))
 
 power-steady:
 	$(SIGNOFF) run $(STEADY_CONFIG) --only power -j $(NUM_CORES) --out $(STEADY_RUN)

@@ -16,9 +16,10 @@ Target                Stage
 ``place``             floorplan, pins, power grid, scan swap, placement, stitch and spares
 ``gds``               clock tree, routing, power recovery, fill, final report and GDS
 ``eco``               an ECO on the routed layout of a start release (section 2)
-``signoff``           the sign-off command on the ECO layout, the release, then its own
-                      checks (``signoff-eco`` is the same)
-``signoff-base``      the sign-off command on the layout of ``gds``, then the own checks
+``signoff``           the sign-off command on the layout of ``gds``, the release, with
+                      the power window check, the whole workload's power and the own
+                      checks
+``signoff-eco``       the sign-off command on the ECO layout, then the ECO's own checks
 ``views``             hand-off views of the full layout (``eco-views`` for the ECO's)
 ====================  ===============================================================
 
@@ -115,7 +116,7 @@ mode (``signoff/dfse_eco.toml``) the table keeps the base layers, the placement,
 the ports, pins, pin order, outline and clock tree, and the layers M8, M9, V7 and
 V8, and the goals hold cells added, removed, moved and resized to 0. In the
 cell-adding mode (``signoff/dfse_eco_cells.toml``) the generated table excepts the
-removed gates by name. ``make signoff`` makes the ECO and runs its configuration,
+removed gates by name. ``make signoff-eco`` makes the ECO and runs its configuration,
 then the own checks on the ECO layout (``eco-checks``: floorplan with the pin plan,
 scan shift, SLVT share, clock tree, constant flops and the bank enables),
 ``eco-drc``, the mask comparison with its self-test (section 2.5) and, in the

@@ -3,7 +3,7 @@
 # Sign-off configuration of the dfse block
 # =============================================================================
 
-include = ["signoff/dfse.limits.toml", "signoff/dfse_common.toml"]
+include = ["signoff/dfse.limits.toml", "signoff/dfse_common.toml", "signoff/dfse_steady_window.toml"]
 design  = "design.json"
 
 [files]
@@ -15,7 +15,9 @@ gds   = "build/flow/results/asap7/dfse/base/6_final.gds"
 # Targets of the project
 # -----------------------------------------------------------------------------
 
-# Power at TT on the bench's workload, 10% below release 1.2's 72.37 mW
+# Power at TT in steady state, one schedule period of the workload run, as a
+# chip's power budget takes it. dfse_workload.toml holds the whole run, start-up
+# included, to the same goal.
 [[goal]]
 figure = "power_mw"
 max    = 65.0

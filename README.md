@@ -126,11 +126,11 @@ block off.
     make gds                   # clock tree, routing, power recovery, fill and the merged GDS of the sources
     make eco                   # the ECO of the patches in eco/ on the start release, metal-only (ECO_MODE=metal, the default)
     make eco ECO_MODE=cells    # the same change with new cells, as release 1.2 was made, in build/eco_cells
-    make signoff               # the release: make eco, the sign-off run of the ECO layout and the ECO's own checks
+    make signoff               # the release: make gds, the sign-off run, the power window check, the whole workload's power and the own checks
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
-    make signoff-base          # the sign-off run and own checks of the full layout of make gds
-    make power-steady          # power in the workload's steady-state window (STEADY_CONFIG=signoff/dfse_eco_steady.toml for the release)
+    make signoff-eco           # the sign-off run of the ECO layout and the ECO's own checks
+    make power-steady          # the power check alone in the workload's steady-state window (STEADY_CONFIG=signoff/dfse_eco.toml for an ECO layout)
     make power-breakdown       # power of the last sign-off run by kind of cell and by unit
     make checks                # the own checks alone, on the full layout
     make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
