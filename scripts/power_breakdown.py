@@ -23,12 +23,18 @@ UNIT_ORDER = ("u_path", "u_select", "u_extend", "u_history", "u_traceback", "u_r
               "u_ingress", "u_coef", "u_regs", "u_cdc")
 OUTPUT_UNIT = "output ports"
 SCAN_PINS = ("SE", "SI")
+CLOCK_PORT = "clk"
+SRAM_ENABLE_PIN = "ce_in"
 REPORT_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
                   "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
 
 # Sums are compared to within these, in W and in mW
 SUM_TOLERANCE_W = 1e-12
 FIGURE_TOLERANCE_MW = 1e-6
+
+# A macro may show one access more than clock edges in a thousand cycles,
+# because the window can cut the enable and the gated clock one edge apart.
+EDGE_TOLERANCE = 1e-3
 
 PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 TIE_MASTER = re.compile(r"TIE(HI|LO)")
@@ -108,9 +114,11 @@ ACTIVITY = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
 def read_activity(path):
-    """Toggle density (transitions per second) of each pin, as inst.pin."""
+    """Toggle density (transitions per second) and probability high of each
+    pin, as inst.pin."""
     lines = read_text(path).splitlines()
     density = {}
+    high = {}
     loop = None
     for number, line in enumerate(lines, 1):
         if loop is not None or not line.strip():
@@ -119,12 +127,16 @@ def read_activity(path):
         if match:
             try:
                 value = float(match.group(2))
-                float(match.group(3))
+                probability = float(match.group(3))
             except ValueError:
                 raise BreakdownError(f"{path}:{number}: unparsed line '{line}'")
             if not math.isfinite(value) or value < 0:
                 raise BreakdownError(f"{path}:{number}: density {match.group(2)} is not a rate")
-            density[re.sub(r"\\(.)", r"\1", match.group(1))] = value
+            if not 0 <= probability <= 1:
+                raise BreakdownError(f"{path}:{number}: {match.group(3)} is not a probability")
+            key = re.sub(r"\\(.)", r"\1", match.group(1))
+            density[key] = value
+            high[key] = probability
         elif line.startswith("foreach "):
             loop = number
         else:
@@ -135,7 +147,7 @@ def read_activity(path):
         raise BreakdownError(f"{path}:{loop}: unparsed loop")
     if not density:
         raise BreakdownError(f"{path} sets no activity")
-    return density
+    return density, high
 
 
 # -----------------------------------------------------------------------------
@@ -143,26 +155,54 @@ def read_activity(path):
 # -----------------------------------------------------------------------------
 
 class Cell:
-    def __init__(self, name):
+    def __init__(self, name, energy_unit):
         self.name = name
         self.directions = {}
         self.clocks = set()
         self.sequential = False
         self.gating = False
         self.data = set()
+        self.energy = {}
+        self.energy_unit = energy_unit
+
+    def clock_energy(self):
+        """Internal energy per clock toggle in J, the mean of the clock pin's
+        rise and fall tables."""
+        values = [value for pin in self.clocks for value in self.energy.get(pin, [])]
+        if len(self.clocks) != 1 or not values or self.energy_unit is None:
+            return None
+        return statistics.fmean(values) * self.energy_unit
 
 
 CELL_START = re.compile(r'^[ \t]*cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', re.M)
 GROUP = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
+VALUES = re.compile(r"^\s*values\s*\((.*)\)\s*;?\s*$")
+NUMBER = re.compile(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?")
+CAPACITANCE_UNIT = re.compile(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(ff|pf)\s*\)", re.I)
+VOLTAGE_UNIT = re.compile(r'voltage_unit\s*:\s*"?([\d.]+)\s*(mV|V)"?', re.I)
+FARADS = {"ff": 1e-15, "pf": 1e-12}
+VOLTS = {"mv": 1e-3, "v": 1.0}
 
 
-def read_cell(name, text, path):
-    cell = Cell(name)
+def energy_unit(header):
+    """Energy of one Liberty internal-power unit in J, or None."""
+    capacitance = CAPACITANCE_UNIT.search(header)
+    voltage = VOLTAGE_UNIT.search(header)
+    if capacitance is None or voltage is None:
+        return None
+    farads = float(capacitance.group(1)) * FARADS[capacitance.group(2).lower()]
+    volts = float(voltage.group(1)) * VOLTS[voltage.group(2).lower()]
+    return farads * volts ** 2
+
+
+def read_cell(name, text, path, unit):
+    cell = Cell(name, unit)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
     stack = []
     for line in text.splitlines():
         group = GROUP.match(line)
+        values = VALUES.match(line)
         if group:
             kind = group.group(1)
             stack.append((kind, group.group(2).replace('"', "").strip()))
@@ -170,6 +210,10 @@ def read_cell(name, text, path):
                 cell.sequential = True
         elif "{" in line:
             raise BreakdownError(f"{path}: cell {name}: unparsed group '{line.strip()}'")
+        elif values:
+            if (len(stack) == 4 and stack[1][0] in ("pin", "bus") and stack[2][0] == "internal_power"
+                    and stack[3][0] in ("rise_power", "fall_power")):
+                cell.energy.setdefault(stack[1][1], []).extend(float(value) for value in NUMBER.findall(values.group(1)))
         else:
             attribute = ATTRIBUTE.match(line)
             if attribute and stack:
@@ -201,12 +245,13 @@ def read_liberty(paths, needed):
         except OSError as error:
             raise BreakdownError(f"cannot read {path}: {error.strerror or error}")
         starts = list(CELL_START.finditer(text))
+        unit = energy_unit(text[:starts[0].start()] if starts else text)
         for index, match in enumerate(starts):
             name = match.group(1)
             if name not in needed or name in cells:
                 continue
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-            cells[name] = read_cell(name, text[match.start():end], path)
+            cells[name] = read_cell(name, text[match.start():end], path, unit)
     missing = sorted(needed - cells.keys())
     if missing:
         raise BreakdownError(f"no Liberty cell for {len(missing)} masters, such as {missing[0]}")
@@ -392,6 +437,50 @@ def split_registers(design, table, activity, registers):
 
 
 # -----------------------------------------------------------------------------
+# SRAM clock edges
+# -----------------------------------------------------------------------------
+
+def sram_edges(design, table, density, high, srams):
+    """Clock edges and accesses of each macro as fractions of the clk cycles,
+    with the power that its clock pin draws by its Liberty energy. The enable
+    changes only at clk edges in the activity's run, so its probability high
+    is the fraction of edges at which it is high."""
+    if density.get(CLOCK_PORT, 0) <= 0:
+        raise BreakdownError(f"the activity file gives no toggles on port {CLOCK_PORT}")
+    cycle_rate = density[CLOCK_PORT] / 2
+    edges = {}
+    for name in srams:
+        master, pins = design.instances[name]
+        cell = design.cells[master]
+        clocks = [pin for pin in cell.clocks if pin in pins]
+        if len(clocks) != 1 or SRAM_ENABLE_PIN not in pins:
+            raise BreakdownError(f"macro {name} ({master}) has no single clock pin and {SRAM_ENABLE_PIN}")
+        clock_key = f"{name}.{clocks[0]}"
+        enable_key = f"{name}.{SRAM_ENABLE_PIN}"
+        for key in (clock_key, enable_key):
+            if key not in density:
+                raise BreakdownError(f"the activity file sets nothing on {key}")
+        energy = cell.clock_energy()
+        if energy is None:
+            raise BreakdownError(f"the Liberty cell {master} gives no energy per clock toggle")
+
+        clocked = density[clock_key] / 2 / cycle_rate
+        accessed = high[enable_key]
+        if accessed > clocked + EDGE_TOLERANCE:
+            raise BreakdownError(f"{enable_key} is high at {100 * accessed:.2f}% of the {CLOCK_PORT} edges, "
+                                 f"and {clock_key} receives only {100 * clocked:.2f}%")
+        clock_power = energy * density[clock_key]
+        if clock_power > table[name]["internal"] * (1 + 1e-6):
+            raise BreakdownError(f"the clock pin of {name} draws {milliwatts(clock_power):.4f} mW by its Liberty "
+                                 f"energy, more than the macro's internal power")
+        idle = max(clocked - accessed, 0.0)
+        edges[name] = {"clocked": clocked, "accessed": accessed, "idle": idle, "energy": energy,
+                       "clock": clock_power, "idle_power": energy * 2 * cycle_rate * idle}
+    return edges, cycle_rate
+
+
+
+# -----------------------------------------------------------------------------
 # Units of the combinational logic
 # -----------------------------------------------------------------------------
 
@@ -539,8 +628,9 @@ def main():
             if not path.is_file():
                 raise BreakdownError(f"missing input {path}")
         table = read_table(arguments.instances)
-        activity = read_activity(arguments.activity)
+        activity, high = read_activity(arguments.activity)
         figures = None
+        window_ns = None
         if arguments.report is not None:
             try:
                 figures = json.loads(read_text(arguments.report))["figures"]
@@ -549,6 +639,9 @@ def main():
             absent = [key for key in REPORT_FIGURES if not isinstance(figures.get(key), (int, float))]
             if absent:
                 raise BreakdownError(f"{arguments.report} gives no {absent[0]}")
+            window_ns = figures.get("workload_ns")
+            if not isinstance(window_ns, (int, float)) or window_ns <= 0:
+                raise BreakdownError(f"{arguments.report} gives no workload_ns")
         try:
             module = read_netlist(arguments.netlist, arguments.top)
         except NetlistError as error:
@@ -576,6 +669,8 @@ def main():
         registers = sorted(name for name, found in kind.items() if found == "register")
         parts, masters, below = split_registers(design, table, activity, registers)
         owned, units, order, counts = assign_units(design, kind)
+        srams = sorted(name for name, found in kind.items() if found == "sram")
+        edges, cycle_rate = sram_edges(design, table, activity, high, srams)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
@@ -707,7 +802,6 @@ def main():
     print()
 
     # SRAMs
-    srams = sorted(name for name, found in kind.items() if found == "sram")
     sram_power = math.fsum(table[name]["total"] for name in srams)
     width = 58
     print("SRAM power by macro")
@@ -718,6 +812,38 @@ def main():
         print(f"{name:<34}{table[name]['master']:<16}{milliwatts(table[name]['total']):>8.4f}")
     print_rule(width)
     print(f"{'sum':<50}{milliwatts(sram_power):>8.4f}")
+    print()
+
+    # SRAM clock edges and accesses
+    if window_ns is None:
+        cycles = 1000.0
+        print(f"SRAM clock edges per {cycles:,.0f} {CLOCK_PORT} edges (no report.json, so no window length)")
+    else:
+        cycles = window_ns * 1e-9 * cycle_rate
+        print(f"SRAM clock edges in the window ({window_ns:g} ns, {cycles:,.0f} {CLOCK_PORT} edges)")
+    width = 104
+    print_rule(width)
+    print(f"{'instance':<30}{'clocked':>9}{'accessed':>10}{'idle':>8}{'ce high':>9}{'clock mW':>10}{'idle mW':>9}"
+          f"{'other mW':>9}{'total mW':>10}")
+    print_rule(width)
+    for name in srams:
+        entry = edges[name]
+        other_power = table[name]["total"] - entry["clock"]
+        print(f"{name:<30}{entry['clocked'] * cycles:>9.0f}{entry['accessed'] * cycles:>10.0f}{entry['idle'] * cycles:>8.0f}"
+              f"{100 * entry['accessed']:>8.2f}%{milliwatts(entry['clock']):>10.4f}{milliwatts(entry['idle_power']):>9.4f}"
+              f"{milliwatts(other_power):>9.4f}{milliwatts(table[name]['total']):>10.4f}")
+    sram_clock = math.fsum(entry["clock"] for entry in edges.values())
+    sram_idle = math.fsum(entry["idle_power"] for entry in edges.values())
+    print_rule(width)
+    print(f"{'sum':<66}{milliwatts(sram_clock):>10.4f}{milliwatts(sram_idle):>9.4f}"
+          f"{milliwatts(sram_power - sram_clock):>9.4f}{milliwatts(sram_power):>10.4f}")
+    print()
+    energies = sorted({f"{entry['energy'] * 1e12:.3f}" for entry in edges.values()})
+    print_note(f"Clocked edges come from the toggles of each macro's clock pin, accessed edges from the "
+               f"probability that its {SRAM_ENABLE_PIN} is high, and idle edges are clocked edges without an "
+               f"access. Clock mW is the clock pin's toggles times its Liberty energy ({', '.join(energies)} pJ "
+               f"per toggle), and idle mW is the part of it spent at idle edges. Other mW is the rest of the "
+               f"macro's power: its other pins, its outputs and its leakage.")
     print()
 
     try:
