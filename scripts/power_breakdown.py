@@ -400,6 +400,7 @@ def split_registers(design, table, activity, registers):
     APB registers see far fewer clock edges than the rest."""
     clock_rate = {}
     quiet = {}
+    quiet_names = set()
     for name in registers:
         master, pins = design.instances[name]
         cell = design.cells[master]
@@ -414,6 +415,7 @@ def split_registers(design, table, activity, registers):
         if outputs and clock_rate[name] > 0 and all(activity.get(output, 1.0) == 0 for output in outputs):
             row = table[name]
             quiet.setdefault(master, []).append((row["internal"] + row["switching"]) / clock_rate[name])
+            quiet_names.add(name)
 
     energy = {master: statistics.median(values) for master, values in quiet.items()}
     parts = {}
@@ -433,7 +435,7 @@ def split_registers(design, table, activity, registers):
             entry["clock"] += parts[name][0]
             entry["data"] += parts[name][1]
     below = sum(1 for clock, data in parts.values() if data < 0)
-    return parts, masters, below
+    return parts, masters, below, quiet_names
 
 
 # -----------------------------------------------------------------------------
@@ -667,7 +669,7 @@ def main():
             kind.setdefault(name, "physical")
 
         registers = sorted(name for name, found in kind.items() if found == "register")
-        parts, masters, below = split_registers(design, table, activity, registers)
+        parts, masters, below, quiet = split_registers(design, table, activity, registers)
         owned, units, order, counts = assign_units(design, kind)
         srams = sorted(name for name, found in kind.items() if found == "sram")
         edges, cycle_rate = sram_edges(design, table, activity, high, srams)
@@ -801,6 +803,49 @@ def main():
         print_note(f"Unassigned: {some(unassigned, 8)}.")
     print()
 
+    # Register parts by unit
+    split = {unit: {"registers": 0, "quiet": 0, "clock": [], "data": [], "unsplit": [], "idle": []} for unit in order}
+    for name in registers:
+        row = split[owned[name]]
+        row["registers"] += 1
+        if name in parts:
+            row["clock"].append(parts[name][0])
+            row["data"].append(parts[name][1])
+        else:
+            row["unsplit"].append(table[name]["total"])
+        if name in quiet:
+            row["quiet"] += 1
+            row["idle"].append(table[name]["total"])
+    width = 100
+    print("Register power by unit (estimate)")
+    print_rule(width)
+    print(f"{'unit':<16}{'registers':>10}{'clock mW':>11}{'data mW':>11}{'not split mW':>14}{'total mW':>11}"
+          f"{'quiet':>10}{'quiet mW':>11}{'share':>8}")
+    print_rule(width)
+    register_parts = []
+    for unit in order:
+        row = split[unit]
+        if not row["registers"]:
+            continue
+        parts_power = [math.fsum(row[key]) for key in ("clock", "data", "unsplit")]
+        register_parts.extend(parts_power)
+        unit_power = math.fsum(parts_power)
+        idle_power = math.fsum(row["idle"])
+        print(f"{unit:<16}{row['registers']:>10}{milliwatts(parts_power[0]):>11.4f}{milliwatts(parts_power[1]):>11.4f}"
+              f"{milliwatts(parts_power[2]):>14.4f}{milliwatts(unit_power):>11.4f}{row['quiet']:>10}"
+              f"{milliwatts(idle_power):>11.4f}{100 * idle_power / unit_power if unit_power else 0.0:>7.1f}%")
+    register_power = math.fsum(table[name]["total"] for name in registers)
+    quiet_power = math.fsum(table[name]["total"] for name in quiet)
+    print_rule(width)
+    print(f"{'total':<16}{len(registers):>10}{milliwatts(math.fsum(shares['clock'])):>11.4f}"
+          f"{milliwatts(math.fsum(shares['data'])):>11.4f}{milliwatts(math.fsum(shares['unsplit'])):>14.4f}"
+          f"{milliwatts(register_power):>11.4f}{len(quiet):>10}{milliwatts(quiet_power):>11.4f}"
+          f"{100 * quiet_power / register_power:>7.1f}%")
+    print()
+    print_note("A quiet register is clocked in the window but none of its outputs toggles, so all of its power "
+               "is spent without a change of state. Its share is of the unit's register power.")
+    print()
+
     # SRAMs
     sram_power = math.fsum(table[name]["total"] for name in srams)
     width = 58
@@ -849,6 +894,7 @@ def main():
     try:
         check_sum("the units", unit_totals, total)
         check_sum("the SRAMs", [table[name]["total"] for name in srams], math.fsum(shares["sram"]))
+        check_sum("the register parts by unit", register_parts, register_power)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
