@@ -439,7 +439,7 @@ def split_registers(design, table, activity, registers):
 
 
 # -----------------------------------------------------------------------------
-# SRAM clock edges
+# SRAM clock edges and hold buffers
 # -----------------------------------------------------------------------------
 
 def sram_edges(design, table, density, high, srams):
@@ -479,6 +479,21 @@ def sram_edges(design, table, density, high, srams):
         edges[name] = {"clocked": clocked, "accessed": accessed, "idle": idle, "energy": energy,
                        "clock": clock_power, "idle_power": energy * 2 * cycle_rate * idle}
     return edges, cycle_rate
+
+
+def hold_to_srams(design, kind):
+    """Hold buffers that drive an SRAM input other than the clock, directly or
+    through other hold buffers."""
+    pending = [net for name, found in kind.items() if found == "sram"
+               for pin, net in design.inputs[name] if not design.is_clock_pin(name, pin)]
+    feeding = set()
+    while pending:
+        driver = design.driver.get(pending.pop())
+        if driver is None or driver[0] in feeding or kind.get(driver[0]) != "hold":
+            continue
+        feeding.add(driver[0])
+        pending.extend(net for _, net in design.inputs[driver[0]])
+    return feeding
 
 
 
@@ -673,6 +688,7 @@ def main():
         owned, units, order, counts = assign_units(design, kind)
         srams = sorted(name for name, found in kind.items() if found == "sram")
         edges, cycle_rate = sram_edges(design, table, activity, high, srams)
+        feeding = hold_to_srams(design, kind)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
@@ -891,10 +907,34 @@ def main():
                f"macro's power: its other pins, its outputs and its leakage.")
     print()
 
+    # Hold buffers by load
+    holds = sorted(name for name, found in kind.items() if found == "hold")
+    hold_groups = (
+        ("feeding SRAM inputs", [name for name in holds if name in feeding]),
+        ("other hold buffers", [name for name in holds if name not in feeding]),
+    )
+    width = 58
+    print("Hold buffers by load")
+    print_rule(width)
+    print(f"{'load':<26}{'count':>8}{'leakage mW':>12}{'mW':>12}")
+    print_rule(width)
+    for label, names in hold_groups:
+        print(f"{label:<26}{len(names):>8}{milliwatts(math.fsum(table[name]['leakage'] for name in names)):>12.4f}"
+              f"{milliwatts(math.fsum(table[name]['total'] for name in names)):>12.4f}")
+    print_rule(width)
+    print(f"{'total':<26}{len(holds):>8}{milliwatts(math.fsum(table[name]['leakage'] for name in holds)):>12.4f}"
+          f"{milliwatts(math.fsum(shares['hold'])):>12.4f}")
+    print()
+    print_note("A hold buffer feeds SRAM inputs when it drives a macro input other than the clock, directly "
+               "or through other hold buffers.")
+    print()
+
     try:
         check_sum("the units", unit_totals, total)
         check_sum("the SRAMs", [table[name]["total"] for name in srams], math.fsum(shares["sram"]))
         check_sum("the register parts by unit", register_parts, register_power)
+        check_sum("the hold buffers by load", [table[name]["total"] for _, names in hold_groups for name in names],
+                  math.fsum(shares["hold"]))
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
