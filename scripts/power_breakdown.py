@@ -40,6 +40,8 @@ PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 TIE_MASTER = re.compile(r"TIE(HI|LO)")
 SRAM_MASTER = re.compile(r"fakeram")
 SPARE_NAME = re.compile(r"spare_\d+_\d+$")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+FLAVOURS = (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT"))
 
 KINDS = (
     ("sram",     "SRAMs"),
@@ -439,7 +441,7 @@ def split_registers(design, table, activity, registers):
 
 
 # -----------------------------------------------------------------------------
-# SRAM clock edges and hold buffers
+# SRAM clock edges, hold buffers and threshold voltages
 # -----------------------------------------------------------------------------
 
 def sram_edges(design, table, density, high, srams):
@@ -495,6 +497,24 @@ def hold_to_srams(design, kind):
         pending.extend(net for _, net in design.inputs[driver[0]])
     return feeding
 
+
+def threshold_voltages(table, kind):
+    """Cells and power of each threshold voltage, with the SRAMs on their own."""
+    labels = [label for _, label in FLAVOURS] + ["SRAMs"]
+    rows = {label: {"cells": 0, "leakage": [], "total": []} for label in labels}
+    flavour = dict(FLAVOURS)
+    for name, row in table.items():
+        if kind[name] == "sram":
+            label = "SRAMs"
+        else:
+            match = VT_SUFFIX.search(row["master"])
+            if match is None:
+                raise BreakdownError(f"the master {row['master']} of {name} names no threshold voltage")
+            label = flavour[match.group(1)]
+        rows[label]["cells"] += 1
+        rows[label]["leakage"].append(row["leakage"])
+        rows[label]["total"].append(row["total"])
+    return rows
 
 
 # -----------------------------------------------------------------------------
@@ -689,6 +709,7 @@ def main():
         srams = sorted(name for name, found in kind.items() if found == "sram")
         edges, cycle_rate = sram_edges(design, table, activity, high, srams)
         feeding = hold_to_srams(design, kind)
+        flavours = threshold_voltages(table, kind)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
@@ -929,12 +950,33 @@ def main():
                "or through other hold buffers.")
     print()
 
+    # Leakage by threshold voltage
+    leakage = math.fsum(row["leakage"] for row in table.values())
+    width = 66
+    print("Leakage by threshold voltage")
+    print_rule(width)
+    print(f"{'flavour':<14}{'cells':>10}{'leakage mW':>14}{'share':>10}{'total mW':>14}")
+    print_rule(width)
+    for label, row in flavours.items():
+        power = math.fsum(row["leakage"])
+        share = 100 * power / leakage if leakage else 0.0
+        print(f"{label:<14}{row['cells']:>10}{milliwatts(power):>14.4f}{share:>9.2f}%"
+              f"{milliwatts(math.fsum(row['total'])):>14.4f}")
+    print_rule(width)
+    print(f"{'total':<14}{len(table):>10}{milliwatts(leakage):>14.4f}{100.0:>9.2f}%{milliwatts(total):>14.4f}")
+    print()
+    print_note("The flavour is the suffix of the master's name (_SL, _L, _R). Fill, tap and decap cells are "
+               "counted with their flavour.")
+    print()
+
     try:
         check_sum("the units", unit_totals, total)
         check_sum("the SRAMs", [table[name]["total"] for name in srams], math.fsum(shares["sram"]))
         check_sum("the register parts by unit", register_parts, register_power)
         check_sum("the hold buffers by load", [table[name]["total"] for _, names in hold_groups for name in names],
                   math.fsum(shares["hold"]))
+        check_sum("the flavours' leakage", [value for row in flavours.values() for value in row["leakage"]], leakage)
+        check_sum("the flavours", [value for row in flavours.values() for value in row["total"]], total)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
