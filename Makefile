@@ -242,13 +242,43 @@ signoff-base: gds
 	exit $$status
 
 # Power of the last sign-off run by kind of cell and by unit
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-breakdown-self-test
 
-POWER_RUN ?= $(BUILD)/signoff/dfse
+POWER_RUN       ?= $(BUILD)/signoff/dfse
+POWER_BREAKDOWN  = python3 scripts/power_breakdown.py
+BREAKDOWN_TEST  := $(BUILD)/power_breakdown_self_test
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
 	  $(POWER_RUN)/layout/final.v --report $(POWER_RUN)/report.json
+
+# Each tests/cases/power_breakdown_*.sed damages one file of the run (its
+# target line) and must fail with its expect line: the macros' chip enables
+# taken out, a macro clocked at half the rate, an unparsed enable, a master
+# with no Vt and a report without the window's length.
+power-breakdown-self-test:
+	@mkdir -p $(BREAKDOWN_TEST); failed=0; \
+	for damage in tests/cases/power_breakdown_*.sed; do \
+	  name=$$(basename $$damage .sed); target=$$(sed -n 's/^# target: //p' $$damage); \
+	  expect=$$(sed -n 's/^# expect: //p' $$damage); \
+	  instances=$(POWER_RUN)/power/instances.tsv; activity=$(POWER_RUN)/activity/activity.tcl; report=$(POWER_RUN)/report.json; \
+	  case $$target in \
+	    instances) source=$$instances; copy=$(BREAKDOWN_TEST)/$$name.tsv; instances=$$copy ;; \
+	    activity)  source=$$activity; copy=$(BREAKDOWN_TEST)/$$name.tcl; activity=$$copy ;; \
+	    report)    source=$$report; copy=$(BREAKDOWN_TEST)/$$name.json; report=$$copy ;; \
+	    *) echo "$@: $$name names no target"; failed=1; continue ;; \
+	  esac; \
+	  sed -f $$damage $$source > $$copy; \
+	  if cmp -s $$source $$copy; then echo "$@: $$name changed nothing"; failed=1; continue; fi; \
+	  if $(POWER_BREAKDOWN) $$instances $$activity $(POWER_RUN)/layout/final.v --report $$report > $(BREAKDOWN_TEST)/$$name.log 2>&1; then \
+	    echo "$@: $$name not caught"; failed=1; \
+	  else \
+	    grep -E "$$expect" $(BREAKDOWN_TEST)/$$name.log | sed "s/^/$@: $$name caught: /" | grep . \
+	      || { echo "$@: $$name failed without the expected message"; failed=1; }; \
+	  fi; \
+	  rm -f $$copy; \
+	done; \
+	exit $$failed
 
 # Power in steady state
 .PHONY: power-steady

@@ -512,7 +512,8 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
     make signoff-release       # the release bars, against that record
     make signoff-base          # the sign-off run and own checks of the full layout of make gds
     make power-steady          # power in the workload's steady-state window (STEADY_CONFIG=signoff/dfse_eco_steady.toml for the release)
-    make power-breakdown       # power of the last sign-off run by kind of cell and by unit
+    make power-breakdown       # power of the last sign-off run by kind of cell and by unit, SRAM clock edges against accesses, and leakage by Vt
+    make power-breakdown-self-test POWER_RUN=build/signoff/dfse_eco_steady   # damaged copies of that run failing
     make checks                # the own checks alone, on the full layout
     make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
     make eco-masks             # the layers that differ between the start's GDS and the ECO's, the masks to cut again
