@@ -297,3 +297,15 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,595
      - 46,556 placed
+   * - r28
+     - ``c64a38e``
+     - power of release 1.4 in steady state by group (2,400 to 3,424 ns of its
+       workload): SRAM clock edges against accesses, registers by unit, hold buffers
+       by load, leakage by Vt
+     -
+     -
+     -
+     -
+     -
+     - 6,595
+     - 46,556 placed
