@@ -23,6 +23,8 @@ UNIT_ORDER = ("u_path", "u_select", "u_extend", "u_history", "u_traceback", "u_r
               "u_ingress", "u_coef", "u_regs", "u_cdc")
 OUTPUT_UNIT = "output ports"
 SCAN_PINS = ("SE", "SI")
+CLOCK_PORT = "clk"
+SRAM_ENABLE_PIN = "ce_in"
 REPORT_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
                   "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
 
@@ -30,10 +32,16 @@ REPORT_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakag
 SUM_TOLERANCE_W = 1e-12
 FIGURE_TOLERANCE_MW = 1e-6
 
+# A macro may show one access more than clock edges in a thousand cycles,
+# because the window can cut the enable and the gated clock one edge apart.
+EDGE_TOLERANCE = 1e-3
+
 PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 TIE_MASTER = re.compile(r"TIE(HI|LO)")
 SRAM_MASTER = re.compile(r"fakeram")
 SPARE_NAME = re.compile(r"spare_\d+_\d+$")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+FLAVOURS = (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT"))
 
 KINDS = (
     ("sram",     "SRAMs"),
@@ -108,9 +116,11 @@ ACTIVITY = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
 def read_activity(path):
-    """Toggle density (transitions per second) of each pin, as inst.pin."""
+    """Toggle density (transitions per second) and probability high of each
+    pin, as inst.pin."""
     lines = read_text(path).splitlines()
     density = {}
+    high = {}
     loop = None
     for number, line in enumerate(lines, 1):
         if loop is not None or not line.strip():
@@ -119,12 +129,16 @@ def read_activity(path):
         if match:
             try:
                 value = float(match.group(2))
-                float(match.group(3))
+                probability = float(match.group(3))
             except ValueError:
                 raise BreakdownError(f"{path}:{number}: unparsed line '{line}'")
             if not math.isfinite(value) or value < 0:
                 raise BreakdownError(f"{path}:{number}: density {match.group(2)} is not a rate")
-            density[re.sub(r"\\(.)", r"\1", match.group(1))] = value
+            if not 0 <= probability <= 1:
+                raise BreakdownError(f"{path}:{number}: {match.group(3)} is not a probability")
+            key = re.sub(r"\\(.)", r"\1", match.group(1))
+            density[key] = value
+            high[key] = probability
         elif line.startswith("foreach "):
             loop = number
         else:
@@ -135,7 +149,7 @@ def read_activity(path):
         raise BreakdownError(f"{path}:{loop}: unparsed loop")
     if not density:
         raise BreakdownError(f"{path} sets no activity")
-    return density
+    return density, high
 
 
 # -----------------------------------------------------------------------------
@@ -143,26 +157,54 @@ def read_activity(path):
 # -----------------------------------------------------------------------------
 
 class Cell:
-    def __init__(self, name):
+    def __init__(self, name, energy_unit):
         self.name = name
         self.directions = {}
         self.clocks = set()
         self.sequential = False
         self.gating = False
         self.data = set()
+        self.energy = {}
+        self.energy_unit = energy_unit
+
+    def clock_energy(self):
+        """Internal energy per clock toggle in J, the mean of the clock pin's
+        rise and fall tables."""
+        values = [value for pin in self.clocks for value in self.energy.get(pin, [])]
+        if len(self.clocks) != 1 or not values or self.energy_unit is None:
+            return None
+        return statistics.fmean(values) * self.energy_unit
 
 
 CELL_START = re.compile(r'^[ \t]*cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', re.M)
 GROUP = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
+VALUES = re.compile(r"^\s*values\s*\((.*)\)\s*;?\s*$")
+NUMBER = re.compile(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?")
+CAPACITANCE_UNIT = re.compile(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(ff|pf)\s*\)", re.I)
+VOLTAGE_UNIT = re.compile(r'voltage_unit\s*:\s*"?([\d.]+)\s*(mV|V)"?', re.I)
+FARADS = {"ff": 1e-15, "pf": 1e-12}
+VOLTS = {"mv": 1e-3, "v": 1.0}
 
 
-def read_cell(name, text, path):
-    cell = Cell(name)
+def energy_unit(header):
+    """Energy of one Liberty internal-power unit in J, or None."""
+    capacitance = CAPACITANCE_UNIT.search(header)
+    voltage = VOLTAGE_UNIT.search(header)
+    if capacitance is None or voltage is None:
+        return None
+    farads = float(capacitance.group(1)) * FARADS[capacitance.group(2).lower()]
+    volts = float(voltage.group(1)) * VOLTS[voltage.group(2).lower()]
+    return farads * volts ** 2
+
+
+def read_cell(name, text, path, unit):
+    cell = Cell(name, unit)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
     stack = []
     for line in text.splitlines():
         group = GROUP.match(line)
+        values = VALUES.match(line)
         if group:
             kind = group.group(1)
             stack.append((kind, group.group(2).replace('"', "").strip()))
@@ -170,6 +212,10 @@ def read_cell(name, text, path):
                 cell.sequential = True
         elif "{" in line:
             raise BreakdownError(f"{path}: cell {name}: unparsed group '{line.strip()}'")
+        elif values:
+            if (len(stack) == 4 and stack[1][0] in ("pin", "bus") and stack[2][0] == "internal_power"
+                    and stack[3][0] in ("rise_power", "fall_power")):
+                cell.energy.setdefault(stack[1][1], []).extend(float(value) for value in NUMBER.findall(values.group(1)))
         else:
             attribute = ATTRIBUTE.match(line)
             if attribute and stack:
@@ -201,12 +247,13 @@ def read_liberty(paths, needed):
         except OSError as error:
             raise BreakdownError(f"cannot read {path}: {error.strerror or error}")
         starts = list(CELL_START.finditer(text))
+        unit = energy_unit(text[:starts[0].start()] if starts else text)
         for index, match in enumerate(starts):
             name = match.group(1)
             if name not in needed or name in cells:
                 continue
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-            cells[name] = read_cell(name, text[match.start():end], path)
+            cells[name] = read_cell(name, text[match.start():end], path, unit)
     missing = sorted(needed - cells.keys())
     if missing:
         raise BreakdownError(f"no Liberty cell for {len(missing)} masters, such as {missing[0]}")
@@ -355,6 +402,7 @@ def split_registers(design, table, activity, registers):
     APB registers see far fewer clock edges than the rest."""
     clock_rate = {}
     quiet = {}
+    quiet_names = set()
     for name in registers:
         master, pins = design.instances[name]
         cell = design.cells[master]
@@ -369,6 +417,7 @@ def split_registers(design, table, activity, registers):
         if outputs and clock_rate[name] > 0 and all(activity.get(output, 1.0) == 0 for output in outputs):
             row = table[name]
             quiet.setdefault(master, []).append((row["internal"] + row["switching"]) / clock_rate[name])
+            quiet_names.add(name)
 
     energy = {master: statistics.median(values) for master, values in quiet.items()}
     parts = {}
@@ -388,7 +437,84 @@ def split_registers(design, table, activity, registers):
             entry["clock"] += parts[name][0]
             entry["data"] += parts[name][1]
     below = sum(1 for clock, data in parts.values() if data < 0)
-    return parts, masters, below
+    return parts, masters, below, quiet_names
+
+
+# -----------------------------------------------------------------------------
+# SRAM clock edges, hold buffers and threshold voltages
+# -----------------------------------------------------------------------------
+
+def sram_edges(design, table, density, high, srams):
+    """Clock edges and accesses of each macro as fractions of the clk cycles,
+    with the power that its clock pin draws by its Liberty energy. The enable
+    changes only at clk edges in the activity's run, so its probability high
+    is the fraction of edges at which it is high."""
+    if density.get(CLOCK_PORT, 0) <= 0:
+        raise BreakdownError(f"the activity file gives no toggles on port {CLOCK_PORT}")
+    cycle_rate = density[CLOCK_PORT] / 2
+    edges = {}
+    for name in srams:
+        master, pins = design.instances[name]
+        cell = design.cells[master]
+        clocks = [pin for pin in cell.clocks if pin in pins]
+        if len(clocks) != 1 or SRAM_ENABLE_PIN not in pins:
+            raise BreakdownError(f"macro {name} ({master}) has no single clock pin and {SRAM_ENABLE_PIN}")
+        clock_key = f"{name}.{clocks[0]}"
+        enable_key = f"{name}.{SRAM_ENABLE_PIN}"
+        for key in (clock_key, enable_key):
+            if key not in density:
+                raise BreakdownError(f"the activity file sets nothing on {key}")
+        energy = cell.clock_energy()
+        if energy is None:
+            raise BreakdownError(f"the Liberty cell {master} gives no energy per clock toggle")
+
+        clocked = density[clock_key] / 2 / cycle_rate
+        accessed = high[enable_key]
+        if accessed > clocked + EDGE_TOLERANCE:
+            raise BreakdownError(f"{enable_key} is high at {100 * accessed:.2f}% of the {CLOCK_PORT} edges, "
+                                 f"and {clock_key} receives only {100 * clocked:.2f}%")
+        clock_power = energy * density[clock_key]
+        if clock_power > table[name]["internal"] * (1 + 1e-6):
+            raise BreakdownError(f"the clock pin of {name} draws {milliwatts(clock_power):.4f} mW by its Liberty "
+                                 f"energy, more than the macro's internal power")
+        idle = max(clocked - accessed, 0.0)
+        edges[name] = {"clocked": clocked, "accessed": accessed, "idle": idle, "energy": energy,
+                       "clock": clock_power, "idle_power": energy * 2 * cycle_rate * idle}
+    return edges, cycle_rate
+
+
+def hold_to_srams(design, kind):
+    """Hold buffers that drive an SRAM input other than the clock, directly or
+    through other hold buffers."""
+    pending = [net for name, found in kind.items() if found == "sram"
+               for pin, net in design.inputs[name] if not design.is_clock_pin(name, pin)]
+    feeding = set()
+    while pending:
+        driver = design.driver.get(pending.pop())
+        if driver is None or driver[0] in feeding or kind.get(driver[0]) != "hold":
+            continue
+        feeding.add(driver[0])
+        pending.extend(net for _, net in design.inputs[driver[0]])
+    return feeding
+
+
+def threshold_voltages(table, kind):
+    """Cells and power of each threshold voltage, with the SRAMs on their own."""
+    labels = [label for _, label in FLAVOURS] + ["SRAMs"]
+    rows = {label: {"cells": 0, "leakage": [], "total": []} for label in labels}
+    flavour = dict(FLAVOURS)
+    for name, row in table.items():
+        if kind[name] == "sram":
+            label = "SRAMs"
+        else:
+            match = VT_SUFFIX.search(row["master"])
+            if match is None:
+                raise BreakdownError(f"the master {row['master']} of {name} names no threshold voltage")
+            label = flavour[match.group(1)]
+        rows[label]["cells"] += 1
+        rows[label]["leakage"].append(row["leakage"])
+        rows[label]["total"].append(row["total"])
+    return rows
 
 
 # -----------------------------------------------------------------------------
@@ -539,8 +665,9 @@ def main():
             if not path.is_file():
                 raise BreakdownError(f"missing input {path}")
         table = read_table(arguments.instances)
-        activity = read_activity(arguments.activity)
+        activity, high = read_activity(arguments.activity)
         figures = None
+        window_ns = None
         if arguments.report is not None:
             try:
                 figures = json.loads(read_text(arguments.report))["figures"]
@@ -549,6 +676,9 @@ def main():
             absent = [key for key in REPORT_FIGURES if not isinstance(figures.get(key), (int, float))]
             if absent:
                 raise BreakdownError(f"{arguments.report} gives no {absent[0]}")
+            window_ns = figures.get("workload_ns")
+            if not isinstance(window_ns, (int, float)) or window_ns <= 0:
+                raise BreakdownError(f"{arguments.report} gives no workload_ns")
         try:
             module = read_netlist(arguments.netlist, arguments.top)
         except NetlistError as error:
@@ -574,8 +704,12 @@ def main():
             kind.setdefault(name, "physical")
 
         registers = sorted(name for name, found in kind.items() if found == "register")
-        parts, masters, below = split_registers(design, table, activity, registers)
+        parts, masters, below, quiet = split_registers(design, table, activity, registers)
         owned, units, order, counts = assign_units(design, kind)
+        srams = sorted(name for name, found in kind.items() if found == "sram")
+        edges, cycle_rate = sram_edges(design, table, activity, high, srams)
+        feeding = hold_to_srams(design, kind)
+        flavours = threshold_voltages(table, kind)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1
@@ -706,8 +840,50 @@ def main():
         print_note(f"Unassigned: {some(unassigned, 8)}.")
     print()
 
+    # Register parts by unit
+    split = {unit: {"registers": 0, "quiet": 0, "clock": [], "data": [], "unsplit": [], "idle": []} for unit in order}
+    for name in registers:
+        row = split[owned[name]]
+        row["registers"] += 1
+        if name in parts:
+            row["clock"].append(parts[name][0])
+            row["data"].append(parts[name][1])
+        else:
+            row["unsplit"].append(table[name]["total"])
+        if name in quiet:
+            row["quiet"] += 1
+            row["idle"].append(table[name]["total"])
+    width = 100
+    print("Register power by unit (estimate)")
+    print_rule(width)
+    print(f"{'unit':<16}{'registers':>10}{'clock mW':>11}{'data mW':>11}{'not split mW':>14}{'total mW':>11}"
+          f"{'quiet':>10}{'quiet mW':>11}{'share':>8}")
+    print_rule(width)
+    register_parts = []
+    for unit in order:
+        row = split[unit]
+        if not row["registers"]:
+            continue
+        parts_power = [math.fsum(row[key]) for key in ("clock", "data", "unsplit")]
+        register_parts.extend(parts_power)
+        unit_power = math.fsum(parts_power)
+        idle_power = math.fsum(row["idle"])
+        print(f"{unit:<16}{row['registers']:>10}{milliwatts(parts_power[0]):>11.4f}{milliwatts(parts_power[1]):>11.4f}"
+              f"{milliwatts(parts_power[2]):>14.4f}{milliwatts(unit_power):>11.4f}{row['quiet']:>10}"
+              f"{milliwatts(idle_power):>11.4f}{100 * idle_power / unit_power if unit_power else 0.0:>7.1f}%")
+    register_power = math.fsum(table[name]["total"] for name in registers)
+    quiet_power = math.fsum(table[name]["total"] for name in quiet)
+    print_rule(width)
+    print(f"{'total':<16}{len(registers):>10}{milliwatts(math.fsum(shares['clock'])):>11.4f}"
+          f"{milliwatts(math.fsum(shares['data'])):>11.4f}{milliwatts(math.fsum(shares['unsplit'])):>14.4f}"
+          f"{milliwatts(register_power):>11.4f}{len(quiet):>10}{milliwatts(quiet_power):>11.4f}"
+          f"{100 * quiet_power / register_power:>7.1f}%")
+    print()
+    print_note("A quiet register is clocked in the window but none of its outputs toggles, so all of its power "
+               "is spent without a change of state. Its share is of the unit's register power.")
+    print()
+
     # SRAMs
-    srams = sorted(name for name, found in kind.items() if found == "sram")
     sram_power = math.fsum(table[name]["total"] for name in srams)
     width = 58
     print("SRAM power by macro")
@@ -720,9 +896,87 @@ def main():
     print(f"{'sum':<50}{milliwatts(sram_power):>8.4f}")
     print()
 
+    # SRAM clock edges and accesses
+    if window_ns is None:
+        cycles = 1000.0
+        print(f"SRAM clock edges per {cycles:,.0f} {CLOCK_PORT} edges (no report.json, so no window length)")
+    else:
+        cycles = window_ns * 1e-9 * cycle_rate
+        print(f"SRAM clock edges in the window ({window_ns:g} ns, {cycles:,.0f} {CLOCK_PORT} edges)")
+    width = 104
+    print_rule(width)
+    print(f"{'instance':<30}{'clocked':>9}{'accessed':>10}{'idle':>8}{'ce high':>9}{'clock mW':>10}{'idle mW':>9}"
+          f"{'other mW':>9}{'total mW':>10}")
+    print_rule(width)
+    for name in srams:
+        entry = edges[name]
+        other_power = table[name]["total"] - entry["clock"]
+        print(f"{name:<30}{entry['clocked'] * cycles:>9.0f}{entry['accessed'] * cycles:>10.0f}{entry['idle'] * cycles:>8.0f}"
+              f"{100 * entry['accessed']:>8.2f}%{milliwatts(entry['clock']):>10.4f}{milliwatts(entry['idle_power']):>9.4f}"
+              f"{milliwatts(other_power):>9.4f}{milliwatts(table[name]['total']):>10.4f}")
+    sram_clock = math.fsum(entry["clock"] for entry in edges.values())
+    sram_idle = math.fsum(entry["idle_power"] for entry in edges.values())
+    print_rule(width)
+    print(f"{'sum':<66}{milliwatts(sram_clock):>10.4f}{milliwatts(sram_idle):>9.4f}"
+          f"{milliwatts(sram_power - sram_clock):>9.4f}{milliwatts(sram_power):>10.4f}")
+    print()
+    energies = sorted({f"{entry['energy'] * 1e12:.3f}" for entry in edges.values()})
+    print_note(f"Clocked edges come from the toggles of each macro's clock pin, accessed edges from the "
+               f"probability that its {SRAM_ENABLE_PIN} is high, and idle edges are clocked edges without an "
+               f"access. Clock mW is the clock pin's toggles times its Liberty energy ({', '.join(energies)} pJ "
+               f"per toggle), and idle mW is the part of it spent at idle edges. Other mW is the rest of the "
+               f"macro's power: its other pins, its outputs and its leakage.")
+    print()
+
+    # Hold buffers by load
+    holds = sorted(name for name, found in kind.items() if found == "hold")
+    hold_groups = (
+        ("feeding SRAM inputs", [name for name in holds if name in feeding]),
+        ("other hold buffers", [name for name in holds if name not in feeding]),
+    )
+    width = 58
+    print("Hold buffers by load")
+    print_rule(width)
+    print(f"{'load':<26}{'count':>8}{'leakage mW':>12}{'mW':>12}")
+    print_rule(width)
+    for label, names in hold_groups:
+        print(f"{label:<26}{len(names):>8}{milliwatts(math.fsum(table[name]['leakage'] for name in names)):>12.4f}"
+              f"{milliwatts(math.fsum(table[name]['total'] for name in names)):>12.4f}")
+    print_rule(width)
+    print(f"{'total':<26}{len(holds):>8}{milliwatts(math.fsum(table[name]['leakage'] for name in holds)):>12.4f}"
+          f"{milliwatts(math.fsum(shares['hold'])):>12.4f}")
+    print()
+    print_note("A hold buffer feeds SRAM inputs when it drives a macro input other than the clock, directly "
+               "or through other hold buffers.")
+    print()
+
+    # Leakage by threshold voltage
+    leakage = math.fsum(row["leakage"] for row in table.values())
+    width = 66
+    print("Leakage by threshold voltage")
+    print_rule(width)
+    print(f"{'flavour':<14}{'cells':>10}{'leakage mW':>14}{'share':>10}{'total mW':>14}")
+    print_rule(width)
+    for label, row in flavours.items():
+        power = math.fsum(row["leakage"])
+        share = 100 * power / leakage if leakage else 0.0
+        print(f"{label:<14}{row['cells']:>10}{milliwatts(power):>14.4f}{share:>9.2f}%"
+              f"{milliwatts(math.fsum(row['total'])):>14.4f}")
+    print_rule(width)
+    print(f"{'total':<14}{len(table):>10}{milliwatts(leakage):>14.4f}{100.0:>9.2f}%{milliwatts(total):>14.4f}")
+    print()
+    print_note("The flavour is the suffix of the master's name (_SL, _L, _R). Fill, tap and decap cells are "
+               "counted with their flavour.")
+    print()
+
     try:
         check_sum("the units", unit_totals, total)
         check_sum("the SRAMs", [table[name]["total"] for name in srams], math.fsum(shares["sram"]))
+        check_sum("the register parts by unit", register_parts, register_power)
+        check_sum("the hold buffers by load", [table[name]["total"] for _, names in hold_groups for name in names],
+                  math.fsum(shares["hold"]))
+        check_sum("the flavours' leakage", [value for row in flavours.values() for value in row["leakage"]], leakage)
+        check_sum("the flavours", [value for row in flavours.values() for value in row["total"]], total)
     except BreakdownError as error:
         print(f"power breakdown: FAIL, {error}")
         return 1

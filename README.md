@@ -131,7 +131,8 @@ block off.
     make signoff-release       # the release bars, against that record
     make signoff-eco           # the sign-off run of the ECO layout and the ECO's own checks
     make power-steady          # the power check alone in the workload's steady-state window (STEADY_CONFIG=signoff/dfse_eco.toml for an ECO layout)
-    make power-breakdown       # power of the last sign-off run by kind of cell and by unit
+    make power-breakdown       # power of the last sign-off run by kind of cell and by unit, SRAM clock edges against accesses, and leakage by Vt
+    make power-breakdown-self-test POWER_RUN=build/signoff/steady_dfse   # damaged copies of that run failing
     make checks                # the own checks alone, on the full layout
     make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
     make eco-masks             # the layers that differ between the start's GDS and the ECO's, the masks to cut again
