@@ -230,7 +230,7 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_power_window.py $(SIGNOFF_RUN) --window signoff/dfse_steady_window.toml || status=1; \
-	$(SIGNOFF) run signoff/dfse_workload.toml --only power,goals -j $(NUM_CORES) --out $(BUILD)/signoff/dfse_workload || status=1; \
+	$(SIGNOFF) run signoff/dfse_workload.toml --only bench,placement,power,goals -j $(NUM_CORES) --out $(BUILD)/signoff/dfse_workload || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v \
 	  CONSTANT_ALSO=$(CONSTANT_SPARES) || status=1; \
 	exit $$status
