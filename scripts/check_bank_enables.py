@@ -7,14 +7,13 @@
 import argparse
 import json
 import re
-import shlex
 import shutil
 import subprocess
 import sys
 import time
 from pathlib import Path
 
-from timed_command import CommandTimeout, run_logged
+from timed_command import CommandTimeout, run_simulation
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -80,14 +79,11 @@ def simulate(top, plusargs, sources, template, work, timeout, root):
     name = run_name(plusargs)
     folder = (work / name.replace("=", "_")).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    file_list = folder / "files.f"
-    file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
-    command = template.format(top=shlex.quote(top), files=shlex.quote(str(file_list)), plusargs=plusargs)
-    log = folder / "simulation.log"
     try:
-        returncode, lines = run_logged(command, root, log, timeout)
+        returncode, lines, log = run_simulation(template, top, sources, folder, "simulation", timeout,
+                                                plusargs=plusargs, work=root)
     except CommandTimeout as error:
-        return [("run", f"the simulation {error} (log {log})")], {}
+        return [("run", f"the simulation {error} (log {folder / 'simulation.log'})")], {}
     return judge(returncode, [line.rstrip() for line in lines], log)
 
 

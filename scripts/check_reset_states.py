@@ -7,12 +7,11 @@
 import argparse
 import json
 import re
-import shlex
 import subprocess
 import sys
 from pathlib import Path
 
-from timed_command import CommandTimeout, run_logged
+from timed_command import CommandTimeout, run_simulation
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -62,15 +61,10 @@ def simulate(design, template, cells, work, timeout, root=ROOT):
     work = (work / name).resolve()
     work.mkdir(parents=True, exist_ok=True)
     sources = sources_of(design, cells, root)
-    file_list = work / "reset_files.f"
-    file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
-
-    command = template.format(top=TEST_TOP, files=shlex.quote(str(file_list)), plusargs="")
-    log = work / "reset_states.log"
     try:
-        returncode, lines = run_logged(command, work, log, timeout)
+        returncode, lines, log = run_simulation(template, TEST_TOP, sources, work, "reset_states", timeout)
     except CommandTimeout as error:
-        raise CheckError(f"the simulation {error} (log {log})")
+        raise CheckError(f"the simulation {error} (log {work / 'reset_states.log'})")
     return judge(returncode, [line.strip() for line in lines], log)
 
 

@@ -4,8 +4,10 @@
 # =============================================================================
 
 import os
+import shlex
 import signal
 import subprocess
+from pathlib import Path
 
 
 class CommandTimeout(Exception):
@@ -27,3 +29,15 @@ def run_logged(command, work, log, timeout):
             raise CommandTimeout(f"ran past {timeout} s")
     with open(log, errors="replace") as output:
         return returncode, output.read().splitlines()
+
+
+def run_simulation(template, top, sources, folder, name, timeout, plusargs="", work=None):
+    """Exit code, output lines and log of one simulation of top over sources.
+    The file list and the log stand in folder as NAME.f and NAME.log, and the
+    template takes {top}, {files} and {plusargs}."""
+    file_list = folder / f"{name}.f"
+    file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
+    command = template.format(top=shlex.quote(top), files=shlex.quote(str(file_list)), plusargs=plusargs)
+    log = folder / f"{name}.log"
+    returncode, lines = run_logged(command, work or folder, log, timeout)
+    return returncode, lines, log
