@@ -476,52 +476,61 @@ and the two plain flops after each of them are on the chains. Clock gates take
 8.1 Breakdown
 -------------
 
-Power is judged at TT on the testbench's sustained workload (every slot valid, taps
-updated, 3,271 ns at 1.0 GHz) with extracted parasitics, as the sign-off command
-measures it. Release 1.2 draws 72.37 mW (run r18). The next table gives it by kind
-of cell, as ``make power-breakdown`` groups the sign-off command's instance table.
+Power is judged at TT with extracted parasitics on the testbench's sustained
+workload, as the sign-off command measures it, in one schedule period of steady
+state (section 8.5). Release 1.4 draws 66.93 mW there (run r28). The next table
+gives it by group, as ``make power-breakdown`` sorts the sign-off command's
+instance table. The macro figures rest on typical-only views, so every figure is
+an estimate.
 
-==================================  =======  ========  =====
-Kind                                Cells    mW        Share
-==================================  =======  ========  =====
-History macros                      8        22.59     31%
-Reorder macros                      2        5.66      8%
-Fixed power per macro               10       14.00     19%
-Register clock pins (estimate)      7,245    8.07      11%
-Register data (estimate)            7,245    5.25      7%
-Combinational logic                 34,340   10.86     15%
-Clock-tree buffers                  329      2.97      4%
-Repair buffers                      2,246    1.74      2%
-Hold buffers                        2,523    1.15      2%
-Port buffers and clock gates        188      0.08      0%
-==================================  =======  ========  =====
+=======================================  =======  =======  =====
+Group                                    Cells    mW       Share
+=======================================  =======  =======  =====
+History macros                           8        17.23    25.7%
+Reorder macros                           2        5.66     8.5%
+Fixed power per macro                             14.00    20.9%
+Register clock pins (estimate)           7,264    8.21     12.3%
+Register data (estimate)                          5.30     7.9%
+Combinational logic                      34,062   10.96    16.4%
+Clock-tree buffers                       215      2.94     4.4%
+Clock gates                              12       0.01     0.0%
+Hold buffers at SRAM inputs              691      0.75     1.1%
+Other hold buffers                       1,576    0.35     0.5%
+Repair buffers                           1,789    1.43     2.1%
+Port buffers                             181      0.09     0.1%
+Scan enable, spares, tie, fill and tap   69,004   0.00     0.0%
+Total (power_mw)                         114,804  66.93    100%
+=======================================  =======  =======  =====
 
-Each macro's clock pin draws 1.345 pJ on each clock edge in its timing model, which
-is 2.69 mW at 1.0 GHz whether the macro is accessed or not. The sign-off command
-adds the specification's 1.5 mW for each 256x64 macro and 1.0 mW for each 256x32
-macro, so the macros carry 42.25 mW and the standard cells 30.12 mW. The macro
-figures rest on typical-only views and are estimates. Leakage is 1.40 mW of the
-total. The split of register power takes the clock-pin part as 0.627 fJ for each
-clock edge of an SDFHx1 (the median over the registers whose outputs never change),
-so it is an estimate too. Of the 2,523 hold buffers, 756 feed SRAM inputs and draw
-0.72 mW, because their inputs switch with the history rows.
+Each macro's clock pin draws 1.345 pJ on each clock transition in its timing model,
+which is 2.69 mW at 1.0 GHz whether the macro is accessed or not, and the sign-off
+command adds the specification's 1.5 mW for each 256x64 macro and 1.0 mW for each
+256x32 macro. In the window each history macro is clocked at the 768 edges at which
+its pair is accessed and draws 2.15 mW, and each reorder macro at all 1,024 edges
+and draws 2.83 mW. The clock pins take 21.52 mW of the macros' 22.89 mW.
 
-The next table gives the standard-cell power by unit. Combinational cells go to the
-unit of the nearest register or macro that they feed.
+The next table gives the standard-cell power by unit in mW. Combinational cells go
+to the unit of the nearest register, macro or clock gate that they feed. A quiet
+register is clocked in the window but never changes its state.
 
-===============  =========  =========  ===========  ========  ========
-Unit             Registers  mW         Comb. cells  mW        Total mW
-===============  =========  =========  ===========  ========  ========
-u_extend         1,880      4.11       14,111       5.58      9.68
-u_path           2,285      4.98       4,923        1.34      6.32
-u_select         1,551      2.84       11,475       3.22      6.06
-u_history        280        0.51       901          0.41      0.92
-u_ingress        216        0.50       595          0.16      0.66
-u_coef           806        0.13       1,734        0.10      0.22
-u_reorder        70         0.12       140          0.04      0.16
-u_traceback      53         0.07       115          0.02      0.09
-Others           132        0.07       346          0.00      0.07
-===============  =========  =========  ===========  ========  ========
+===========  =========  ======  =====  ============  ===========  ======  ======
+Unit         Registers  Clock   Data   Quiet (mW)    Comb. cells  Comb.   Total
+                        pins
+===========  =========  ======  =====  ============  ===========  ======  ======
+u_extend     1,880      2.402   1.737  153 (0.196)   14,122       5.638   9.776
+u_path       2,285      2.920   2.190  56 (0.072)    4,970        1.378   6.488
+u_select     1,551      1.982   0.886  468 (0.600)   11,352       3.214   6.082
+u_history    280        0.358   0.162  41 (0.053)    902          0.398   0.917
+u_ingress    216        0.276   0.222  32 (0.041)    589          0.180   0.678
+u_reorder    70         0.089   0.047  8 (0.010)     137          0.048   0.185
+u_coef       806        0.049   0.047  1 (0.001)     1,569        0.079   0.175
+u_traceback  53         0.068   0.010  29 (0.037)    112          0.023   0.101
+Others       123        0.069   0.000  123 (0.069)   309          0.004   0.073
+===========  =========  ======  =====  ============  ===========  ======  ======
+
+Leakage is 1.37 mW, of which the macros hold 1.29 mW, the SLVT cells 0.04 mW and the
+LVT cells 0.05 mW. No RVT cell is used. The 691 hold buffers at the SRAM inputs draw
+0.75 mW because they switch with the rows written.
 
 8.2 Measures
 ------------

@@ -63,6 +63,7 @@ NAME_KINDS = (
     (re.compile(r"hold\d+$"), "hold"),
     (re.compile(r"(rebuffer|split|load_slew|max_cap|max_length|wire|fanout|buffer)\d+$"), "repair"),
     (re.compile(r"(input|output)\d+$"), "port"),
+    (re.compile(r"port_buffer_"), "port"),
     (re.compile(r"scan_enable_"), "scan"),
     (re.compile(r"(_\d+_|eco_\d+|clone\d+|remap\d+)$"), "logic"),
 )
