@@ -663,10 +663,28 @@ for longer and the saving on the whole workload is larger.
 8.4 Results
 -----------
 
-The measures were judged one after the other at the routed layout (run r19), and the
-layout with those kept was signed off by run r20. The next table gives the outcome
-against release 1.2's 72.37 mW on the workload (run r18). Power rests on the
-typical-only SRAM views and is an estimate.
+The measures of release 1.5 were judged on the routed layout (run r29) by the
+steady-state power check. The next table gives the outcome against release 1.4's
+66.93 mW in steady state (run r28). Power rests on the typical-only SRAM views and is
+an estimate.
+
+=========================================  ===========  ===========  ==========
+Measure                                    Expected mW  Measured mW  Outcome
+=========================================  ===========  ===========  ==========
+History lo macro alone in merge reads      2.64         2.70         kept
+Reorder buffer with two decisions a row    2.39         2.68         kept
+Cells downsized on paths with slack        0.1 to 0.5                not tried
+Fewer hold buffers at the SRAM inputs      up to 0.7                 not tried
+=========================================  ===========  ===========  ==========
+
+The sources draw 62.03 mW in steady state and 57.48 mW over the whole workload, so
+the last two steps were not needed. The measured savings are the macros' own. The
+136 new registers, the six new gates and the reorder logic cost about 0.2 mW, and a
+new placement and tree moved the rest of the standard cells by about 0.3 mW.
+
+Release 1.3's measures were judged one after the other at the routed layout (run
+r19), against release 1.2's 72.37 mW on the workload (run r18), as the next table
+gives.
 
 =====================================  ===========  ==========  =====================
 Measure                                Expected mW  Measured    Outcome
@@ -678,70 +696,48 @@ Power recovery on the global routes    0.5 to 1.5   0.12        kept
 Smaller clock tree                     0.3 to 0.6               not tried
 =====================================  ===========  ==========  =====================
 
-Release 1.3 draws 63.89 mW, 8.48 mW (11.7%) below release 1.2, with setup slack at
-SS of +36.6 ps against +51.4 ps. The history macros draw 14.73 mW against 22.59 mW.
-The gates save more on the workload than the 5.4 mW of steady state, as section 8.3
-explains. A clock tree with fewer buffers was not tried, because most of the tree's
-2.9 mW is the switching of the leaf nets, which carry the registers' clock pins and
-their wire.
-
 8.5 Steady state
 ----------------
 
-In the workload the schedule starts at edge S = 114 and the run ends at 3,271
-ns. Up to edge S + 895 the run is in the start-up of section 4. The bank pairs
-are first written at S + 11, S + 267, S + 523 and S + 779, the decode reads
-begin at S + 635, and the reorder buffer is first read at S + 895. From then
-on each pair idles for 256 of every 1,024 cycles and both reorder macros are
-accessed at every edge, whereas over the whole run the pairs idle for 36.5% of
-the cycles. Steady-state power is therefore measured in a window of its own,
-beside the workload's figure, which the power goal of 65.0 mW still judges.
+The testbench's workload brings the ports up as software does after power-up
+(integration notes, section 11.1), so the last port is enabled at clk edge
+558, final decisions leave at every edge from 1,454 ns, and the run ends at 3,475
+ns. Before that the schedule is in the start-up of section 4, in which the bank
+pairs come into use one after the other and the reorder buffer is not yet read, so
+the macros idle for longer than in service. Power in service is therefore judged in
+a window of steady state: one schedule period of 1,024 cycles at the end of the run,
+from 2,400 to 3,424 ns. Edge n falls at n - 0.5 ns.
 
-The window runs from 1,200 to 3,248 ns, which is two schedule periods. Edge n
-falls at n - 0.5 ns. The window must begin after the first final decision at
-edge S + 896 and end before the run does at S + 3,157 ns, so it holds for a
-schedule start from edge 91 to 304. A simulation of the workload with the bank
-enables traced counted 512 idle cycles for each pair and 2,048 accesses for
-each reorder macro in the window. ``make power-steady`` runs the power check
-in this window, and fails unless the final decisions are valid at every edge
-of it and the run covers it in full.
+The power goal of 65.0 mW holds in that window (``signoff/dfse.toml``), as a chip's
+power budget takes it, and over the whole workload as well
+(``signoff/dfse_workload.toml``). ``make signoff`` runs both, and the window check
+fails unless the final decisions are valid at every edge of the window and the run
+covers it in full. ``make power-steady`` runs the power check in the window alone.
 
-Release 1.4's bench brings the ports up from power-up, so its workload enables
-the last port at edge 558, final decisions leave at every edge from 1,454 ns,
-and the run ends at 3,475 ns. Two periods no longer fit after the first
-decisions, so the ECO layout is judged in one period, from 2,400 to 3,424 ns,
-at the end of the run.
+The next table gives releases 1.3 to 1.5 on the whole workload and in steady state
+in mW at TT. Release 1.3's steady state was judged in two periods of its own bench's
+workload (1,200 to 3,248 ns, run r23), and release 1.4's and 1.5's in the window
+above (runs r28 and r29). Power rests on the typical-only SRAM views and is an
+estimate.
 
-The next table gives release 1.3 on the whole workload and in its window (run
-r23), and release 1.4 on its workload (run r25) and in its window (run r26), in
-mW at TT. Power rests on the typical-only SRAM views and is an estimate.
+==================================  ========  ======  ========  ======  ========  ======
+Kind                                1.3                 1.4                 1.5
+----------------------------------  ----------------  ----------------  ----------------
+\                                   workload  steady  workload  steady  workload  steady
+==================================  ========  ======  ========  ======  ========  ======
+Total                               63.89     66.91   62.60     66.94   57.48     62.03
+History macros                      14.73     17.23   14.47     17.23   12.32     14.52
+Reorder macros                      5.65      5.66    5.65      5.66    2.23      2.99
+Fixed power per macro               14.00     14.00   14.00     14.00   14.00     14.00
+Registers                           13.36     13.51   13.02     13.51   13.24     13.73
+Combinational logic                 10.68     10.96   10.14     10.96   10.16     10.98
+Clock-tree buffers and gates        2.95      2.95    2.96      2.95    3.00      3.00
+Hold, repair and port buffers       2.52      2.61    2.36      2.62    2.53      2.81
+==================================  ========  ======  ========  ======  ========  ======
 
-==================================  ========  ============  ========  ============
-Kind                                1.3       1.3           1.4       1.4
-                                    workload  steady state  workload  steady state
-==================================  ========  ============  ========  ============
-Total                               63.89     66.91         62.60     66.94
-History macros                      14.73     17.23         14.47     17.23
-Reorder macros                      5.65      5.66          5.65      5.66
-Fixed power per macro               14.00     14.00         14.00     14.00
-Registers                           13.36     13.51         13.02     13.51
-Combinational logic                 10.68     10.96         10.14     10.96
-Clock-tree buffers and gates        2.95      2.95          2.96      2.95
-Hold, repair and port buffers       2.52      2.61          2.36      2.62
-==================================  ========  ============  ========  ============
-
-Release 1.4's workload draws less than release 1.3's because its ports are
-disabled for its first 558 cycles. In steady state the two releases differ by
-0.02 mW. Over one period at the end of each workload, release 1.3 draws 67.00 mW
-(run r26, a scratch window), so the ECO's 30 spare gates and their wires add no
-power that the windows can tell apart. The
-steady-state figure of both lies above the goal of 65.0 mW, which stays on the
-workload's figure, and is listed as open.
-
-The steady state draws 3.02 mW more than the workload, and 2.49 mW of that is
-in the history macros, which draw 2.15 to 2.16 mW each in the window. Against
-the 22.59 mW of the ungated history macros of release 1.2 (run r18), the gates
-save 5.4 mW in steady state, as section 8.2 expected.
+In steady state the history's hi macros are clocked in half of the cycles and the
+lo macros in three of four, and each reorder macro in half. Release 1.5 draws
+4.91 mW less than release 1.4 there, and 2.97 mW below the goal.
 
 9 Verification
 ==============
