@@ -5,7 +5,9 @@
 
 SHELL := /bin/bash
 
-NUM_CORES ?= 4
+# The layout repeats byte for byte at a given thread count, and release 1.5
+# was laid out at 8, so that is the default.
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

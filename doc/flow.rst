@@ -23,8 +23,9 @@ Target                Stage
 ``views``             hand-off views of the full layout (``eco-views`` for the ECO's)
 ====================  ===============================================================
 
-Every step of the layout runs at ``NUM_CORES`` threads, 4 by default, and repeats
-byte for byte at a given count. The ECO's steps run at 4 threads whatever
+Every step of the layout runs at ``NUM_CORES`` threads, 8 by default, and repeats
+byte for byte at a given count. Release 1.5 was laid out at 8 threads, and releases
+1.0 to 1.4 at 4, the default of their commits. The ECO's steps run at 4 threads whatever
 ``NUM_CORES`` is.
 
 2 ECO stage
