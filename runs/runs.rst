@@ -297,3 +297,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,595
      - 46,556 placed
+   * - r31
+     - ``13efef5``
+     - slack checks of releases 1.3 and 1.4, hold change at FF traced to the
+       capture clock leaf's coupling to three ECO nets
+     - +36.6
+     - 0
+     - +7.142, +7.116 (FF)
+     -
+     -
+     -
+     -
