@@ -309,3 +309,36 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      - 6,595
      - 46,556 placed
+   * - r29
+     - ``b2c30f0``
+     - routed layout of the release 1.5 sources, power in steady state (62.03 mW)
+       and over the whole workload (57.48 mW) with the SRAM clock measures
+     - +27.7 (flow)
+     -
+     -
+     -
+     -
+     - 6,791
+     - 48,009 placed
+   * - r30
+     - ``070a1ce``
+     - whole sign-off of the release 1.5 layout, record renewed, power window,
+       whole workload's power and own checks
+     - +34.4
+     - 0
+     - +8.7 (FF)
+     -
+     - 0
+     - 6,791
+     - 48,009 placed
+   * - r31
+     - ``13efef5``
+     - slack checks of releases 1.3 and 1.4, hold change at FF traced to the
+       capture clock leaf's coupling to three ECO nets
+     - +36.6
+     - 0
+     - +7.142, +7.116 (FF)
+     -
+     -
+     -
+     -
