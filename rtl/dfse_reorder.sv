@@ -60,15 +60,15 @@ module dfse_reorder (
   // ---------------------------------------------------------------------------
 
   // Row 16 s + q holds positions 2q (bits 12:0) and 2q + 1 (bits 25:13) of
-  // port s. Decode order brings the odd position first, so a row is written
+  // port s, so the upper half of each macro is never used. Decode order brings the odd position first, so a row is written
   // with the even one, and capture order reads it at the even one.
   logic        write_even;
   logic        read_even;
-  logic [7:0]  write_address;
-  logic [7:0]  read_address;
+  logic [6:0]  write_address;
+  logic [6:0]  read_address;
   logic [1:0]  macro_enable;
   logic [1:0]  macro_write;
-  logic [7:0]  macro_address [2];
+  logic [6:0]  macro_address [2];
   logic [12:0] write_odd;
   logic [25:0] macro_data;
   logic        read_pending;
@@ -78,8 +78,8 @@ module dfse_reorder (
 
   assign write_even    = slot_next[0];
   assign read_even     = !slot_next[3];
-  assign write_address = {1'b0, slot_next[7:5], ~slot_next[4:1]};
-  assign read_address  = {1'b0, slot_next[2:0], slot_next[7:4]};
+  assign write_address = {slot_next[7:5], ~slot_next[4:1]};
+  assign read_address  = {slot_next[2:0], slot_next[7:4]};
 
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
@@ -136,7 +136,7 @@ module dfse_reorder (
     .clk   (macro_clock[0]),
     .ce    (macro_enable[0]),
     .we    (macro_write[0]),
-    .addr  (macro_address[0]),
+    .addr  ({1'b0, macro_address[0]}),
     .wdata ({6'd0, macro_data}),
     .rdata (buffer0_word)
   );
@@ -145,7 +145,7 @@ module dfse_reorder (
     .clk   (macro_clock[1]),
     .ce    (macro_enable[1]),
     .we    (macro_write[1]),
-    .addr  (macro_address[1]),
+    .addr  ({1'b0, macro_address[1]}),
     .wdata ({6'd0, macro_data}),
     .rdata (buffer1_word)
   );
