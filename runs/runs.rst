@@ -321,16 +321,17 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 6,791
      - 48,009 placed
    * - r30
-     - ``070a1ce``
+     - ``e67b96f``
      - whole sign-off of the release 1.5 layout, record renewed, power window,
-       whole workload's power and own checks
-     - +34.4
+       whole workload's power and own checks (a first run at ``070a1ce`` failed
+       the constant flop check)
+     - +37.1
      - 0
      - +8.7 (FF)
      -
      - 0
-     - 6,791
-     - 48,009 placed
+     - 6,701
+     - 47,059 placed
    * - r31
      - ``13efef5``
      - slack checks of releases 1.3 and 1.4, hold change at FF traced to the
