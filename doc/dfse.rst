@@ -677,10 +677,13 @@ Cells downsized on paths with slack        0.1 to 0.5                not tried
 Fewer hold buffers at the SRAM inputs      up to 0.7                 not tried
 =========================================  ===========  ===========  ==========
 
-The sources draw 62.03 mW in steady state and 57.48 mW over the whole workload, so
-the last two steps were not needed. The measured savings are the macros' own. The
-136 new registers, the six new gates and the reorder logic cost about 0.2 mW, and a
-new placement and tree moved the rest of the standard cells by about 0.3 mW.
+The layout of run r29 drew 62.03 mW in steady state and 57.48 mW over the whole
+workload, so the last two steps were not needed. The measured savings are the
+macros' own. The new enable and holding registers, the six new gates and the reorder
+logic cost about 0.2 mW, and a new placement and tree moved the rest of the standard
+cells by about 0.3 mW. Release 1.5, whose reorder addresses lost a constant bit after
+run r29, draws 61.91 mW in steady state and 57.36 mW over the whole workload (run
+r30).
 
 Release 1.3's measures were judged one after the other at the routed layout (run
 r19), against release 1.2's 72.37 mW on the workload (run r18), as the next table
@@ -717,7 +720,7 @@ covers it in full. ``make power-steady`` runs the power check in the window alon
 The next table gives releases 1.3 to 1.5 on the whole workload and in steady state
 in mW at TT. Release 1.3's steady state was judged in two periods of its own bench's
 workload (1,200 to 3,248 ns, run r23), and release 1.4's and 1.5's in the window
-above (runs r28 and r29). Power rests on the typical-only SRAM views and is an
+above (runs r25, r28 and r30). Power rests on the typical-only SRAM views and is an
 estimate.
 
 ==================================  ========  ======  ========  ======  ========  ======
@@ -725,19 +728,19 @@ Kind                                1.3                 1.4                 1.5
 ----------------------------------  ----------------  ----------------  ----------------
 \                                   workload  steady  workload  steady  workload  steady
 ==================================  ========  ======  ========  ======  ========  ======
-Total                               63.89     66.91   62.60     66.94   57.48     62.03
+Total                               63.89     66.91   62.60     66.94   57.36     61.91
 History macros                      14.73     17.23   14.47     17.23   12.32     14.52
 Reorder macros                      5.65      5.66    5.65      5.66    2.23      2.99
 Fixed power per macro               14.00     14.00   14.00     14.00   14.00     14.00
-Registers                           13.36     13.51   13.02     13.51   13.24     13.73
-Combinational logic                 10.68     10.96   10.14     10.96   10.16     10.98
-Clock-tree buffers and gates        2.95      2.95    2.96      2.95    3.00      3.00
-Hold, repair and port buffers       2.52      2.61    2.36      2.62    2.53      2.81
+Registers                           13.36     13.51   13.02     13.51   13.23     13.73
+Combinational logic                 10.68     10.96   10.14     10.96   10.36     11.22
+Clock-tree buffers and gates        2.95      2.95    2.96      2.95    3.01      3.00
+Hold, repair and port buffers       2.52      2.61    2.36      2.62    2.21      2.45
 ==================================  ========  ======  ========  ======  ========  ======
 
 In steady state the history's hi macros are clocked in half of the cycles and the
 lo macros in three of four, and each reorder macro in half. Release 1.5 draws
-4.91 mW less than release 1.4 there, and 2.97 mW below the goal.
+5.02 mW less than release 1.4 there, and 3.09 mW below the goal.
 
 9 Verification
 ==============
