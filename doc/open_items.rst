@@ -2,10 +2,10 @@
 Valparaiso-DFSE open items
 ===========================
 
-Release 1.4 (commit ``6bbd2ba``) is signed off by run r27 against the record of run
-r25. The points below are open, rest on estimates, or are known weaknesses of the
-block, its flow and its checks. Each gives, where they exist, the runs and the
-findings of the design review that hold its evidence.
+Release 1.5 is signed off by run r30, with its record renewed. The points below are
+open, rest on estimates, or are known weaknesses of the block, its flow and its
+checks. Each gives, where they exist, the runs and the findings of the design review
+that hold its evidence.
 
 1 Power
 =======
@@ -13,12 +13,12 @@ findings of the design review that hold its evidence.
 1.1 Steady-state power
 ----------------------
 
-Power in steady state is 66.94 mW for release 1.4 and 66.91 mW for release 1.3
-(runs r26 and r23), 1.9 mW above the goal of 65.0 mW. The goal judges the bench's
-workload, whose start-up keeps its figure below the goal, because the bank pairs
-idle longer in it. The window of release 1.4 is one schedule period at the end of
-its workload, since its bench enables the ports later, and that of release 1.3 was
-two periods. Runs r23 and r26 hold the windows and their figures, both estimates.
+Power is judged in one schedule period of steady state, 2,400 to 3,424 ns of the
+bench's workload, and over the whole workload, both against the goal of 65.0 mW.
+Release 1.5 draws 61.91 and 57.36 mW (run r30), against release 1.4's 66.93 and
+62.60 mW (runs r28 and r25). The window is one period of one seed's workload, since
+the bench enables the ports only after its bring-up, so two periods no longer fit
+after the first final decisions. Every figure is an estimate (section 1.2).
 
 1.2 Typical-only SRAM views
 ---------------------------
@@ -33,18 +33,16 @@ Hold at the SRAM data inputs rests on their typical-only timing views. The flow
 repairs those inputs with 10 ps more hold uncertainty than the sign-off
 constraints.
 
-1.3 Bank clock gates
+1.3 SRAM clock gates
 --------------------
 
-The bank clock gates save 8.2 mW on the bench's 3,271-cycle workload, in which
-nothing is read before the schedule's third period, and 5.4 mW in steady state
-(detector specification, section 8.3). Both figures are given because of finding
-DR-41 of the design review, and run r19 holds the measurement on the workload.
-
-The bank enable check (``make check-bank-enables``) holds each gate to the schedule
-in every cycle, through and after each reset (DR-42). It fails on a pair's enable
-held high, which no bench run sees (section 5.2). The design review gives the
-check's outcome for DR-42, on a copy with one pair's enable held high.
+Each SRAM has a clock gate of its own, open only in the cycles that access it
+(detector specification, section 8.3). A gate held open changes no output, only
+power, so the bench cannot see it. The bank enable check (``make
+check-bank-enables``) holds every gate's enable and gated clock to the schedule in
+every cycle, through and after each reset (DR-42, DR-49), and its self-test fails on
+a pair's gates, the hi gates and a reorder gate held open. The sign-off mutants
+leave such a gate among their survivors (section 5.2).
 
 2 Function and interface
 ========================
@@ -134,7 +132,9 @@ Release  Region check                                               Runs
          1.3 breaks 4,138 times in the same box
 =======  =========================================================  ============
 
-The draws of seeds 1 to 40 were not repeated on release 1.4.
+The draws of seeds 1 to 40 were not repeated on release 1.4. The ECO stage's
+metal-only mode was shown once on release 1.5's layout with a scratch change (run
+r33), which was not released.
 
 3.4 Spare cells
 ---------------
@@ -156,11 +156,11 @@ change that moves the clusters or takes other spares.
 -----------------------
 
 The drc check runs on 52 of the die's 260 windows a run, and its deck passed on the
-52 of seed 0 on the release 1.3 layout (run r20). Over seeds 1 to 40 it drew 202 of
-the 260 windows on that layout (77.7%), read from the clips alone with no deck run
-(run r21). The 58 never drawn are the east column, the macro interiors and a few
-edge windows, 54 of them also never drawn on release 1.1 (run r13, where 197 drawn
-windows passed the deck). ``runs/r21_drc_windows.txt`` lists them.
+52 of seed 0 on the release 1.5 layout (run r30). Over seeds 1 to 40 it drew 202 of
+the 260 windows on an earlier layout of the same sources (77.7%), read from the
+clips with seed 1's deck run to the end, as on release 1.3 (runs r21 and r32). The
+windows never drawn are the east column, the macro interiors and a few edge windows.
+``runs/r32_drc_windows.txt`` lists them.
 
 ASAP7 has no LVS deck, so lvs traces metal to the cells' pins and extracts no
 device.
@@ -169,8 +169,8 @@ device.
 --------------
 
 The SLVT share moves between 5% and 18% from one run of the repair to the next with
-little change in slack (run r19). It is 9.5% in releases 1.3 and 1.4, against the
-limit of 32%.
+little change in slack (run r19). It is 9.5% in releases 1.3 and 1.4 and 6.5% in
+release 1.5 (run r30), against the limit of 32%.
 
 4.3 Scan input hold
 -------------------
@@ -220,23 +220,24 @@ through the design. A scratch copy with the pulse cut to 5 and 8 ns passed, and 
 ---------------------
 
 Some mutants survive and change nothing at the ports, by reasoning and not by proof
-(run r09). The next table gives them.
+(run r09). The next table gives those of release 1.5 (run r30, seeds 2 and 3 in runs
+of their own at ``00aebe8``).
 
 =============  ============================================================
 Draw           Surviving mutants
 =============  ============================================================
-default        a reorder write enable stuck high during reads, a history bank
-               enable stuck high while idle, and a merge flag's clear
+default        the enable of pair 1's hi clock gate stuck at 1, a reorder write
+               enable stuck high during reads, a history bank access enable
+               stuck high in merge reads, and a merge flag's clear
 seeds 2 and 3  a merge flag's reset value, the history row valid's reset
-               value, a removed duplicate's metric at 2043, a level compare
-               that ignores the sign of a level that never occurs, and a bank
-               read enable while its data is unused
+               value, a removed duplicate's metric at 2043, and a level compare
+               that ignores the sign of a level that never occurs
 =============  ============================================================
 
-The same survivors remain on release 1.4's patched sources (run r25). With the bank
-clock gates, a bank enable stuck high also opens that pair's gate in idle cycles,
-which costs power that the bench does not measure. The bank enable check catches
-it, and a fault of each sign-off configuration keeps that so.
+The survivors are of the kinds that release 1.4 left (run r25). The hi gate held
+open opens that macro's clock in merge reads, which costs power that the bench does
+not measure. The bank enable check catches it, and its self-test holds the hi gates
+open to keep that so.
 
 5.3 Duplicate compare
 ---------------------
@@ -259,3 +260,11 @@ The assertion that the internal resets change only at a clock edge reaches insid
 the design, which the sign-off bench may not do. It therefore runs in the bench's own
 build (``tb/run.sh``, in CI, on the sources of the release) and not in the sign-off
 run.
+
+5.5 Repeated test inputs
+------------------------
+
+The damage scripts of the spare table check, ``tests/cases/spare_driving.awk`` and
+``tests/cases/spare_taken.awk``, repeat the reading of a DEF's components and nets.
+They were left apart, because a shared script would need arguments for each damage
+in the Makefile's table of damages, which reads worse than two short inputs.
