@@ -25,8 +25,8 @@ Target                Stage
 
 Every step of the layout runs at ``NUM_CORES`` threads, 8 by default, and repeats
 byte for byte at a given count. Release 1.5 was laid out at 8 threads, and releases
-1.0 to 1.4 at 4, the default of their commits. The ECO's steps run at 4 threads whatever
-``NUM_CORES`` is.
+1.0 to 1.4 at 4, the default of their commits. The ECO's steps run at
+``ECO_CORES`` threads, 8 by default, whatever ``NUM_CORES`` is.
 
 2 ECO stage
 ===========
@@ -40,20 +40,24 @@ constraints and scripts come from its own commit, so the sources of the checkout
 hold the change itself. Release 1.2 was made this way from release 1.1, with the
 change as patches, and release 1.3 holds that change in its sources. Release 1.4 was
 made from release 1.3 in metal alone (section 2.4), with its change as the patches
-of ``eco/``, which the sources hold since. With no patch in ``eco/`` the stage on
-these sources repeats release 1.4's change on release 1.3. The stage ends with the report ``build/eco/report.txt``.
+of ``eco/``, which the sources hold since. Release 1.5 is a full layout of the
+sources again and is the default start. With no patch in ``eco/`` the stage stops
+once it finds the two netlists equal. The stage ends with the report
+``build/eco/report.txt``.
 
 The stage assumes the following.
 
-- The clone holds the history of the start release, by default release 1.3
-  (commit f5e1b67). The stage rebuilds that release from its commit in
+- The clone holds the history of the start release, by default release 1.5
+  (commit ade55e7). The stage rebuilds that release from its commit in
   ``build/eco/base``, with that commit's own scripts, and stops before any edit
-  unless the routed DEF has the release's SHA-256 (a8fbb84b...08e8 at 4 threads). A
+  unless the routed DEF has the release's SHA-256 (a19f120a...e63e at 8 threads). A
   shallow clone stops with a message that asks for the full history. Another start
   release is given on the make command line by ``ECO_BASE_RELEASE`` (its name in
-  messages), ``ECO_BASE_COMMIT`` and ``ECO_BASE_DEF_SHA``. Release 1.2 was made
-  from release 1.1 (commit 31878cc, 028af9c8...0c0b) with the patches of commit
-  73ddb37.
+  messages), ``ECO_BASE_COMMIT``, ``ECO_BASE_DEF_SHA`` and ``ECO_CORES``, the
+  thread count at which that release was laid out (4 for releases 1.0 to 1.4).
+  Release 1.2 was made from release 1.1 (commit 31878cc, 028af9c8...0c0b) with the
+  patches of commit 73ddb37, and release 1.4 from release 1.3 (commit f5e1b67,
+  a8fbb84b...08e8).
 - The patches change the function of registers and outputs only. Registers keep
   their names, apart from the reset value that synthesis writes into them, and none
   is added or removed, so that the start and the new netlist pair register by
