@@ -182,8 +182,8 @@ release 1.4 against release 1.3.
      -
      - 0, 0, 0, 0
    * - Setup slack at SS, TT, FF (ps)
-     - +36.6, +297.3, +433.8
-     - +36.6, +297.3, +433.8
+     - +36.6, +297.3, +341.7
+     - +36.6, +297.3, +341.6
    * - Hold slack at SS, FF (ps)
      - +26.6, +7.1
      - +26.6, +7.1
@@ -236,9 +236,10 @@ release 1.4 against release 1.3.
 The shift loss is the worst shift path, which now runs through a spare into
 ``u_cdc.port_enable[1]``. The workload power is lower because the patched bench
 keeps the ports disabled for its first 558 cycles. The synthesized count is that of
-the patched RTL, which the equivalence check compares with the layout. Run r20's
-record gives release 1.3's setup at FF as +341.7 ps, and its kept timing report
-gives +433.8 ps on the same routed DEF.
+the patched RTL, which the equivalence check compares with the layout. Setup at FF
+was given here as +433.8 ps for both releases, from a kept timing report. The
+sign-off command's slack check, run again on both layouts (run r31), gives +341.7 ps
+for release 1.3, as run r20's record does, and +341.6 ps for release 1.4.
 
 3.4 Sign-off
 ------------
@@ -321,7 +322,7 @@ r20 at ``3830abf``).
      - Release 1.3
    * - Setup slack at SS, TT, FF (ps)
      - +51.4, +296.2, +338.9
-     - +36.6, +297.3, +341.7 (+433.8 in the kept report, section 3.3)
+     - +36.6, +297.3, +341.7
    * - Hold slack at SS, FF (ps)
      - +19.2, +8.6
      - +26.6, +7.1
