@@ -202,35 +202,12 @@ module dfse_reset_tb;
     repeat (count) @(negedge pclk);
   endtask
 
-  task automatic apb_read(logic [11:0] address);
+  task automatic apb_transfer(logic write, logic [11:0] address, logic [31:0] value);
     int waits;
     @(negedge pclk);
     psel    = 1'b1;
     penable = 1'b0;
-    pwrite  = 1'b0;
-    paddr   = address;
-    @(negedge pclk);
-    penable = 1'b1;
-    waits   = 0;
-    while (pready !== 1'b1 && waits < APB_WAIT_MAX) begin
-      @(negedge pclk);
-      waits++;
-    end
-    if (pready !== 1'b1) begin
-      unknown_apb++;
-      note($sformatf("read of %03h did not complete, pready %b", address, pready));
-    end
-    @(negedge pclk);
-    psel    = 1'b0;
-    penable = 1'b0;
-  endtask
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] value);
-    int waits;
-    @(negedge pclk);
-    psel    = 1'b1;
-    penable = 1'b0;
-    pwrite  = 1'b1;
+    pwrite  = write;
     paddr   = address;
     pwdata  = value;
     @(negedge pclk);
@@ -242,13 +219,21 @@ module dfse_reset_tb;
     end
     if (pready !== 1'b1) begin
       unknown_apb++;
-      note($sformatf("write of %03h did not complete, pready %b", address, pready));
+      note($sformatf("%s of %03h did not complete, pready %b", write ? "write" : "read", address, pready));
     end
     @(negedge pclk);
     psel    = 1'b0;
     penable = 1'b0;
     pwrite  = 1'b0;
     pwdata  = 32'd0;
+  endtask
+
+  task automatic apb_read(logic [11:0] address);
+    apb_transfer(1'b0, address, 32'd0);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+    apb_transfer(1'b1, address, value);
   endtask
 
   task automatic coefficient_write(int port, int tap, logic [31:0] value);
