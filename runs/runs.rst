@@ -342,3 +342,13 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r32
+     - ``e67b96f``
+     - drc draws of seeds 1 to 40 on the final layout of release 1.5, clips only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
