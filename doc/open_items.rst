@@ -156,11 +156,12 @@ change that moves the clusters or takes other spares.
 -----------------------
 
 The drc check runs on 52 of the die's 260 windows a run, and its deck passed on the
-52 of seed 0 on the release 1.5 layout (run r30). Over seeds 1 to 40 it drew 202 of
-the 260 windows on an earlier layout of the same sources (77.7%), read from the
-clips with seed 1's deck run to the end, as on release 1.3 (runs r21 and r32). The
-windows never drawn are the east column, the macro interiors and a few edge windows.
-``runs/r32_drc_windows.txt`` lists them.
+52 of seed 0 on the release 1.5 layout (run r30). Over seeds 1 to 40 it drew 204 of
+the 260 windows on that layout (78.5%), read from the clips alone with no deck run
+(run r32), against 202 on release 1.3 (run r21). On an earlier layout of the same
+sources seed 1's deck ran to the end and found no violation outside the stock
+rules. The 56 windows never drawn are mostly the east column, the macro interiors
+and a few edge windows. ``runs/r32_drc_windows.txt`` lists them.
 
 ASAP7 has no LVS deck, so lvs traces metal to the cells' pins and extracts no
 device.

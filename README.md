@@ -57,7 +57,7 @@ drop) are estimates.
 | SLVT at most 32% of cells | 6.5% | r30 `e67b96f` | met |
 | Clock slew at most 60 ps at TT | 41.8 ps; own clock tree report: clk skew 23.2 ps, insertion 200.6 ps at SS | r30 `e67b96f` | met |
 | Static IR drop at most 3% per rail | 1.11% VDD (7.7 mV), 1.05% VSS (7.4 mV), an estimate | r30 `e67b96f` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 202 of 260 windows drawn over seeds 1 to 40 (r32); lvs clean | r30 `e67b96f` | met where drawn; see open items |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 204 of 260 windows drawn over seeds 1 to 40 (r32, clips only); lvs clean | r30 `e67b96f` | met where drawn; see open items |
 | About 48,000 placed cells | 42,247 synthesized (ceiling 96,000; release 1.4 41,914), 47,059 placed | r30 `e67b96f` | M = 8 kept |
 | Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r30 `e67b96f` | met |
 | Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free, 0.002 mW | r30 `e67b96f` | met |
@@ -80,7 +80,7 @@ Each item is given in full, with its reason and evidence, in the section of
 - The ECO stage cannot add or remove a register, and the cell-adding frozen table is that of an unreleased run (3.2).
 - The region check stands in for the drc windows of an ECO (r15, r16, r24, r25, 3.3).
 - Spare flops are not dont_touch, and the spare tables must be rewritten if the clusters move (3.4).
-- drc draws 52 of 260 windows a run, 58 never drawn over seeds 1 to 40 (r21, r32), and lvs extracts no device (4.1).
+- drc draws 52 of 260 windows a run, 56 never drawn over seeds 1 to 40 (r32), and lvs extracts no device (4.1).
 - The SLVT share moves between 5% and 18% from one repair run to the next (r19, 4.2).
 - The layout flow repairs the scan inputs for hold against an input 25 ps early (r12, 4.3).
 - A third of the west pins leave with a short jog (DR-27, 4.4).
