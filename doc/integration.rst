@@ -13,42 +13,37 @@ east. The APB, scan, clock and reset pins are on the south edge.
 The ports and their function are specified in the interface specification, and the
 detector itself in the detector specification.
 
-Every figure names the run that made it. Release 1.4, which is handed off, is a
-metal-only ECO on the routed layout of release 1.3: every port comes up disabled
-(register revision 4, section 11), and the change was made on 30 spare cells with
-every cell of release 1.3 in its place and its base masks unchanged. Its pins,
-outline, macros, grid, placement and clock tree are therefore those of release 1.3,
-and the figures of sections 2 to 8 below are release 1.3's, with release 1.4's given
-where they differ: the slack of section 4, the drop of section 3.2 and the power.
-Release 1.4 draws 62.60 mW at TT on its bench's workload, which keeps the ports
-disabled for its first 558 cycles, and 66.94 mW in steady state against release
-1.3's 66.91 mW (runs r25 and r26, estimates). Its static drop is 1.06% on VDD and
-1.31% on VSS (run r25). The views of release 1.4 were built from its layout, and
-their abstract's 212 pins equal release 1.3's shape by shape.
+Every figure names the run that made it. Release 1.5, which is handed off, is a full
+layout of the sources on new base layers. Its function is that of release 1.4, in
+which every port comes up disabled and the ID register reads 0xDF5E0804 (register
+revision 4, section 11). Each of the ten SRAMs is now clocked through a clock gate of
+its own, which passes only the edges at which the macro is read or written. Two
+changes to what the macros hold make use of the gates (detector specification,
+sections 8.2 and 8.3):
 
-Release 1.3 is a full layout again. Its function is that of release 1.2, the
-register change of section 10 included. Three changes were made for power and for
-later ECOs:
+- the history's lo macro holds every parent, so that a merge read clocks it alone,
+- the reorder buffer holds two decisions a row, so that each reorder macro is
+  clocked in half of its cycles.
 
-- a clock gate on each of the four history bank pairs (detector specification,
-  section 8.3),
-- power recovery on the global routes,
-- 29 clusters of spare cells for metal-only ECOs (section 2.4).
+The measures were judged on the routed layout in run r29. In one schedule period of
+steady state at the end of the bench's workload (detector specification, section
+8.5), release 1.5 draws 61.91 mW at TT against the goal of 65.0 mW, and over the
+whole workload it draws 57.36 mW (run r30). Release 1.4 drew 66.93 mW and 62.60 mW
+(runs r28 and r25). The static drop of release 1.5 is 1.11% on VDD and 1.05% on VSS
+(run r30). Power and drop rest on the SRAMs' typical-only views and are estimates.
 
-The block draws 63.89 mW at TT on the bench's workload (run r20, an estimate),
-against 72.37 mW for release 1.2 (run r18).
+The pins, outline, macro places and power grid are those of release 1.4, which kept
+those of release 1.1. Placement, clock tree and routing are new, so the figures of
+sections 2 to 8 are given for release 1.5. Run r30 is the sign-off run of the
+release 1.5 layout, with the record renewed, and its clock figures were measured on
+that layout with ``scripts/integration_figures.tcl``. Release 1.0 (runs r08 and
+r11) had the same outline, macros and grid, with the pins where the pin placer left
+them. Figures that rest on the SRAMs' typical-only views are estimates.
 
-The pins, outline, macro places and power grid are those of release 1.2, which
-kept those of release 1.1. Placement, clock tree and routing are new, so the
-figures of sections 2 to 8 are given again for release 1.3. Run r20 is the
-sign-off run of the release 1.3 layout, with the record renewed, and its clock
-figures were measured on that layout with ``scripts/integration_figures.tcl``. Run
-r22 built the same sources from a clean checkout of release 1.3 (commit f5e1b67),
-gave the same routed DEF, passed the release bars against the record of run r20
-and wrote the views. Release 1.2's power was measured by run r18 on the ECO
-layout of run r16. Release 1.0 (runs r08 and r11) had the same outline, macros and
-grid, with the pins where the pin placer left them. Figures that rest on the SRAMs'
-typical-only views are estimates.
+Release 1.4 was a metal-only ECO on the routed layout of release 1.3. Release 1.3
+was the last full layout before release 1.5, and it brought in the history bank
+clock gates, power recovery on the global routes and the spare cells. The release
+history gives every release with its commit and its runs.
 
 2 Outline and pins
 ==================
@@ -86,9 +81,9 @@ The next table gives the plan. Coordinates are measured along the edge from the 
 south-west corner, y on the west and east edges and x on the south edge, so that pin
 ``i`` of a group lies at the first coordinate plus ``i`` times the pitch. The layout
 places every pin there, and the floorplan check and the views check hold the placed
-layout and the abstract to it (run r20). The abstract's 212 pins equal those of
-release 1.2 shape by shape (``scripts/lef_pins_compare.py`` against the views of
-release 1.2, run r20).
+layout and the abstract to it (run r30). The abstract's 212 pins equal those of
+release 1.4 shape by shape (``scripts/lef_pins_compare.py`` against the views of
+release 1.4, run r30).
 
 .. include:: pin_plan.rst
 
@@ -96,26 +91,26 @@ The port registers of the samples, coefficients, tentative decisions, decisions 
 APB read data lie within the fences named in the table, which run from 1 um to 6 um
 into the core along their pins. The next table gives the Manhattan distance from each
 pin to its port registers on the routed layout, by interface, from ``make
-port-distances`` (run r20, against release 1.0's run r08). The registers are
-counted on the layout of run r20.
+port-distances`` (run r30, against release 1.0's run r08). The registers are
+counted on the layout of run r30.
 
 ===================  =========  =========  ========  =========  ========
-Interface            Registers  Worst r08  Mean r08  Worst r20  Mean r20
+Interface            Registers  Worst r08  Mean r08  Worst r30  Mean r30
 ===================  =========  =========  ========  =========  ========
-Samples              36         210.6      100.3     20.5       10.8
-Coefficients         38         186.6      176.5     21.8       12.8
-Tentative decisions  16         185.0      130.1     13.9       9.3
-Decisions            16         18.0       14.0      11.7       9.1
-APB read data        32         15.6       10.0      8.2        5.6
-APB write data       24         48.6       38.6      29.8       25.2
-APB controls         3          39.8       21.1      26.0       25.0
-Scan outputs         9          129.8      54.0      109.6      46.0
-All                  174        210.6      82.5      109.6      14.1
+Samples              36         210.6      100.3     21.6       13.5
+Coefficients         38         186.6      176.5     20.8       15.6
+Tentative decisions  16         185.0      130.1     14.0       11.3
+Decisions            16         18.0       14.0      11.1       8.8
+APB read data        32         15.6       10.0      8.8        5.7
+APB write data       23         48.6       38.6      30.0       24.9
+APB controls         4          39.8       21.1      24.8       24.4
+Scan outputs         9          129.8      54.0      175.5      60.2
+All                  174        210.6      82.5      175.5      16.1
 ===================  =========  =========  ========  =========  ========
 
-Distances are in um. Run r08 counted four registers behind the APB controls and
-175 in all. ``make port-distances`` reports each pin group on its own, and the mean
-of an interface is that of its groups, weighted by their register counts. The APB
+Distances are in um. Run r08 counted 175 registers in all. ``make port-distances``
+reports each pin group on its own, and the mean of an interface is that of its
+groups, weighted by their register counts. The APB
 write data, controls and scan outputs have no fence: the first two reach registers
 of the register block through its decoding, and the scan outputs leave from the
 last flop of each chain, wherever the stitch ends it.
@@ -125,7 +120,7 @@ last flop of each chain, wherever the stitch ends it.
 
 The ten SRAM macros stand in two rows, flush with the north and south core edges, in
 the east of the block. The next table gives their places on the routed layout of run
-r20, which are those of releases 1.0 to 1.2. The instances are those of the bank
+r30, which are those of releases 1.0 to 1.4. The instances are those of the bank
 map.
 
 ========================================  ======  ======================================
@@ -158,50 +153,26 @@ M9 straps.
 ---------------
 
 The layout contains 29 clusters of spare cells, so that a later ECO can be made in
-metal alone. They hold 464 spare cells and 29 tie cells, 493 cells in all. Each
-cluster has 16 spares (inverters, buffers, NAND, NOR, AOI and OAI gates, an AO22 as
-the mux, a scan flop and a clock gate) and a tie cell. The flow notes, section 3,
-list them by master. The clusters were placed after the first global placement,
-more of them where the logic is dense and none over the SRAMs, and are fixed.
+metal alone. They hold 464 spare cells and 29 tie cells, 493 cells in all, and every
+one of them is free in release 1.5 (run r30). Each cluster has 16 spares (inverters,
+buffers, NAND, NOR, AOI and OAI gates, an AO22 as the mux, a scan flop and a clock
+gate) and a tie cell. The flow notes, section 3, list them by master. The clusters
+are placed anew with each full layout, after the first global placement, more of
+them where the logic is dense and none over the SRAMs, and are fixed.
 
 Every input of a cluster, the clock pins of its flop and clock gate included, is
 tied low to the cluster's own tie cell, and every output is left open. The spare
 flops and clock gates are therefore on no scan chain and no clock tree, and the
-counts of sections 4 and 6 leave them out. Together the spares draw 0.002 mW on the
-workload (run r20). ``doc/spare_cells.csv`` gives the centre of each cluster in
-block coordinates and its cells by master. Most clusters lie west of the macros.
-Of the eleven in the east, nine stand in the channel between the two macro rows,
-one between the two macros of bank 1 and one east of ``u_reorder.u_buf1.u_mem``.
+counts of sections 4 and 6 leave them out. Together the spares draw 0.002 mW (run
+r30). ``doc/spare_cells.csv`` gives the centre of each cluster in block coordinates
+and its cells by master, and ``doc/spare_cells_status.csv`` gives each spare with
+its place and use. Most clusters lie west of the macros. Of the twelve in the east,
+ten stand in the channel between the two macro rows, one between the two macros of
+bank 1 and one between the two macros of bank 2.
 
-The metal-only ECO of release 1.4 took 30 spares into use, in clusters 0, 2, 3 and
-4 near the APB registers, and moved the inputs of four replaced gates to the tie net
-of cluster 0 (section 11). ``doc/spare_cells_eco.csv`` and
-``doc/spare_cells_eco_status.csv`` give release 1.4's clusters and each spare with
-its use. The next table gives the spares of release 1.4 by master, as ``make
-eco-spare-table`` counts them in the ECO layout. A tie cell counts as used when its
-net reaches a cell outside its cluster.
-
-========================  =====  ====  ====
-Master                    Cells  Used  Free
-========================  =====  ====  ====
-``AO22x1_ASAP7_75t_L``       29     4    25
-``AOI22x1_ASAP7_75t_L``      29     2    27
-``BUFx2_ASAP7_75t_L``        29     0    29
-``BUFx3_ASAP7_75t_L``        29     0    29
-``ICGx2_ASAP7_75t_L``        29     0    29
-``INVx1_ASAP7_75t_L``        58     6    52
-``INVx1_ASAP7_75t_SL``       29     2    27
-``INVx4_ASAP7_75t_SL``       29     2    27
-``NAND2x1_ASAP7_75t_L``      29     2    27
-``NAND2x1_ASAP7_75t_SL``     29     2    27
-``NOR2x1_ASAP7_75t_L``       29     3    26
-``NOR2x1_ASAP7_75t_SL``      29     3    26
-``OAI21x1_ASAP7_75t_L``      29     2    27
-``OAI22x1_ASAP7_75t_L``      29     2    27
-``SDFHx1_ASAP7_75t_L``       29     0    29
-``TIELOx1_ASAP7_75t_L``      29     1    28
-total                       493    31   462
-========================  =====  ====  ====
+Release 1.4 kept the clusters of release 1.3, and its metal-only ECO took 30 of
+their spares and one tie cell into use. The release history, section 3.2, gives
+those spares by master and cluster.
 
 3 Power
 =======
@@ -236,8 +207,9 @@ VSS    11.2, 61.2, 111.2, 161.2         12.91, 62.91, 112.91   12
 The specification allows 3% static drop per rail. In a hierarchy that limit is divided
 between the levels, since their drops add. The block's share is its own drop from the
 feed points to the cells, at the typical corner (0.7 V) and at the power of the
-bench's workload at 1.0 GHz. The rest is left to the level above, for the path from
-the supply to the bumps and onto the straps.
+steady-state window of the bench's workload at 1.0 GHz (section 3.3). The rest is
+left to the level above, for the path from the supply to the bumps and onto the
+straps.
 
 The next table gives the block's drop and what remains. These figures rest on the
 SRAMs' typical-only power views and are estimates.
@@ -245,59 +217,83 @@ SRAMs' typical-only power views and are estimates.
 =====  ==================  ============  ===========================  ======
 Rail   Block drop          Limit         Left to the level above      Run
 =====  ==================  ============  ===========================  ======
-VDD    1.11% (7.77 mV)     3% (21 mV)    1.89 points (13.23 mV)       r20
-VSS    1.32% (9.25 mV)     3% (21 mV)    1.68 points (11.75 mV)       r20
+VDD    1.11% (7.74 mV)     3% (21 mV)    1.89 points (13.26 mV)       r30
+VSS    1.05% (7.38 mV)     3% (21 mV)    1.95 points (13.62 mV)       r30
 =====  ==================  ============  ===========================  ======
 
-The worst drop on VDD is at a hold buffer at (158.49, 97.47) um, and on VSS at
-``u_reorder.u_buf0.u_mem``, at (182.71, 102.84) um. Release 1.2 had 1.15% and 1.41%
-(run r16), so the share left to the level above has grown on both rails.
+The worst drop on VDD is at a hold buffer at (158.49, 100.17) um, and on VSS at
+another hold buffer at (158.52, 89.10) um. Release 1.4 had 1.06% on VDD and 1.31% on
+VSS at its whole-workload power of 62.60 mW (run r25). The share left to the level
+above has therefore grown by 0.26 points on VSS and shrunk by 0.05 points on VDD.
 
-The block draws 63.89 mW at that workload (run r20, an estimate), 8.48 mW (11.7%)
-less than release 1.2's 72.37 mW (run r18). Leakage is 1.37 mW of it. Each 256x64
-macro is counted with a fixed 1.5 mW and each 256x32 macro with 1.0 mW, on top of
-its timing model's power. The next table gives the power by kind of cell in mW, for
-release 1.2 (run r18) and release 1.3 (run r20), as ``make power-breakdown`` groups
-the sign-off power report. The cells are counted on the layout of run r20.
+3.3 Power
+---------
 
-================================  ======  ===========  ===========
-Kind                              Cells   Release 1.2  Release 1.3
-================================  ======  ===========  ===========
-History macros                    8       22.59        14.73
-Reorder macros                    2       5.66         5.65
-Fixed power per macro             10      14.00        14.00
-Registers                         7,264   13.32        13.36
-Combinational logic               34,062  10.86        10.68
-Clock-tree buffers                215     2.97         2.94
-Repair buffers                    1,789   1.74         1.39
-Hold buffers                      2,267   1.15         1.05
-Port buffers and clock gates      193     0.08         0.09
-Spare cells                       464     none         0.00
-Total                                     72.37        63.89
-================================  ======  ===========  ===========
+Power is judged at TT with extracted parasitics in one schedule period of steady
+state at the end of the bench's workload, from 2,400 to 3,424 ns, as the detector
+specification, section 8.5, defines it. The block draws 61.91 mW there against the
+goal of 65.0 mW, and 57.36 mW over the whole workload, in which the macros idle for
+longer before every port is in service (run r30). Release 1.4 drew 66.93 mW in
+steady state (run r28) and 62.60 mW over its workload (run r25). Leakage is
+1.37 mW, of which the macros hold 1.29 mW. Each 256x64 macro is counted with a fixed
+1.5 mW and each 256x32 macro with 1.0 mW, on top of its timing model's power. All of
+these figures rest on the SRAMs' typical-only power views and are estimates.
 
-The bank clock gates save 7.86 mW in the history macros, more than in steady state,
-because the workload leaves the pairs idle for a larger share of its cycles
-(detector specification, section 8.3). The standard cells draw 29.51 mW against
-30.12 mW, mostly because fewer repair and hold buffers were needed.
+The next table gives the steady-state power by kind of cell in mW, for release 1.4
+(run r28) and release 1.5 (run r30), as ``make power-breakdown`` groups the sign-off
+power report. The split of the registers between clock pins and data is itself an
+estimate.
 
-The next table gives the power of the registers and combinational logic by unit, in
-mW. Each combinational cell is counted with the unit of the nearest register or
-macro that it feeds. Release 1.2's figures are those of the detector
-specification, section 8.1 (run r18), and the registers are counted on the layout
-of run r20.
+======================================  ======  ======  ===========  ===========
+Kind                                    Cells   Cells   Release 1.4  Release 1.5
+                                        1.4     1.5
+======================================  ======  ======  ===========  ===========
+History lo macros                       4       4       8.62         8.61
+History hi macros                       4       4       8.61         5.91
+Reorder macros                          2       2       5.66         2.99
+Fixed power per macro                   10      10      14.00        14.00
+Register clock pins                     7,264   7,398   8.21         8.40
+Register data                                           5.30         5.32
+Combinational logic                     34,062  34,381  10.96        11.22
+Clock-tree buffers                      215     247     2.94         2.98
+Clock gates                             12      18      0.01         0.02
+Hold buffers at SRAM inputs             691     586     0.75         0.60
+Other hold buffers                      1,576   1,685   0.35         0.37
+Repair buffers                          1,789   1,802   1.43         1.39
+Port buffers                            181     181     0.09         0.10
+Scan enable, spares, tie, fill and tap  69,004  68,756  0.00         0.00
+Total                                                   66.93        61.91
+======================================  ======  ======  ===========  ===========
+
+The SRAM clock measures take 5.38 mW off the macros. Each hi macro is clocked at 512
+of the window's 1,024 edges instead of 768 and draws 1.48 mW against 2.15 mW, and
+each reorder macro is clocked at 512 edges instead of every edge and draws 1.49 mW
+against 2.83 mW. The lo macros are clocked at 768 edges, as before. The standard
+cells draw 30.40 mW against 30.04 mW, because the measures add 134 registers, 130
+of them in the reorder buffer, and the new placement and tree changed the
+combinational and buffer cells. Over the whole workload the SRAMs draw 14.55 mW
+besides their fixed 14.00 mW, and the standard cells 28.81 mW (run r30). The
+detector specification, section 8.5, gives both releases on the whole workload by
+group.
+
+The next table gives the steady-state power of the registers and combinational
+logic by unit, in mW. Each combinational cell is counted with the unit of the nearest
+register, macro or clock gate that it feeds. Release 1.4's figures are those of the
+detector specification, section 8.1 (run r28), and the registers are counted on the
+layout of run r30. Release 1.4 had 280 registers in ``u_history`` and 70 in
+``u_reorder``.
 
 ===============  =========  ===========  ===========
-Unit             Registers  Release 1.2  Release 1.3
+Unit             Registers  Release 1.4  Release 1.5
 ===============  =========  ===========  ===========
-u_extend         1,880      9.68         9.67
-u_path           2,285      6.32         6.35
-u_select         1,551      6.06         5.93
-u_history        280        0.92         0.88
-u_ingress        216        0.66         0.67
-u_coef           806        0.22         0.21
-u_reorder        70         0.16         0.16
-u_traceback      53         0.09         0.10
+u_extend         1,880      9.78         9.74
+u_path           2,285      6.49         6.47
+u_select         1,551      6.08         6.22
+u_history        284        0.92         1.10
+u_ingress        216        0.68         0.67
+u_reorder        200        0.19         0.39
+u_coef           806        0.18         0.18
+u_traceback      53         0.10         0.10
 Others           123        0.07         0.07
 ===============  =========  ===========  ===========
 
@@ -306,12 +302,12 @@ Others           123        0.07         0.07
 
 The block has two clocks, ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz, which are
 asynchronous to each other. Each has its own tree from its pin on the south edge. The
-``clk`` tree reaches 7,187 registers and the clock pins of the ten SRAMs. The eight
-history macros are clocked through the clock gates of their bank pairs, each of
-which drives its two macros through a tree buffer, and the two reorder
-macros hang on leaf buffers of their own. The block has 12 clock gates, eight in the
-coefficient file and four on the history banks, with ``scan_en`` at their test
-enable. The ``pclk`` tree reaches 77 registers.
+``clk`` tree reaches 7,321 registers and the clock pins of the ten SRAMs. Each SRAM
+is clocked through a clock gate of its own, whose enable is the registered chip
+enable of that macro, and each gate drives its macro through a tree buffer behind it
+(detector specification, section 8.3). The block has 18 clock gates, eight in the
+coefficient file and ten on the SRAMs, with ``scan_en`` at their test enable. The
+``pclk`` tree reaches 77 registers.
 
 The figures below were measured on the routed layout with the SDC of mode func and
 parasitics extracted from the layout, one corner per tool run. Each arrival is taken
@@ -320,28 +316,28 @@ driving cell of the constraints is left off, as it is for the timing models, so 
 arrivals count from an ideal edge at the clock pin. A slower edge from the level above
 adds to them.
 
-The next table gives the insertion delay of ``clk`` in ps (run r20). The SRAM
-clocks are taken at the macros' pins, behind the bank clock gates.
+The next table gives the insertion delay of ``clk`` in ps (run r30). The SRAM
+clocks are taken at the macros' pins, behind their clock gates.
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     7187   138.7  145.4  156.1
-SS      SRAM clocks   10     153.3  159.5  162.5
-TT      registers     7187   102.5  108.5  116.9
-TT      SRAM clocks   10     113.6  118.7  121.3
-FF      registers     7187   82.0   87.9   95.2
-FF      SRAM clocks   10     91.5   95.9   98.8
+SS      registers     7321   138.3  143.0  150.8
+SS      SRAM clocks   10     156.1  158.1  160.3
+TT      registers     7321   102.6  106.7  111.9
+TT      SRAM clocks   10     116.0  117.4  119.0
+FF      registers     7321   82.3   86.7   90.7
+FF      SRAM clocks   10     92.7   94.4   96.1
 ======  ============  =====  =====  =====  =====
 
-The next table gives the insertion delay of ``pclk`` in ps (run r20).
+The next table gives the insertion delay of ``pclk`` in ps (run r30).
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     77     21.4   21.9   22.2
-TT      registers     77     16.5   17.2   17.5
-FF      registers     77     13.8   14.6   15.0
+SS      registers     77     42.0   42.2   42.5
+TT      registers     77     31.6   31.9   32.3
+FF      registers     77     25.7   26.1   26.5
 ======  ============  =====  =====  =====  =====
 
 The port delays of the constraints refer to the clock at one register whose arrival
@@ -349,51 +345,56 @@ lies near the mean arrival of its clock's registers. The port budgets (400 ps on
 sample and coefficient inputs, 450 ps on the tentative decisions, 500 ps on the final
 decisions and 4 ns on the APB) therefore count from that arrival. The next table gives
 the skew of each tree and the arrival at the register chosen in each run, in ps
-(run r20).
+(run r30).
 
 =====  ======  ===============  ===============  =========
 Clock  Corner  Skew, registers  Skew, all sinks  Reference
 =====  ======  ===============  ===============  =========
-clk    SS      17.4             23.8             145.4
-clk    TT      14.4             18.7             108.5
-clk    FF      13.1             16.8             87.9
-pclk   SS      0.8              0.8              21.9
-pclk   TT      1.1              1.1              17.2
-pclk   FF      1.2              1.2              14.6
+clk    SS      12.5             22.0             143.0
+clk    TT      9.3              16.4             106.7
+clk    FF      8.3              13.8             86.7
+pclk   SS      0.5              0.5              42.2
+pclk   TT      0.7              0.7              31.9
+pclk   FF      0.8              0.8              26.1
 =====  ======  ===============  ===============  =========
 
 Sign-off's clock check bounds how far the arrival at each port register may lie
-from the clock's mean arrival. In run r20 the worst port register was 5.7 ps from
-it on ``clk`` (122 registers, limit 50 ps) and 0.5 ps on ``pclk`` (69 registers,
-limit 500 ps), both at SS. The clock slew was at most 42.3 ps at TT, against a
+from the clock's mean arrival. In run r30 the worst port register was 4.1 ps from
+it on ``clk`` (122 registers, limit 50 ps) and 0.6 ps on ``pclk`` (69 registers,
+limit 500 ps), both at FF. The clock slew was at most 41.8 ps at TT, against a
 limit of 60 ps.
 
 The level above must deliver ``clk`` to the block's pin earlier than to its own
 registers at the equalizer and PCS interfaces, by the block's mean register arrival
-(145.4 ps at SS, 108.5 ps at TT and 87.9 ps at FF). Any difference between the two
+(143.0 ps at SS, 106.7 ps at TT and 86.7 ps at FF). Any difference between the two
 comes out of the port budgets, at every corner. The same holds for ``pclk`` against
-the APB master, where the 4 ns budgets leave far more room. The two clocks need no
-balance between them. The timing models give each tree's insertion as a function of
-the slew at the pin (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
-and ``pclk``), which a tree builder of the level above can take as the pin's own
-delay.
+the APB master (42.2 ps at SS), where the 4 ns budgets leave far more room. The two
+clocks need no balance between them. The timing models give each tree's insertion
+as a function of the slew at the pin (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``pclk``), which a tree builder of the level
+above can take as the pin's own delay.
 
 The next table gives the worst slack of each mode and corner over all timed paths,
-the ports included, in ps, for release 1.4 (run r25). Paths through the SRAMs rest
-on their typical-only timing views. Release 1.4 differs from release 1.3 in the
-shift mode alone, where the worst path now runs through a spare gate of the ECO
-into ``u_cdc.port_enable[1]`` (+839.1 ps at SS in release 1.3).
+the ports included, in ps, for release 1.5 (run r30). Paths through the SRAMs rest
+on their typical-only timing views, so their slack is an estimate.
 
 =====  ======  ======  =====
 Mode   Corner  Setup   Hold
 =====  ======  ======  =====
-func   SS      +36.6   +26.6
-func   TT      +297.3  +15.7
-func   FF      +433.8  +7.1
-shift  SS      +776.3  +26.6
-shift  TT      +846.6  +15.7
-shift  FF      +886.3  +7.1
+func   SS      +37.1   +25.2
+func   TT      +298.2  +15.5
+func   FF      +349.5  +8.7
+shift  SS      +835.5  +25.2
+shift  TT      +887.0  +15.5
+shift  FF      +913.8  +8.7
 =====  ======  ======  =====
+
+Release 1.4 had +36.6, +297.3 and +341.6 ps of setup and +26.6, +15.7 and +7.1 ps
+of hold at SS, TT and FF (runs r25 and r31). Earlier editions of these notes gave
++433.8 ps for its setup at FF, which came from another timing report than the slack
+check. The worst shift path of release 1.4 ran through a spare gate of its ECO into
+``u_cdc.port_enable[1]`` (+776.3 ps at SS), and that of release 1.5 runs from
+``u_cdc.held_events[2]`` to ``u_regs.status[2]``.
 
 5 Resets
 ========
@@ -436,9 +437,9 @@ lost. One raised while ``presetn`` is low sets its STATUS bit after the release.
 write to CTRL or RESTART holds ``pready`` low until the clk domain has taken it, so
 such a write completes only while ``clk`` runs.
 
-The clock gates of the history banks take their enable from a register without
-reset, which is loaded at every clk edge. After power-up with ``rst_n`` low, the
-gated macro clocks are unknown up to the fifth clk edge and low from the sixth on
+The clock gates of the ten SRAMs take their enables from registers without reset,
+which are loaded at every clk edge. After power-up with ``rst_n`` low, the gated
+macro clocks are unknown up to the fifth clk edge and low from the sixth on
 (detector specification, section 8.3), and a simulation of the level above will
 show them so.
 
@@ -446,32 +447,31 @@ show them so.
 ======
 
 Every flop is a scan flop except the first two stages of each reset synchronizer,
-which have an asynchronous clear and are on no chain. The 7,258 scan flops are
+which have an asynchronous clear and are on no chain. The 7,392 scan flops are
 stitched by location into nine chains. ``scan_en`` high shifts every chain and opens
-every clock gate, the four bank gates of the history macros included. The spare
-flops of section 2.4 are on no chain. Shift runs at 100 MHz on both clocks, with
-both resets released.
+every clock gate, the ten SRAM gates included. The spare flops of section 2.4 are on
+no chain. Shift runs at 100 MHz on both clocks, with both resets released.
 
-The next table gives the chains of the routed netlist of run r20, as the project's
+The next table gives the chains of the routed netlist of run r30, as the project's
 scan shift check found them.
 
 =====  =====  =====  =================  ==================  =================
 Chain  Flops  Clock  Scan in            Scan out            Data at scan out
 =====  =====  =====  =================  ==================  =================
-0      897    clk    ``scan_in[0]``     ``scan_out[0]``     inverted
-1      898    clk    ``scan_in[1]``     ``scan_out[1]``     as shifted in
-2      898    clk    ``scan_in[2]``     ``scan_out[2]``     as shifted in
-3      898    clk    ``scan_in[3]``     ``scan_out[3]``     as shifted in
-4      898    clk    ``scan_in[4]``     ``scan_out[4]``     as shifted in
-5      898    clk    ``scan_in[5]``     ``scan_out[5]``     as shifted in
-6      898    clk    ``scan_in[6]``     ``scan_out[6]``     as shifted in
-7      898    clk    ``scan_in[7]``     ``scan_out[7]``     as shifted in
+0      914    clk    ``scan_in[0]``     ``scan_out[0]``     as shifted in
+1      915    clk    ``scan_in[1]``     ``scan_out[1]``     inverted
+2      914    clk    ``scan_in[2]``     ``scan_out[2]``     as shifted in
+3      915    clk    ``scan_in[3]``     ``scan_out[3]``     inverted
+4      915    clk    ``scan_in[4]``     ``scan_out[4]``     inverted
+5      914    clk    ``scan_in[5]``     ``scan_out[5]``     as shifted in
+6      915    clk    ``scan_in[6]``     ``scan_out[6]``     inverted
+7      915    clk    ``scan_in[7]``     ``scan_out[7]``     inverted
 8      75     pclk   ``scan_in[8]``     ``scan_out[8]``     inverted
 =====  =====  =====  =================  ==================  =================
 
 Each flop passes its data on from its inverted output, so a chain with an odd number
 of inversions delivers the complement of what was shifted in. A full load of chains
-0 to 7 takes 898 shift cycles (8.98 us at 100 MHz).
+0 to 7 takes 915 shift cycles (9.15 us at 100 MHz).
 
 The SDC of mode shift sets both clocks to 10 ns, holds ``scan_en`` at 1 and gives
 every port a budget of 4 ns each way, against ``clk`` for chains 0 to 7 and against
@@ -563,28 +563,28 @@ supply pins against the layout's M9 straps, no obstruction over a pin or its way
 out, and each model's clock-to-output falling from SS to TT to FF. It also requires
 eight damaged copies of the views to fail (a pin missing, two pins swapped, a
 supply pin missing, a strap moved, an obstruction over a pin, a model missing and
-two models out of corner order), and in run r20 all eight did. ``make
+two models out of corner order), and in run r30 all eight did. ``make
 compare-views`` times a few port arcs of each model against the routed block at the
-same corner. The next table gives some of them at SS in ps (run r20). The setup and
+same corner. The next table gives some of them at SS in ps (run r30). The setup and
 hold figures agree within 0.1 ps, and the block's output delays differ from the
 model's by the 5% derate only.
 
 ============  ==============  =====  =====  ====================
 Port          Arc             Model  Block  Block without derate
 ============  ==============  =====  =====  ====================
-smp_data[0]   setup, hold     -26.4  -26.4  -38.0
-                              87.9   87.9   75.7
-paddr[2]      setup, hold     305.4  305.3  289.7
-                              -40.2  -40.2  -45.1
-dec_valid     latest output   309.4  324.8  309.3
-tdec_data[0]  latest output   297.9  312.6  297.7
-scan_out[0]   latest output   307.6  322.6  307.2
+smp_data[0]   setup, hold     -24.0  -24.0  -35.6
+                              85.3   85.3   73.1
+paddr[2]      setup, hold     370.3  370.3  349.6
+                              -24.1  -24.1  -30.4
+dec_valid     latest output   284.6  298.7  284.4
+tdec_data[0]  latest output   288.4  302.5  288.1
+scan_out[0]   latest output   290.4  304.6  290.1
               (mode shift)
 ============  ==============  =====  =====  ====================
 
-The abstract of release 1.3 has the pins of release 1.2, shape by shape (section
-2.2). The timing models are new, and every arc of the table differs from release
-1.2's, so the level above must take the models of release 1.3.
+The abstract of release 1.5 has the pins of release 1.4, shape by shape (section
+2.2). The timing models and parasitics were written from the new layout, so the
+level above must take those of release 1.5.
 
 9 Known limitations
 ===================
@@ -596,30 +596,33 @@ evidence, in sections 1 to 5.
 - The survivor count is 8, read from the ID register. A literal reading of the plan's
   sizing rule would give 9, which the select network would also allow. The survivor
   count document, section 5, gives both readings.
-- The static drop of section 3.2 and the power rest on the SRAMs' typical-only power
-  views and are estimates. Hold at the SRAM data inputs rests on their typical-only
-  timing views, so the flow repairs those inputs against 10 ps more hold
-  uncertainty than the constraints hold.
-- The DRC check runs on 52 of the die's 260 windows a run. On the release 1.3
+- The static drop of section 3.2 and the power of section 3.3 rest on the SRAMs'
+  typical-only power views and are estimates. The power comes from one seed of the
+  workload, simulated without cell delays, so glitch power is left out. Hold at the
+  SRAM data inputs rests on their typical-only timing views, so the flow repairs
+  those inputs against 10 ps more hold uncertainty than the constraints hold.
+- The DRC check runs on 52 of the die's 260 windows a run. On the release 1.5
   layout the deck at the default draw passed with no violation outside the rules
-  that stock blocks break too (run r20). The draws of seeds 1 to 40 reach 202
+  that stock blocks break too (run r30). The draws of seeds 1 to 40 were counted on
+  the release 1.3 layout and not repeated on release 1.5. There they reach 202
   windows, counted from their clips with no deck run, and 58 windows were never
-  drawn, against 63 on release 1.1 (run r13). They lie over the macros, along the
-  east column and at a few edges, and hold few or no logic cells.
+  drawn, against 63 on release 1.1 (runs r21 and r13). They lie over the macros,
+  along the east column and at a few edges, and hold few or no logic cells.
   ``runs/r21_drc_windows.txt`` lists them. ASAP7 has no LVS deck, so LVS traced the
   metal to the cells' pins and extracted no device.
 - A few faults of the RTL change nothing at the ports, by reasoning and not by proof
   (run r09), so the bench cannot catch them: enables of the reorder and history
   macros that read or write where nothing uses the data, the reset values of a merge
   flag and of the history row valid, a removed duplicate's saturated metric, and a
-  level compare for a level that never occurs. With the bank clock gates, a history
-  bank enable stuck high also holds that pair's gate open in idle cycles, which
-  costs power only. The mutants that survived sign-off in run r20 (a reorder write
-  enable and a history bank enable stuck high, and a merge flag's clear) change
-  nothing at the ports by the same reasoning.
-- The project's bank enable check holds each history bank clock gate to the
-  schedule in every cycle, through and after each reset, and fails on a pair's
-  enable held high, which the bench cannot see.
+  level compare for a level that never occurs. With the SRAM clock gates, a macro
+  enable stuck high also holds that macro's gate open in cycles without an access,
+  which costs power only. The mutants that survived sign-off in run r30 (the gate
+  enable of a hi macro, a reorder write enable and a history bank enable stuck high,
+  and a merge flag's clear) change nothing at the ports by the same reasoning.
+- The project's bank enable check holds each of the ten SRAM clock gates to the
+  schedule in every cycle, through and after each reset, and fails on a gate whose
+  enable is held high, which the bench cannot see. It passed in all 12 bench runs
+  of run r30.
 - A fault in the duplicate compare that removes a survivor differing from the one
   ahead only by 0 against +2 in one pair of its oldest decision is not seen at the
   ports in any case searched. The fault that keeps an exact duplicate is caught by a
