@@ -171,7 +171,7 @@ ten stand in the channel between the two macro rows, one between the two macros 
 bank 1 and one between the two macros of bank 2.
 
 Release 1.4 kept the clusters of release 1.3, and its metal-only ECO took 30 of
-their spares and one tie cell into use. The release history, section 3.2, gives
+their spares and one tie cell into use. The release history, section 4.2, gives
 those spares by master and cluster.
 
 3 Power
@@ -391,8 +391,8 @@ shift  FF      +913.8  +8.7
 
 Release 1.4 had +36.6, +297.3 and +341.6 ps of setup and +26.6, +15.7 and +7.1 ps
 of hold at SS, TT and FF (runs r25 and r31). Earlier editions of these notes gave
-+433.8 ps for its setup at FF, which came from another timing report than the slack
-check. The worst shift path of release 1.4 ran through a spare gate of its ECO into
++433.8 ps for its setup at FF, the register-to-register paths of another timing
+report, whereas the slack check counts the output paths as well. The worst shift path of release 1.4 ran through a spare gate of its ECO into
 ``u_cdc.port_enable[1]`` (+776.3 ps at SS), and that of release 1.5 runs from
 ``u_cdc.held_events[2]`` to ``u_regs.status[2]``.
 
@@ -603,12 +603,11 @@ evidence, in sections 1 to 5.
   those inputs against 10 ps more hold uncertainty than the constraints hold.
 - The DRC check runs on 52 of the die's 260 windows a run. On the release 1.5
   layout the deck at the default draw passed with no violation outside the rules
-  that stock blocks break too (run r30). The draws of seeds 1 to 40 were counted on
-  the release 1.3 layout and not repeated on release 1.5. There they reach 202
-  windows, counted from their clips with no deck run, and 58 windows were never
-  drawn, against 63 on release 1.1 (runs r21 and r13). They lie over the macros,
-  along the east column and at a few edges, and hold few or no logic cells.
-  ``runs/r21_drc_windows.txt`` lists them. ASAP7 has no LVS deck, so LVS traced the
+  that stock blocks break too (run r30). Over seeds 1 to 40 the draws reach 204
+  windows on the release 1.5 layout, counted from their clips with no deck run, and
+  56 windows were never drawn, against 58 on release 1.3 (runs r32 and r21). They
+  lie over the macros, along the east column and at a few edges, and hold few or no
+  logic cells. ``runs/r32_drc_windows.txt`` lists them. ASAP7 has no LVS deck, so LVS traced the
   metal to the cells' pins and extracted no device.
 - A few faults of the RTL change nothing at the ports, by reasoning and not by proof
   (run r09), so the bench cannot catch them: enables of the reorder and history

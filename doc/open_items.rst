@@ -102,7 +102,7 @@ by hand.
 
 The gates were bound to the nearest spares. That cost the patched ``port_enable``
 registers 146 ps of their 732 ps of setup slack, and the worst shift-mode path
-62.8 ps (release history, section 3.3).
+62.8 ps (release history, section 4.3).
 
 3.2 Registers and the cell-adding mode
 --------------------------------------

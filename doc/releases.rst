@@ -5,7 +5,7 @@ Valparaiso-DFSE release history
 1 Releases
 ==========
 
-The block has been released five times, each time as a layout that rebuilds from
+The block has been released six times, each time as a layout that rebuilds from
 its commit and that the sign-off command passed with the release bars in a clean
 checkout, against the record of an earlier run. Two releases are ECOs on the routed
 layout of the release before them. The next table gives each release, its
@@ -23,10 +23,12 @@ Release  Commit       Layout                           Sign-off  Record  Change
                                                                          spare cells
 1.4      ``6bbd2ba``  metal-only ECO on release 1.3    r27       r25     ports disabled at reset, register
                                                                          revision 4
+1.5      ``ade55e7``  full layout                      r34       r30     SRAM clock gates per macro, two
+                                                                         decisions a reorder row
 =======  ===========  ===============================  ========  ======  ======================================
 
-Release 1.4 is the current release. Since commit ``13efef5`` the sources hold its
-function, and release 1.5 is in work on them.
+Release 1.5 is the current release. It holds release 1.4's function in its
+sources, since commit ``13efef5``, and is laid out again from them.
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
 of the design review, and after the second (run r06) for DR-24. The power grid was
@@ -34,7 +36,8 @@ strengthened for DR-25. The design review read the pin plan before its script wa
 written (DR-26 to DR-33), the register change of release 1.2 before its RTL was
 written (DR-34 to DR-38), the bank clock gates of release 1.3 before theirs (DR-39
 to DR-42), and register revision 4 with the metal-only ECO plan before the patch was
-written (DR-43 to DR-46). The outline stayed frozen, with a die of 198.969 x 125.856
+written (DR-43 to DR-46), and the SRAM clock measures of release 1.5 before their
+RTL was changed (DR-47 to DR-49). The outline stayed frozen, with a die of 198.969 x 125.856
 um and a core of 194.886 x 121.500 um, as derived in the detector specification,
 section 6. The survivor count stays at M = 8.
 
@@ -77,14 +80,105 @@ folder, to the routed DEF whose SHA-256 the next table gives.
      - ``27aa28b54a1128d15bd45a7926fe06e8d3fab84baad42eb532e4f2b7056c5e6e``
        (``build/eco/layout/dfse_final.def``)
      - r24, r25, r27
+   * - 1.5
+     - ``git checkout ade55e7 && make gds`` (8 threads, the default of that commit)
+     - ``a19f120a01a2772d41d52fb0c2878e7f4ec5afb52db1e4330ca8025fd557e63e``
+       (``build/layout/dfse_final.def``)
+     - r30, r33 (ECO base), r34
 
 ``make eco`` needs the clone's history, because it rebuilds its start release from
 that release's commit. It stops with a message in a shallow clone.
 
-3 Release 1.4
+3 Release 1.5
 =============
 
 3.1 Change
+----------
+
+Release 1.5 is a full layout of the sources, with the function of release 1.4 and
+ID 0xDF5E0804 (register revision 4). Each of the ten SRAMs has a clock gate of its
+own. A history pair's lo macro holds every parent, so that a merge read clocks it
+alone, and the reorder buffer holds two decisions a row, so that each reorder macro
+is written and read in half of its cycles (detector specification, sections 8.2
+and 8.3; bank map). The latency of 896 cycles, the schedule, the pins, the outline,
+the macro places and the power grid are those of release 1.4. The power goal of
+65.0 mW now holds in one schedule period of steady state as well as over the whole
+workload.
+
+3.2 Figures
+-----------
+
+The next table compares release 1.5 (run r30 at ``e67b96f``, the layout of the
+release commit) with release 1.4 (runs r25, r28 and r31). Power and IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Power in steady state, whole workload (mW)
+     - 66.93, 62.60
+     - 61.91, 57.36
+   * - SRAMs in steady state (mW, with the fixed 14.0)
+     - 36.89
+     - 31.51
+   * - Setup slack at SS, TT, FF (ps)
+     - +36.6, +297.3, +341.6
+     - +37.1, +298.2, +349.5
+   * - Hold slack at SS, TT, FF (ps)
+     - +26.6, +15.7, +7.1
+     - +25.2, +15.5, +8.7
+   * - Shift setup at SS (ps)
+     - +776.3
+     - +835.5
+   * - Clock slew at TT, port register skew (ps)
+     - 42.3, 5.7
+     - 41.8, 4.1
+   * - clk skew and insertion at SS, own report (ps)
+     - 24.8, 197.1
+     - 23.2, 200.6
+   * - IR drop VDD, VSS
+     - 1.06%, 1.31%
+     - 1.11%, 1.05%
+   * - Synthesized, placed cells
+     - 41,914, 46,556
+     - 42,247, 47,059
+   * - SLVT share
+     - 9.5%
+     - 6.5%
+   * - Scan chains (flops)
+     - 897, 898 (seven), 75
+     - 914 and 915 (eight), 75
+   * - Spare cells, free
+     - 493, 462
+     - 493, 493
+   * - Coverage (lines, branches)
+     - 598, 192 at 100%
+     - 619, 200 at 100%
+   * - Mutants at the default draw, seed 2, seed 3
+     - 29/30 18/20, 29/30 19/20, 27/30 19/20
+     - 28/30 18/20, 29/30 19/20, 27/30 20/20
+
+The abstract's 212 pins equal release 1.4's shape by shape (``make views`` and
+``scripts/lef_pins_compare.py``). The drc windows drawn over seeds 1 to 40 cover 204
+of the die's 260 (run r32).
+
+3.3 Sign-off
+------------
+
+Run r30 gave SIGNOFF PASS with 29 checks and renewed the record, and the window
+check, the whole workload's power and the project's own checks passed. A first run
+failed the constant flop check on the top address bit of the reorder macros, which
+commit ``00aebe8`` removed. Run r33 showed the ECO stage's metal-only mode once on
+this layout with a scratch change, which was not released.
+
+4 Release 1.4
+=============
+
+4.1 Change
 ----------
 
 Release 1.4 brings the ports up disabled. CTRL.PORT_EN and the core's copy of the
@@ -111,7 +205,7 @@ Latencies, schedule, pins, outline and the clk-domain reset are those of release
      - resets to 0x00000000, every port disabled after power-up and from clk edge
        ``c`` of an APB reset
 
-3.2 Metal-only ECO
+4.2 Metal-only ECO
 ------------------
 
 The base masks of release 1.3 are kept. The change is made in metal alone on that
@@ -130,9 +224,8 @@ The change set has 19 registers: ``u_cdc.port_enable[7:0]``, ``u_regs.ctrl[7:0]`
 and ``u_regs.read_data[2:0]``, which loads the ID's revision. They took 30 spares in
 the four clusters nearest to the APB registers. Four inverters that no longer drive
 anything had their inputs moved to the tie net of cluster 0 and their outputs left
-open. ``doc/spare_cells_eco_status.csv`` gives each spare and its use, and the
-integration notes, section 2.4, give the free inventory of 462 of 493 cells. The
-next table gives the spares used by master and cluster.
+open. ``doc/spare_cells_eco_status.csv`` gives each spare and its use, and 462 of
+the 493 cells stayed free. The next table gives the spares used by master and cluster.
 
 ========================  =========  =========  =========  =========  =====
 Master                    Cluster 0  Cluster 2  Cluster 3  Cluster 4  Total
@@ -160,7 +253,7 @@ M9. The layers that differ between the GDS of release 1.3 and that of release 1.
 
 No layer below M1 differs, nor do M1, M8, M9, V7 or V8.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 Release 1.3's figures come from run r20 at ``3830abf``, except setup at FF and at
@@ -237,11 +330,12 @@ The shift loss is the worst shift path, which now runs through a spare into
 ``u_cdc.port_enable[1]``. The workload power is lower because the patched bench
 keeps the ports disabled for its first 558 cycles. The synthesized count is that of
 the patched RTL, which the equivalence check compares with the layout. Setup at FF
-was given here as +433.8 ps for both releases, from a kept timing report. The
-sign-off command's slack check, run again on both layouts (run r31), gives +341.7 ps
-for release 1.3, as run r20's record does, and +341.6 ps for release 1.4.
+was given here as +433.8 ps for both releases, from the register-to-register paths
+of a kept timing report. The sign-off command's slack check, which counts the
+output paths as well, gives +341.7 ps for release 1.3, as run r20's record does,
+and +341.6 ps for release 1.4 (run r31).
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 Run r27 ran the release bars on a clean checkout of ``6bbd2ba``, with the ECO stage
@@ -258,10 +352,10 @@ own checks passed. The release run ended as follows (``runs/r27_release.txt``)::
 of the eight damaged copies, compared the models with the block, and found the
 abstract's 212 pins equal to release 1.3's shape by shape (run r27).
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.3 brings the power at TT on the bench's workload from 72.37 mW (release
@@ -282,7 +376,7 @@ Taking the SRAM clocks higher in the tree, to save the SRAM inputs' hold buffers
 tried and taken out again. One buffer saved no power, and two broke the clock tree
 check's 60 ps skew bound (run r19, scratch clones of ``cfaef55`` to ``7ef45bf``).
 
-4.2 Power
+5.2 Power
 ---------
 
 Power rests on the SRAMs' typical-only views and is an estimate. The next table
@@ -306,7 +400,7 @@ Total                                            72.37                63.89
 of it leakage                                    1.40                 1.37
 ===============================================  ===================  ===================
 
-4.3 Other figures
+5.3 Other figures
 -----------------
 
 Setup at SS fell by 14.8 ps, which is slack spent for power and stays above 0. The
@@ -351,7 +445,7 @@ r20 at ``3830abf``).
      - 298,639
      - 292,040
 
-4.4 Sign-off
+5.4 Sign-off
 ------------
 
 Run r22 ran the release bars on a clean checkout of ``f5e1b67`` against the record
@@ -368,10 +462,10 @@ with the block, and the abstract's 212 pins equal those of release 1.2 shape by
 shape (run r22). Release 1.3 is the start of release 1.4's ECO, and its rebuild
 command and checksum are given in section 2.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 is the ECO layout of commit ``73ddb37``, signed off by run r17 against
@@ -399,7 +493,7 @@ To restart a port with a clean tag error bit, software keeps the port's slots fr
 of wrong tags for 12 pclk cycles and writes RESTART. The clk-domain logic, the
 latencies, the pins, the outline and the locked limits are those of release 1.1.
 
-5.2 Cell-adding ECO
+6.2 Cell-adding ECO
 -------------------
 
 The ECO stage (``make eco``) rebuilds release 1.1 from its commit and checks its
@@ -452,7 +546,7 @@ runs r12 and r14 at ``31878cc`` for release 1.1).
 The shift loss is the new cone on the TAG_ERR flops' data inputs, on a path that
 only mode shift times (run r16).
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The record run ended as follows (``runs/r16_record.txt``)::
@@ -466,10 +560,10 @@ The record run ended as follows (``runs/r16_record.txt``)::
 ``build/eco/views``, checks them as ``make check-views`` does and holds the
 abstract's pins to those of release 1.1.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.1 is the layout and figures of commit ``31878cc``, signed off by run r14
@@ -495,7 +589,7 @@ Setup at SS rose from +34.3 to +51.4 ps, hold at FF from +8.3 to +8.6 ps, and th
 wire length fell by 1.3%. Run r12 gives the before-and-after table and explains
 each loss.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release run ended as follows (``runs/r14_release.txt``)::
@@ -507,7 +601,7 @@ The release run ended as follows (``runs/r14_release.txt``)::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS dfse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-6.3 Views
+7.3 Views
 ---------
 
 ``make views`` builds the hand-off views in ``build/views`` (run r14). ``make
@@ -531,7 +625,7 @@ Release set-up and bank map  ``scripts/release_setup.tcl`` (``make release``), t
                              bank map document
 ===========================  =====================================================
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``75967e8``, signed off by run r11 against the record of run

@@ -98,9 +98,9 @@ Latency, tentative, throughput        896, 10, 1000   896, 10, 1000
 ====================================  ==============  ==============
 
 Release 1.4's clock-tree figures are release 1.3's, whose tree it kept (run r20).
-Release 1.4's setup at FF was given as +433.8 ps from a kept report. The slack check
-of run r31 gives +341.6 ps for it and +341.7 ps for release 1.3, as run r20 did, so
-the figure of +433.8 ps was wrong. The outline is unchanged, with the die at 198.969
+Release 1.4's setup at FF was given as +433.8 ps, from the register-to-register
+paths of a kept report. The slack check, which counts the output paths as well,
+gives +341.6 ps for it and +341.7 ps for release 1.3 (run r31), as run r20 did. The outline is unchanged, with the die at 198.969
 x 125.856 um, the core at 194.886 x 121.500 um and utilization 55.5%.
 
 What failed or was not checked
