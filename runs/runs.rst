@@ -353,3 +353,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r33
+     - ``cc40eeb``
+     - scratch metal-only ECO on release 1.5 (one register, one spare), frozen,
+       equiv, bench, power and goals of the ECO configuration
+     - +24.0 (flow)
+     -
+     -
+     -
+     -
+     - 6,701
+     - 47,059 placed
