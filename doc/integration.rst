@@ -36,7 +36,10 @@ The pins, outline, macro places and power grid are those of release 1.4, which k
 those of release 1.1. Placement, clock tree and routing are new, so the figures of
 sections 2 to 8 are given for release 1.5. Run r30 is the sign-off run of the
 release 1.5 layout, with the record renewed, and its clock figures were measured on
-that layout with ``scripts/integration_figures.tcl``. Release 1.0 (runs r08 and
+that layout with ``scripts/integration_figures.tcl``. Run r34 built the same
+sources from a clean checkout of release 1.5 (commit ade55e7), gave the same routed
+DEF, passed the release bars against the record of run r30 and wrote the views.
+Release 1.0 (runs r08 and
 r11) had the same outline, macros and grid, with the pins where the pin placer left
 them. Figures that rest on the SRAMs' typical-only views are estimates.
 

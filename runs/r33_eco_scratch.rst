@@ -60,6 +60,11 @@ goals held cells added, removed, moved and resized to 0 and power in steady stat
 to 65.0 mW (61.914 against release 1.5's 61.912). ``runs/r33_eco_scratch.txt`` is the
 excerpt.
 
+The cell-adding mode ran on the same change in the same clone (``make eco
+ECO_MODE=cells``, 2.6 minutes from its own rebuild of release 1.5): it added five
+cells in lifted fill, removed one, moved no start cell and rerouted 14 nets, and
+wrote its frozen table for the one removed cell. Its layout was not signed off.
+
 What was not checked
 ====================
 

@@ -364,3 +364,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      - 6,701
      - 47,059 placed
+   * - r34
+     - ``ade55e7``
+     - clean checkout, release bars, record 19 of 19 against r30, own checks and
+       views of release 1.5
+     - +37.1
+     - 0
+     - +8.7 (FF)
+     -
+     - 0
+     - 6,701
+     - 47,059 placed

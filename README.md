@@ -20,20 +20,22 @@ the south edge.
 
 ## Status
 
-Release 1.5 is a new full layout of the sources, with release 1.4's function
-(every port disabled at reset, register revision 4) and each SRAM behind a clock
-gate of its own: merge reads clock a history pair's lo macro alone, and the reorder
-buffer holds two decisions a row, so that the macros draw 5.0 mW less in steady
-state (detector specification, section 8). Its whole sign-off run gave **SIGNOFF
-PASS** with the record renewed (run r30), with the power goal held in the
-steady-state window and over the whole workload, and the project's own checks
-passed. The pending list (`tb/pending`) holds no item.
+The block is **signed off** as **release 1.5**, commit `ade55e7`, a new full layout
+of the sources with release 1.4's function (every port disabled at reset, register
+revision 4) and each SRAM behind a clock gate of its own: merge reads clock a
+history pair's lo macro alone, and the reorder buffer holds two decisions a row, so
+that the macros draw 5.0 mW less in steady state (detector specification, section
+8). Its whole sign-off run with the release bars gave SIGNOFF PASS in a clean
+checkout of that commit (run r34), against the record of run r30 on the same routed
+DEF (`a19f120a...e63e`), with the power goal held in the steady-state window and
+over the whole workload, and the project's own checks and the views' checks passed.
+The pending list (`tb/pending`) holds no item.
 
 Release 1.4 (commit `6bbd2ba`, runs r25 and r27) is the release before it, a
-metal-only ECO on release 1.3. The release history,
-[doc/releases.rst](doc/releases.rst), gives the releases with their changes,
-figures, sign-off runs, and the commands and routed DEF checksums that rebuild each
-of them.
+metal-only ECO on release 1.3. The ECO stage now starts from release 1.5 (run r33).
+The release history, [doc/releases.rst](doc/releases.rst), gives the releases with
+their changes, figures, sign-off runs, and the commands and routed DEF checksums
+that rebuild each of them.
 
 ## Targets and measured results
 
@@ -43,26 +45,26 @@ drop) are estimates.
 
 | Target (specification) | Measured (release 1.5) | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +37.1 ps at SS, +298.2 at TT, +349.5 at FF (SRAM paths estimates) | r30 `e67b96f` | met |
-| Hold at SS and FF, 8 ps uncertainty | +25.2 ps at SS, +8.7 ps at FF | r30 `e67b96f` | met |
-| Mode shift at 10 ns | setup +835.5 ps, hold +8.7 ps | r30 `e67b96f` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.1 ps from the mean clock | r30 `e67b96f` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r30 `e67b96f` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r30 `e67b96f` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r30 `e67b96f` | met |
-| Power at most 65.0 mW at TT in steady state, and on the whole workload | 61.91 mW in one schedule period of steady state, 57.36 mW on the whole workload, estimates (release 1.4: 66.93 and 62.60) | r30 `e67b96f`; r28 `c64a38e` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r30 `e67b96f` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.4's shape by shape | r30 `e67b96f` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r30 `e67b96f` | met |
-| SLVT at most 32% of cells | 6.5% | r30 `e67b96f` | met |
-| Clock slew at most 60 ps at TT | 41.8 ps; own clock tree report: clk skew 23.2 ps, insertion 200.6 ps at SS | r30 `e67b96f` | met |
-| Static IR drop at most 3% per rail | 1.11% VDD (7.7 mV), 1.05% VSS (7.4 mV), an estimate | r30 `e67b96f` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 204 of 260 windows drawn over seeds 1 to 40 (r32, clips only); lvs clean | r30 `e67b96f` | met where drawn; see open items |
-| About 48,000 placed cells | 42,247 synthesized (ceiling 96,000; release 1.4 41,914), 47,059 placed | r30 `e67b96f` | M = 8 kept |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r30 `e67b96f` | met |
-| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free, 0.002 mW | r30 `e67b96f` | met |
-| Coverage 90% of lines and branches | 100% lines (619), 100% branches (200) | r30 `e67b96f` | met |
-| Mutants caught 85% (control 70%) | default draw 28 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 20 of 20 (runs of their own at `00aebe8`, given in run r30's record) | r30 `e67b96f` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +37.1 ps at SS, +298.2 at TT, +349.5 at FF (SRAM paths estimates) | r30 `e67b96f`, r34 `ade55e7` | met |
+| Hold at SS and FF, 8 ps uncertainty | +25.2 ps at SS, +8.7 ps at FF | r30 `e67b96f`, r34 `ade55e7` | met |
+| Mode shift at 10 ns | setup +835.5 ps, hold +8.7 ps | r30 `e67b96f`, r34 `ade55e7` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.1 ps from the mean clock | r30 `e67b96f`, r34 `ade55e7` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r30 `e67b96f`, r34 `ade55e7` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r30 `e67b96f`, r34 `ade55e7` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r30 `e67b96f`, r34 `ade55e7` | met |
+| Power at most 65.0 mW at TT in steady state, and on the whole workload | 61.91 mW in one schedule period of steady state, 57.36 mW on the whole workload, estimates (release 1.4: 66.93 and 62.60) | r30 `e67b96f`, r34 `ade55e7`; r28 `c64a38e` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r30 `e67b96f`, r34 `ade55e7` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.4's shape by shape | r30 `e67b96f`, r34 `ade55e7` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r30 `e67b96f`, r34 `ade55e7` | met |
+| SLVT at most 32% of cells | 6.5% | r30 `e67b96f`, r34 `ade55e7` | met |
+| Clock slew at most 60 ps at TT | 41.8 ps; own clock tree report: clk skew 23.2 ps, insertion 200.6 ps at SS | r30 `e67b96f`, r34 `ade55e7` | met |
+| Static IR drop at most 3% per rail | 1.11% VDD (7.7 mV), 1.05% VSS (7.4 mV), an estimate | r30 `e67b96f`, r34 `ade55e7` | met |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 204 of 260 windows drawn over seeds 1 to 40 (r32, clips only); lvs clean | r30 `e67b96f`, r34 `ade55e7` | met where drawn; see open items |
+| About 48,000 placed cells | 42,247 synthesized (ceiling 96,000; release 1.4 41,914), 47,059 placed | r30 `e67b96f`, r34 `ade55e7` | M = 8 kept |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r30 `e67b96f`, r34 `ade55e7` | met |
+| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free, 0.002 mW | r30 `e67b96f`, r34 `ade55e7` | met |
+| Coverage 90% of lines and branches | 100% lines (619), 100% branches (200) | r30 `e67b96f`, r34 `ade55e7` | met |
+| Mutants caught 85% (control 70%) | default draw 28 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 20 of 20 (runs of their own at `00aebe8`, given in run r30's record) | r30 `e67b96f`, r34 `ade55e7` | met |
 
 ## Open items
 
