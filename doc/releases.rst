@@ -161,6 +161,12 @@ the SRAMs' typical-only views and are estimates.
    * - Mutants at the default draw, seed 2, seed 3
      - 29/30 18/20, 29/30 19/20, 27/30 19/20
      - 28/30 18/20, 29/30 19/20, 27/30 20/20
+   * - Gate simulation
+     - 24 of 24
+     - 24 of 24
+   * - Bank enable check (bench runs, gates held)
+     - 12 of 12, the four history gates
+     - 12 of 12, all ten SRAM gates
 
 The abstract's 212 pins equal release 1.4's shape by shape (``make views`` and
 ``scripts/lef_pins_compare.py``). The drc windows drawn over seeds 1 to 40 cover 204

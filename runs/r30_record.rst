@@ -94,6 +94,8 @@ SLVT share                            9.5%            6.5%
 Coverage, lines / branches            100% / 100%     100% of 619 /
                                                       100% of 200
 Mutants, default draw                 29/30, 18/20    28/30, 18/20
+Gate simulation                       24 of 24        24 of 24
+Bank enable check, bench runs         12 of 12        12 of 12
 Latency, tentative, throughput        896, 10, 1000   896, 10, 1000
 ====================================  ==============  ==============
 
