@@ -7,14 +7,21 @@
 set -euo pipefail
 
 # A netlist damaged on purpose passes only when eqcheck finds the difference.
+# --from-reset starts both designs from the two resets, held for eight rounds
+# of both clocks; without it the candidate is judged from any power-up.
 must_differ=0
-if [ "${1:-}" = "--must-differ" ]; then
-    must_differ=1
-    shift
-fi
+from_reset=0
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --must-differ) must_differ=1; shift ;;
+        --from-reset)  from_reset=1; shift ;;
+        --*) echo "equivalence.sh: unknown option $1" >&2; exit 2 ;;
+        *) break ;;
+    esac
+done
 
 if [ $# -lt 5 ]; then
-    echo "equivalence.sh: usage [--must-differ] WORK_DIR NETLIST STAGES_DIR RTL_LIST LIBERTY..." >&2
+    echo "equivalence.sh: usage [--must-differ] [--from-reset] WORK_DIR NETLIST STAGES_DIR RTL_LIST LIBERTY..." >&2
     exit 2
 fi
 
@@ -110,6 +117,16 @@ threads: 4
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+
+# Each reset synchronizer has four stages, so eight rounds of both clocks
+# flush them with a margin; the job without reset judges what the rounds hide.
+if [ $from_reset = 1 ]; then
+    cat >> "$work/job.yaml" <<EOF
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8
+settle_on: each_clock
+EOF
+fi
 
 cd "$work"
 status=0
