@@ -174,17 +174,19 @@ $(STAMPS)/equivalence.sum: FORCE $(LAYOUT_DIR)/dfse_placed.v
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 	rm -f $@
 	$(EQUIVALENCE) $(BUILD)/equivalence/run $(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+	$(EQUIVALENCE) --from-reset $(BUILD)/equivalence/run_reset $(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
 	touch $@
 
 equivalence: $(BUILD)/equivalence/passed
 
-# The same check on a copy of the placed netlist with one gate swapped must
-# find the difference.
+# The check from reset on a copy of the placed netlist with one gate swapped
+# must find the difference. The check from any power-up leaves that copy
+# undecided within its hour on release 1.5's netlist (open items, section 4.7).
 check-equivalence: $(LAYOUT_DIR)/dfse_placed.v
 	mkdir -p $(BUILD)/equivalence
 	sed -f tests/cases/equivalence_swapped_gate.sed $< > $(BUILD)/equivalence/swapped_gate.v
 	if cmp -s $< $(BUILD)/equivalence/swapped_gate.v; then echo "check-equivalence: the edit changed nothing"; exit 1; fi
-	$(EQUIVALENCE) --must-differ $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+	$(EQUIVALENCE) --must-differ --from-reset $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS

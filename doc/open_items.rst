@@ -203,6 +203,21 @@ equiv and rtl compare the netlist with scan_en at 0 (runs r04 and r06). The scan
 chains are checked by the project's own shift simulation, not by the sign-off
 command.
 
+4.7 Equivalence from any power-up
+---------------------------------
+
+The project's equivalence check of the placed netlist runs two jobs. One judges the
+candidate from any power-up, and one from both resets held for eight rounds of
+both clocks. Both passed on release 1.5's netlist (run r35). The check's damaged
+copy turns the netlist's first AND2 into an OR2. In release 1.5's netlist that is
+the gate of ``pready``. The job from reset finds the difference (exit 1, at
+``tdec_data[0]``), but the job from any power-up ended undecided on it twice (exit
+2, run r35). So the job from any power-up is not shown to find a fault in this
+netlist. It was shown once, on release 1.4's netlist, whose first AND2 drives
+``pslverr`` (exit 1, run r35). The job from reset does not compare the eight
+rounds, so a netlist that needs a longer reset would pass it, and only the job from
+any power-up would catch such a netlist.
+
 5 Verification
 ==============
 

@@ -375,3 +375,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,701
      - 47,059 placed
+   * - r35
+     - ``85c1f2b``
+     - equivalence of release 1.5's placed netlist from any power-up and from
+       reset, and the damaged copy caught by the job from reset
+     -
+     -
+     -
+     -
+     -
+     -
+     -

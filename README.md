@@ -88,6 +88,7 @@ Each item is given in full, with its reason and evidence, in the section of
 - A third of the west pins leave with a short jog (DR-27, 4.4).
 - The GDS holds the SRAMs as empty cells, and the timing models leave output OCV to the level above (4.5).
 - equiv and rtl compare the netlist with scan_en at 0 (4.6).
+- The equivalence check's damaged copy is caught from reset, but the job from any power-up leaves it undecided (r35, 4.7).
 - At most 12 bench runs, and a short `rst_n` pulse is not shown to fail (DR-37, r20, 5.1).
 - Surviving mutants change nothing at the ports, by reasoning (r09, r30, 5.2).
 - A near-duplicate fault in the duplicate compare is not seen at the ports (5.3).
