@@ -181,6 +181,12 @@ failed the constant flop check on the top address bit of the reorder macros, whi
 commit ``00aebe8`` removed. Run r33 showed the ECO stage's metal-only mode once on
 this layout with a scratch change, which was not released.
 
+The test command failed once after the release, in the equivalence check's damaged
+copy. On release 1.5's netlist, the job from any power-up left that copy undecided
+(run r35). The check now runs a second job from reset as well. That job catches
+the copy, and both jobs pass on the placed netlist (commits ``04228f7`` and
+``b34eda0``). The release's sources, layout and sign-off are unchanged by this.
+
 4 Release 1.4
 =============
 
