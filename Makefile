@@ -171,22 +171,25 @@ early: $(LAYOUT_DIR)/dfse_placed.def
 $(STAMPS)/equivalence.sum: FORCE $(LAYOUT_DIR)/dfse_placed.v
 	$(call update-stamp,$(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/dfse.v $(RTL_FILES) tools/equivalence.sh,$(TOOL_VERSIONS))
 
+# The synthesis stages, RTL list and libraries that both jobs read.
+EQUIVALENCE_REFERENCE = $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 	rm -f $@
-	$(EQUIVALENCE) $(BUILD)/equivalence/run $(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
-	$(EQUIVALENCE) --from-reset $(BUILD)/equivalence/run_reset $(LAYOUT_DIR)/dfse_placed.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+	$(EQUIVALENCE) $(BUILD)/equivalence/run $(LAYOUT_DIR)/dfse_placed.v $(EQUIVALENCE_REFERENCE)
+	$(EQUIVALENCE) --from-reset $(BUILD)/equivalence/run_reset $(LAYOUT_DIR)/dfse_placed.v $(EQUIVALENCE_REFERENCE)
 	touch $@
 
 equivalence: $(BUILD)/equivalence/passed
 
 # The check from reset on a copy of the placed netlist with one gate swapped
 # must find the difference. The check from any power-up leaves that copy
-# undecided within its hour on release 1.5's netlist (open items, section 4.7).
+# undecided on release 1.5's netlist (open items, section 4.7).
 check-equivalence: $(LAYOUT_DIR)/dfse_placed.v
 	mkdir -p $(BUILD)/equivalence
 	sed -f tests/cases/equivalence_swapped_gate.sed $< > $(BUILD)/equivalence/swapped_gate.v
 	if cmp -s $< $(BUILD)/equivalence/swapped_gate.v; then echo "check-equivalence: the edit changed nothing"; exit 1; fi
-	$(EQUIVALENCE) --must-differ --from-reset $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(SYN_DIR)/stages $(SYN_DIR)/rtl.f $(CELL_LIBS_SS) $(RELEASE_LIBS_SS)
+	$(EQUIVALENCE) --must-differ --from-reset $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(EQUIVALENCE_REFERENCE)
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS

@@ -59,8 +59,8 @@ drop) are estimates.
 | SLVT at most 32% of cells | 6.5% | r30 `e67b96f`, r34 `ade55e7` | met |
 | Clock slew at most 60 ps at TT | 41.8 ps; own clock tree report: clk skew 23.2 ps, insertion 200.6 ps at SS | r30 `e67b96f`, r34 `ade55e7` | met |
 | Static IR drop at most 3% per rail | 1.11% VDD (7.7 mV), 1.05% VSS (7.4 mV), an estimate | r30 `e67b96f`, r34 `ade55e7` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 204 of 260 windows drawn over seeds 1 to 40 (r32, clips only); lvs clean | r30 `e67b96f`, r34 `ade55e7` | met where drawn; see open items |
-| About 48,000 placed cells | 42,247 synthesized (ceiling 96,000; release 1.4 41,914), 47,059 placed | r30 `e67b96f`, r34 `ade55e7` | M = 8 kept |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 204 of 260 windows drawn over seeds 1 to 40 (r32, clips only); lvs clean | r30 `e67b96f`, r32 `e67b96f`, r34 `ade55e7` | met where drawn; 56 windows never drawn and lvs without devices open (4.1) |
+| About 48,000 placed cells | 42,247 synthesized (ceiling 96,000; release 1.4 41,914), 47,059 placed | r30 `e67b96f`, r34 `ade55e7` | met; M = 8 rather than 9 open (2.2) |
 | Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r30 `e67b96f`, r34 `ade55e7` | met |
 | Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free, 0.002 mW | r30 `e67b96f`, r34 `ade55e7` | met |
 | Coverage 90% of lines and branches | 100% lines (619), 100% branches (200) | r30 `e67b96f`, r34 `ade55e7` | met |
