@@ -160,8 +160,11 @@ for i >= 8, and all decisions zero. Survivors 8 and above therefore lose every
 comparison of the first sample and cannot become twins of survivors 0 to 7.
 
 A port takes the start state at its first processed sample after the core reset,
-after it is enabled and after a restart request. That sample is extended from the
-start state instead of the held survivors. The start state has no decisions, so the
+after it is enabled and after a restart request. An enable or a restart counts from
+the clk edge at which the core's copy of the configuration takes it, so the port's
+sample captured at that edge is the first one after it (interface specification,
+section 3.2). That sample is extended from the start state instead of the held
+survivors. The start state has no decisions, so the
 post-cursors of the symbols sent before it are not cancelled in the first three
 samples, and their decisions can be wrong even without noise where the taps are
 large.

@@ -674,21 +674,30 @@ clears nothing while the APB registers are in reset, and events held through an 
 reset arrive at ``f+4`` and ``f+10`` (interface specification, section 7.2). Each reset
 must be held low for at least 30 ns.
 
-11 Register change of release 1.4
-=================================
+11 Register changes of releases 1.4 and 1.6
+===========================================
 
-Release 1.4 changes the reset value of CTRL and nothing else. The clk-domain logic,
-the latencies, the schedule, the pins and the outline are those of release 1.3. The
-next table gives the change, which the interface specification, sections 6 and 7.2,
-specifies in full.
+Release 1.4 changed the reset value of CTRL, and release 1.6 changes what a CTRL or
+RESTART write does at the clk edge at which it reaches the core, and when a write
+held across an APB reset takes effect. The latencies, the schedule, the pins and the
+outline are unchanged. The next table gives the changes, which the interface
+specification, sections 3.2, 6 and 7.2, specifies in full.
 
-==========  ======================  ==================================================
-Register    Release 1.3             Release 1.4
-==========  ======================  ==================================================
-ID          0xDF5E0803 (rev. 3)     0xDF5E0804 (rev. 4)
-CTRL        resets to 0x000000FF,   resets to 0x00000000, so every port is disabled
-            every port enabled      after power-up and after each APB reset
-==========  ======================  ==================================================
+===================  =================  =================  ==========================
+Item                 Release 1.3        Releases 1.4, 1.5  Release 1.6
+===================  =================  =================  ==========================
+ID                   0xDF5E0803         0xDF5E0804         0xDF5E0805 (rev. 5)
+                     (rev. 3)           (rev. 4)
+CTRL reset value     0x000000FF, every  0x00000000, every  0x00000000
+                     port enabled       port disabled
+Port's sample at     processed from     as release 1.3     processed from the start
+edge ``k`` of an     the held                              state
+enable or restart    survivors
+CTRL or RESTART      completes at       as release 1.3     takes effect once, from
+write held across    ``f+4`` or                            ``k`` before the reset or
+an APB reset         ``f+8``, can                          from a handshake launched
+                     reach clk twice                       at ``f+4``
+===================  =================  =================  ==========================
 
 11.1 Bring-up
 -------------
@@ -698,7 +707,7 @@ Software brings the ports up as follows.
 
 1. It holds ``rst_n`` and ``presetn`` low for at least 30 ns, with both clocks
    running, and releases them.
-2. It reads ID and checks for 0xDF5E0804. The first transfer completes at the
+2. It reads ID and checks for 0xDF5E0805. The first transfer completes at the
    earliest four pclk edges after ``presetn`` is high.
 3. The equalizer sends samples on every slot from the release of ``rst_n`` on, so
    that the block aligns and starts its schedule. Slots of disabled ports are idle,
@@ -706,18 +715,17 @@ Software brings the ports up as follows.
 4. Once the equalizer of port ``s`` has converged, software writes CTRL with bit
    ``s`` set, keeping the bits of ports already enabled. ``pready`` stays low until
    the clk domain has taken the value, at most 12 pclk cycles. The port takes the
-   start state at its first processed sample after that, and its first final
-   decision follows 896 cycles after that sample.
+   start state at its first processed sample from the clk edge at which the value
+   arrives, and its first final decision follows 896 cycles after that sample.
 5. It clears STATUS by a write of 0xFF before it relies on tag errors, because
    events raised while the ports were disabled are still recorded.
 
-After power-up every port holds the start state until its first processed sample,
-so the slots of a port may stay valid while software enables it. After an APB reset
-alone the ports are disabled again from the clk edge given in the interface
-specification, section 7.2, while the schedule runs on, and each port keeps the
-survivors of its last processed sample. Software then repeats steps 2, 4 and 5,
-and the equalizer keeps the slots of each port invalid from the setup of its CTRL
-write until the write completes. Otherwise a sample captured at the clk edge at
-which the port is enabled is processed from the old survivors (interface
-specification, section 3.2). After a core reset alone the ports keep their enables
-and take the start state when the schedule restarts.
+The equalizer may keep every slot valid throughout, because a port enabled or
+restarted at the clk edge of one of its own samples processes that sample from the
+start state (interface specification, section 3.2). After an APB reset alone the
+ports are disabled again from the clk edge given in the interface specification,
+section 7.2, while the schedule runs on. Software then repeats steps 2, 4 and 5. A
+CTRL or RESTART write that the APB master holds across the reset takes effect once,
+and CTRL reads zero after it where its value reached the core before the reset, so
+software reads CTRL back before step 4. After a core reset alone the ports keep
+their enables and take the start state when the schedule restarts.

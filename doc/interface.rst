@@ -114,12 +114,34 @@ edge ``k`` at which the core's copy takes it, which comes before the write
 completes. Let ``L`` be the pclk edge that launches the write's handshake, which is
 the edge that captures its access phase unless a reset holds it back (section 7.2).
 Edge ``k`` is the third clk edge after ``L``, or the fourth where the request's
-synchronizer resolves a cycle late. A sample of the port captured after edge ``k`` sees the new value. A
-sample captured at edge ``k`` itself sees the enable but not the start state: a
-port enabled at ``k`` processes that sample from the survivors that it held when it
-was disabled, and takes the start state at its next processed sample, and a port
-restarted at ``k`` processes that sample as before the restart. Software avoids
-both cases by keeping the port's slots idle until the write has completed.
+synchronizer resolves a cycle late.
+
+The value applies to the slots captured at edge ``k`` and later, and the next table
+gives the outcome for port ``s``. Since the slot of ``s`` comes round every eight
+edges, its first slot at or after ``k`` is captured at ``k`` to ``k+7``, and the
+outcome is the same at every one of these eight phases.
+
+=====================================================  ==================================
+Write reaching the copy at edge ``k``                  Port ``s``
+=====================================================  ==================================
+CTRL that enables ``s``                                slots before ``k`` idle, the first
+                                                       processed sample at ``k`` or later
+                                                       extended from the start state
+CTRL that disables ``s``                               slots from ``k`` on idle, the
+                                                       survivors held
+RESTART of 1 to an enabled ``s``                       samples before ``k`` processed as
+                                                       before, the first processed sample
+                                                       at ``k`` or later extended from the
+                                                       start state
+RESTART of 1 to a disabled ``s``                       no sample processed, the start state
+                                                       at the first processed sample after
+                                                       the port is enabled
+=====================================================  ==================================
+
+No sample of a port that is enabled or restarted is processed from the survivors
+held before the write. Enables and restarts that reach the copy between two
+processed samples of a port give it one start state, at the later sample. The
+port's slots may stay valid while the write is under way.
 
 The final decisions of the samples that a port processed before a restart, or
 before it was disabled, are traced from the port's best survivor at its last
@@ -168,7 +190,7 @@ The next table gives the register map.
 =======  =======  ======  ===========  ===================================================
 Offset   Name     Access  Reset        Fields
 =======  =======  ======  ===========  ===================================================
-0x000    ID       RO      0xDF5E0804   [31:16] 0xDF5E, [15:8] M, [7:0] revision 4
+0x000    ID       RO      0xDF5E0805   [31:16] 0xDF5E, [15:8] M, [7:0] revision 5
 0x004    CTRL     RW      0x00000000   [7:0] PORT_EN, one bit per port
 0x008    RESTART  WO      0x00000000   [7:0] write 1 to restart a port and clear its TAG_ERR,
                                        reads zero
@@ -209,6 +231,9 @@ Revision  Release  Change
 3         1.2      a RESTART write of 1 also clears that port's STATUS.TAG_ERR
 4         1.4      CTRL.PORT_EN resets to 0, so every port is disabled after the
                    APB reset until software enables it
+5         1.6      a port enabled or restarted at the clk edge of its own sample
+                   takes the start state at that sample, and a CTRL or RESTART
+                   write held across an APB reset takes effect once
 ========  =======  ==============================================================
 
 Every port is disabled after power-up. Software enables a port by a write to CTRL
@@ -276,15 +301,32 @@ clk cycles later, well before the write completes at ``f+8``. Its ports are enab
 from that clk edge.
 
 A CTRL or RESTART write whose access phase the master holds while ``presetn`` falls
-and rises completes after the release without waiting for a new handshake, because
-the transfer's ready state is not reset. Its value reaches the clk domain through a
-handshake launched at ``f+4``. Where edge ``c`` comes after the first pclk edge
-that follows the write's launch, the write completes at ``f+4``, two to three clk
-cycles before its value reaches clk. Where ``c`` comes before that pclk edge, the
-first handshake is lost with the copy's reset, and the write completes at ``f+8``
-after the second one. A
-RESTART write in this case can reach the clk domain twice, once before the APB
-reset acts and once after it, so the port can take the start state twice.
+and rises takes effect exactly once. Its handshake is launched at edge ``L`` unless
+its access phase is captured after edge ``g+1``, and the next table gives the
+outcome from the order of that handshake's edge ``k`` and edge ``c``.
+
+===============================================  ======================================
+Held write                                       Outcome
+===============================================  ======================================
+edge ``k`` before edge ``c``                     The copy takes the value at ``k``, and
+                                                 the APB reset then takes CTRL and the
+                                                 copy to their reset values, as for a
+                                                 write completed before it. The write
+                                                 completes at ``f+4`` without a new
+                                                 handshake, and CTRL and the copy keep
+                                                 their reset values.
+edge ``c`` at or before ``k``, or an access      The copy's reset drops the value. A new
+phase captured after ``g+1``                     handshake is launched at ``f+4``, the
+                                                 copy takes the value at its edge ``k``,
+                                                 two to three clk cycles later, and the
+                                                 write completes at ``f+8``. A CTRL write
+                                                 takes its value into CTRL at that edge.
+===============================================  ======================================
+
+A RESTART write thus restarts its port once, either from edge ``k`` before the APB
+reset or from edge ``k`` after it, and a port that is disabled there takes the start
+state once it is enabled again. Where ``k`` and ``c`` fall in one clk cycle, the
+request's synchronizer decides between the two rows.
 
 STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
 setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
@@ -334,11 +376,13 @@ RESTART write set up at ``f+4`` or ``f+10``                      meets a handsha
                                                                  stay set (section 7.2)
 CTRL or RESTART write and the port's sample                      applies to the port's samples captured after
                                                                  the copy takes the value at edge ``k``
-CTRL write enabling a port, and the port's sample captured at    processed from the held survivors, start state
-edge ``k``                                                       at the port's next processed sample
-RESTART write, and the port's sample captured at edge ``k``      processed as before the restart
-CTRL or RESTART write held across an APB reset                   completes at ``f+4`` or ``f+8``, its value reaches
-                                                                 clk through a handshake launched at ``f+4``
+CTRL write enabling a port, and the port's sample captured at    processed from the start state, as at ``k+1`` to
+edge ``k``                                                       ``k+7`` (section 3.2)
+RESTART write, and the port's sample captured at edge ``k``      processed from the start state, as at ``k+1`` to
+                                                                 ``k+7`` (section 3.2)
+CTRL or RESTART write held across an APB reset                   takes effect once: at ``k`` before ``c``, and
+                                                                 completes at ``f+4``, or through a handshake
+                                                                 launched at ``f+4``, and completes at ``f+8``
                                                                  (section 7.2)
 first valid sample at edge ``e+4`` after the core reset          taken by the search step
 APB transfer completing at ``f+4`` after the APB reset           completes normally
