@@ -39,7 +39,10 @@ section 8.2: the history's lo macro alone in merge reads and the reorder buffer 
 two decisions a row) before the RTL was changed, by a reviewer who had the
 specification, the bank map, the interface specification and the RTL of release
 1.4, and who ran the bench and an extended bank enable check on a copy with both
-measures applied.
+measures applied. Findings DR-50 on come from a reading of register revision 5 and
+its RTL fix before the RTL was changed, by a reviewer who had the requirements, the
+specifications and the RTL of release 1.5, and who worked each case in a simulation
+of the whole block with the fix applied to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +423,17 @@ measures applied.
        restarted port's as before the restart, not from the start state. After an
        APB reset under traffic every re-enabled port meets this once in eight.
      - S
-     - The interface specification gives edge ``k`` and the outcome at it, with the
-       start state at the port's next processed sample (sections 3.2 and 8). The
-       integration notes keep a port's slots idle during its CTRL write after an
-       APB reset (section 11.1). The RTL is unchanged, since a fix is no
-       metal-only change.
-     - Bench run ``enable``: CTRL and RESTART taken at the edge of the port's own
-       sample, twice each, against the model. Bench run ``apb``: the first CTRL
-       write after an APB reset with every slot valid. The model's own check of
-       the rule at M = 6, 8 and 12.
+     - Register revision 5 applies the value to the slots captured at edge ``k``
+       and later, so the port's first processed sample at or after ``k`` is
+       extended from the start state at every one of the eight phases of ``k``
+       against its slot, and no sample is processed from the survivors held
+       before (interface specification, section 3.2). The port's slots may stay
+       valid during the write. Revision 4 had only stated the outcome at ``k``,
+       because a fix was no metal-only change.
+     - Bench run ``enable``: CTRL and RESTART taken at each of the eight phases
+       of ``k`` against the port's slot, with every slot valid, against the
+       model. Bench run ``apb``: the first CTRL write after an APB reset with
+       every slot valid. The model's own check of the rule at M = 6, 8 and 12.
    * - DR-44
      - The first CTRL write after an APB reset, set up at ``f`` to ``f+3``,
        launches its handshake at ``f+4``, so its ports are enabled two to three clk
@@ -447,10 +452,17 @@ measures applied.
        launch. Its value reaches clk through a handshake launched at ``f+4``, and a
        RESTART can reach clk twice.
      - m
-     - The interface specification gives both completions and both handshakes
-       (section 7.2).
-     - Bench run ``resets``: CTRL and RESTART writes held across a 30 ns
-       ``presetn`` pulse falling 2, 7, 12 and 17 ns after the launch.
+     - Register revision 5 makes a held write take effect once (interface
+       specification, section 7.2). Where edge ``k`` of its handshake comes
+       before edge ``c``, it completes at ``f+4`` with no new handshake, and CTRL
+       and the copy keep their reset values. Otherwise the copy's reset drops
+       the value, a new handshake is launched at ``f+4`` and the write completes
+       at ``f+8``.
+     - Bench run ``resets``: CTRL and RESTART writes held across ``presetn``
+       pulses of 30 ns and more, falling before the launch, between the launch
+       and ``k``, between ``k`` and the acknowledge's arrival and at the
+       completing edge, with the port's restarts and CTRL counted. Bench run
+       ``apb`` and the model's own check at M = 6, 8 and 12.
    * - DR-46
      - The ECO configuration kept the cell-adding mode's goal of at most 470 cells
        added and had none on removed cells, so a metal-mode layout that adds or
@@ -499,6 +511,16 @@ measures applied.
        open.
      - ``make check-bank-enables`` and its self-test over every bench run, and
        the sign-off fault list.
+   * - DR-50
+     - The table of requests that meet still says that a CTRL or RESTART write
+       applies to the port's samples captured after edge ``k``, against
+       section 3.2 and the two rows below it. A CTRL write from 0x00 to 0xFF
+       that reaches the copy at the edge capturing port 0's sample has that
+       sample processed from the start state, which the row excludes.
+     - m
+     - The row of the interface specification, section 8, reads "captured at
+       edge ``k`` and later".
+     - Bench run ``enable``, with the port's sample captured at ``k`` itself.
 
 2 Results of the covering tests and runs
 ========================================
