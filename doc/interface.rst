@@ -325,8 +325,9 @@ phase captured after ``g+1``                     handshake is launched at ``f+4`
 
 A RESTART write thus restarts its port once, either from edge ``k`` before the APB
 reset or from edge ``k`` after it, and a port that is disabled there takes the start
-state once it is enabled again. Where ``k`` and ``c`` fall in one clk cycle, the
-request's synchronizer decides between the two rows.
+state once it is enabled again. Where ``k`` is the clk edge before ``c`` and the
+request's synchronizer resolves a cycle late, ``k`` becomes ``c`` and the second row
+applies.
 
 STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
 setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
@@ -374,8 +375,8 @@ first transfer after the core reset                              no wait state b
 first RESTART write after the APB reset, set up at ``f+3``       completes after the handshake, clears nothing
 RESTART write set up at ``f+4`` or ``f+10``                      meets a handshake of held events, whose bits
                                                                  stay set (section 7.2)
-CTRL or RESTART write and the port's sample                      applies to the port's samples captured after
-                                                                 the copy takes the value at edge ``k``
+CTRL or RESTART write and the port's sample                      applies to the port's samples captured at edge
+                                                                 ``k``, at which the copy takes the value, and later
 CTRL write enabling a port, and the port's sample captured at    processed from the start state, as at ``k+1`` to
 edge ``k``                                                       ``k+7`` (section 3.2)
 RESTART write, and the port's sample captured at edge ``k``      processed from the start state, as at ``k+1`` to
