@@ -32,7 +32,7 @@ module dfse_apb_regs #(
 );
 
   localparam logic [15:0] ID_PART     = 16'hDF5E;
-  localparam logic [7:0]  ID_REVISION = 8'h04;
+  localparam logic [7:0]  ID_REVISION = 8'h05;
   localparam logic [31:0] ID_VALUE    = {ID_PART, 8'(M), ID_REVISION};
 
   // ---------------------------------------------------------------------------
@@ -82,7 +82,7 @@ module dfse_apb_regs #(
       ctrl   <= 8'h00;
       status <= 8'd0;
     end else begin
-      if (complete && pwrite && select_ctrl) begin
+      if (complete && config_write && select_ctrl) begin
         ctrl <= pwdata[7:0];
       end
 
@@ -100,7 +100,10 @@ module dfse_apb_regs #(
   logic [31:0] read_data;
 
   // These load in the setup phase even while the reset is held, so that a
-  // transfer set up at the first edge after the release completes at the next
+  // transfer set up at the first edge after the release completes at the next.
+  // A configuration write that the clk domain took before an APB reset is
+  // dropped by the reset, and then completes with no second handshake and no
+  // write to CTRL, so that it takes effect once.
   always_ff @(posedge pclk) begin
     if (setup) begin
       ready          <= !(pwrite && (select_ctrl || select_restart));
@@ -108,6 +111,7 @@ module dfse_apb_regs #(
       transfer_error <= !mapped || (pwrite && select_id);
     end else if (access && !complete) begin
       ready          <= ready || (config_write && cfg_done);
+      config_write   <= config_write && (rst_apb_n || !ready);
     end else begin
       ready          <= 1'b0;
     end

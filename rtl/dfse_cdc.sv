@@ -76,14 +76,19 @@ module dfse_cdc (
     .q   (config_request_seen)
   );
 
+  // The acknowledge rises only where the copy takes a value, and falls with
+  // the request rather than with the copy's reset, so that the pclk side
+  // learns of every value taken before an APB reset
+  always_ff @(posedge clk) begin
+    config_acknowledge <= config_request_seen && (config_acknowledge || rst_cfg_n);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_cfg_n) begin
-      config_acknowledge <= 1'b0;
-      port_enable        <= 8'h00;
-      restart            <= 8'd0;
+      port_enable <= 8'h00;
+      restart     <= 8'd0;
     end else begin
-      config_acknowledge <= config_request_seen;
-      restart            <= 8'd0;
+      restart <= 8'd0;
 
       if (config_request_seen && !config_acknowledge) begin
         port_enable <= held_port_enable;

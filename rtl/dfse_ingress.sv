@@ -122,7 +122,8 @@ module dfse_ingress (
     enable_previous <= port_enable;
   end
 
-  // A set in the same cycle as the port's sample wins, so it applies to the next sample
+  // An enable or restart that arrives with the port's own sample applies to
+  // that sample, so the sample takes the start state and clears the flag
   assign fresh_set   = restart | (port_enable & ~enable_previous);
   assign fresh_clear = processed ? (8'd1 << slot) : 8'd0;
 
@@ -130,7 +131,7 @@ module dfse_ingress (
     if (!rst_core_n) begin
       fresh <= 8'hFF;
     end else begin
-      fresh <= fresh_set | (fresh & ~fresh_clear);
+      fresh <= (fresh | fresh_set) & ~fresh_clear;
     end
   end
 
@@ -154,7 +155,7 @@ module dfse_ingress (
 
   always_ff @(posedge clk) begin
     s0_slot  <= slot;
-    s0_fresh <= fresh[slot];
+    s0_fresh <= fresh[slot] | fresh_set[slot];
     s0_data  <= sample_data;
     s0_taps  <= tap_read_data;
   end
