@@ -182,14 +182,15 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 
 equivalence: $(BUILD)/equivalence/passed
 
-# The check from reset on a copy of the placed netlist with one gate swapped
-# must find the difference. The check from any power-up leaves that copy
-# undecided on release 1.5's netlist (open items, section 4.7).
+# A copy of the placed netlist whose gate behind pslverr is swapped for its
+# dual (pready and transfer_error then give OR for AND) must differ in both
+# checks. The gate is found by query, so the damage does not move with the
+# netlist's order.
 check-equivalence: $(LAYOUT_DIR)/dfse_placed.v
 	mkdir -p $(BUILD)/equivalence
-	sed -f tests/cases/equivalence_swapped_gate.sed $< > $(BUILD)/equivalence/swapped_gate.v
-	if cmp -s $< $(BUILD)/equivalence/swapped_gate.v; then echo "check-equivalence: the edit changed nothing"; exit 1; fi
-	$(EQUIVALENCE) --must-differ --from-reset $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(EQUIVALENCE_REFERENCE)
+	python3 scripts/netlist_swap_gate.py $< $(BUILD)/equivalence/swapped_gate.v --port pslverr --liberty $(CELL_LIBS_SS)
+	$(EQUIVALENCE) --must-differ $(BUILD)/equivalence/swapped_gate $(BUILD)/equivalence/swapped_gate.v $(EQUIVALENCE_REFERENCE)
+	$(EQUIVALENCE) --must-differ --from-reset $(BUILD)/equivalence/swapped_gate_reset $(BUILD)/equivalence/swapped_gate.v $(EQUIVALENCE_REFERENCE)
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -227,7 +228,8 @@ gds: $(LAYOUT_DIR)/dfse_final.def
 # that make eco builds, against its start release, with the ECO's own checks.
 # power-steady runs the power check alone in the steady-state window, in a
 # folder of its own, and STEADY_CONFIG=signoff/dfse_eco.toml points it at the
-# ECO layout.
+# ECO layout. make signoff also runs it on the workload of the second seed
+# (signoff/dfse_second_seed.toml).
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN  := $(BUILD)/signoff/dfse
 
@@ -238,6 +240,7 @@ signoff: gds
 	$(SIGNOFF) run signoff/dfse.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_power_window.py $(SIGNOFF_RUN) --window signoff/dfse_steady_window.toml || status=1; \
 	$(SIGNOFF) run signoff/dfse_workload.toml --only bench,placement,power,goals -j $(NUM_CORES) --out $(BUILD)/signoff/dfse_workload || status=1; \
+	$(MAKE) --no-print-directory power-steady STEADY_CONFIG=signoff/dfse_second_seed.toml || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/dfse_final.def SCAN_NETLIST=$(LAYOUT_DIR)/dfse_final.v CONSTANT_NETLIST=$(LAYOUT_DIR)/dfse_final.v \
 	  CONSTANT_ALSO=$(CONSTANT_SPARES) || status=1; \
 	exit $$status
