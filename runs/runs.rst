@@ -386,3 +386,15 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r36
+     - ``8654a55``
+     - equivalence check's damaged copy found by query (gate behind ``pslverr``),
+       both jobs on the revision 5 placed netlist, the job from any power-up on
+       release 1.5's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
