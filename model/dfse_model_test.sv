@@ -117,7 +117,6 @@ module dfse_model_test;
 
     static function void enable_all(dfse_model #(M) target);
       target.configure(8'hFF, 8'h00);
-      target.edge_done();
     endfunction
 
     function void run();
@@ -864,7 +863,8 @@ module dfse_model_test;
       return same;
     endfunction
 
-    // Processed samples up to the next slot of port
+    // Slots up to the next slot of port, processed where their port is
+    // enabled
     function void run_until(int unsigned port);
       logic [11:0] symbol;
       logic [31:0] z;
@@ -872,28 +872,56 @@ module dfse_model_test;
       logic [11:0] tent_data;
 
       while (model.slots_done() % PORTS != port) begin
-        z = next_sample(model.slots_done() % PORTS, symbol);
-        model.slot(1'b1, z, port_taps[model.slots_done() % PORTS], tent_valid, tent_data);
-        model.edge_done();
+        if (model.accepts(model.slots_done() % PORTS)) begin
+          z = next_sample(model.slots_done() % PORTS, symbol);
+          model.slot(1'b1, z, port_taps[model.slots_done() % PORTS], tent_valid, tent_data);
+        end else begin
+          idle_slot();
+        end
       end
     endfunction
 
-    // Port 3 is enabled, then restarted, at the edge of its own sample. That
-    // sample extends the survivors held, as in a copy of the model without
-    // the change, and the next one starts afresh, as in a new model. The core
-    // reset keeps the enables, and the APB reset clears them.
-    function void check_configure();
-      dfse_model #(M) copy;
+    // The next two samples of port 3 against a fresh model that sees them as
+    // its first and second. The first must extend the start state and the
+    // second its survivors, so the port starts once.
+    function void check_fresh_start(string change);
       dfse_model #(M) fresh;
       logic [11:0]    symbol;
       logic [31:0]    z;
       bit             tent_valid;
       logic [11:0]    tent_data;
-      bit             copy_valid;
-      logic [11:0]    copy_data;
       bit             fresh_valid;
       logic [11:0]    fresh_data;
-      string          change;
+
+      fresh = new();
+      enable_all(fresh);
+      for (int sample = 0; sample < 2; sample++) begin
+        run_until(3);
+        check_log::check(model.start_pending[3] == (sample == 0),
+                         $sformatf("M=%0d configure, %0s: start state %0s due at sample %0d of port 3", M, change,
+                                   model.start_pending[3] ? "still" : "not", sample));
+        z = next_sample(3, symbol);
+        model.slot(1'b1, z, port_taps[3], tent_valid, tent_data);
+        while (fresh.slots_done() % PORTS != 3) begin
+          fresh.slot(1'b0, '0, '0, fresh_valid, fresh_data);
+        end
+        fresh.slot(1'b1, z, port_taps[3], fresh_valid, fresh_data);
+        check_log::check(tent_valid && tent_data == fresh_data && same_survivors(fresh, 3),
+                         $sformatf("M=%0d configure, %0s: sample %0d of port 3 differs from a fresh start", M, change, sample));
+      end
+    endfunction
+
+    // Port 3 is enabled, or restarted, at clk edge k with its own slot at k
+    // to k+7. The slots before k run as before. A restart of the disabled
+    // port and its enable, between two of its samples, give one start state
+    // in either order. The core reset keeps the enables, and the APB reset
+    // clears them.
+    function void check_configure();
+      logic [11:0] symbol;
+      logic [31:0] z;
+      bit          tent_valid;
+      logic [11:0] tent_data;
+      string       change;
 
       start_traffic(10, 0.0);
       for (int k = 0; k < 300; k++) begin
@@ -903,50 +931,53 @@ module dfse_model_test;
 
       // Port 3 disabled for one of its slots
       model.configure(8'hF7, 8'h00);
-      model.edge_done();
       check_log::check(!model.accepts(3) && model.accepts(2), $sformatf("M=%0d configure: enables %02h", M, model.enabled));
       run_until(3);
       idle_slot();
-      model.edge_done();
+      check_log::check(!model.start_pending[3], $sformatf("M=%0d configure: start state due after a disable", M));
 
-      for (int step = 0; step < 2; step++) begin
-        change = step == 0 ? "enable" : "restart";
-        run_until(3);
-        copy         = new model;
-        copy.enabled = 8'hFF;
-        model.configure(8'hFF, step == 0 ? 8'h00 : 8'h08);
-        z = next_sample(3, symbol);
-        model.slot(1'b1, z, port_taps[3], tent_valid, tent_data);
-        model.edge_done();
-        copy.slot(1'b1, z, port_taps[3], copy_valid, copy_data);
-        check_log::check(tent_valid && tent_data == copy_data && same_survivors(copy, 3),
-                         $sformatf("M=%0d configure: %0s at the port's own sample did not extend the held survivors", M, change));
-        check_log::check(model.start_pending[3], $sformatf("M=%0d configure: no start state due after the %0s", M, change));
-
-        fresh = new();
-        enable_all(fresh);
-        run_until(3);
-        z = next_sample(3, symbol);
-        model.slot(1'b1, z, port_taps[3], tent_valid, tent_data);
-        model.edge_done();
-        while (fresh.slots_done() % PORTS != 3) begin
-          fresh.slot(1'b0, '0, '0, fresh_valid, fresh_data);
+      // Each phase of k against the port's slot
+      for (int phase = 0; phase < PORTS; phase++) begin
+        for (int step = 0; step < 2; step++) begin
+          change = $sformatf("%0s at phase %0d", step == 0 ? "enable" : "restart", phase);
+          if (step == 0) begin
+            model.configure(8'hF7, 8'h00);
+            run_until(3);
+            idle_slot();
+          end
+          run_until((3 + PORTS - phase) % PORTS);
+          model.configure(8'hFF, step == 0 ? 8'h00 : 8'h08);
+          check_fresh_start(change);
         end
-        fresh.slot(1'b1, z, port_taps[3], fresh_valid, fresh_data);
-        check_log::check(tent_data == fresh_data && same_survivors(fresh, 3) && !model.start_pending[3],
-                         $sformatf("M=%0d configure: the sample after the %0s did not start afresh, or once only", M, change));
       end
+
+      // Restart of the disabled port, then its enable, and the reverse
+      model.configure(8'hF7, 8'h00);
+      run_until(3);
+      idle_slot();
+      model.configure(8'hF7, 8'h08);
+      run_until(3);
+      idle_slot();
+      run_until(0);
+      model.configure(8'hFF, 8'h00);
+      check_fresh_start("restart while disabled, then enable");
+      model.configure(8'hF7, 8'h00);
+      run_until(3);
+      idle_slot();
+      run_until(1);
+      model.configure(8'hFF, 8'h00);
+      run_until(2);
+      model.configure(8'hFF, 8'h08);
+      check_fresh_start("enable, then restart");
 
       // Resets of each domain
       model.configure(8'h5A, 8'h00);
-      model.edge_done();
       model.reset();
       check_log::check(model.enabled == 8'h5A, $sformatf("M=%0d configure: core reset changed the enables to %02h", M, model.enabled));
       model.configuration_reset();
-      model.edge_done();
       check_log::check(model.enabled == 8'h00, $sformatf("M=%0d configure: APB reset left enables %02h", M, model.enabled));
       enable_all(model);
-      $display("M=%-2d configure:     a port enabled or restarted at its own sample starts at the next one", M);
+      $display("M=%-2d configure:     enable and restart at 8 phases start at the port's first sample from k, once", M);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -979,7 +1010,7 @@ module dfse_model_test;
       logic [31:0]        id;
 
       registers = new();
-      id        = {16'hDF5E, 8'(M), 8'h04};
+      id        = {16'hDF5E, 8'(M), 8'h05};
 
       // Reset values and decode
       check_register_read(registers, ADDR_ID, id, 1'b0, "reset");
