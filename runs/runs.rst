@@ -386,3 +386,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r40
+     - ``5c90cfd``
+     - drc windows drawn over seeds 1 to 40 on the layout of the revision 5
+       sources, clips only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
