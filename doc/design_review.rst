@@ -628,16 +628,36 @@ DR-42    The four-state reset check and bench run ``resets`` pass on RTL and
          and open exactly at the scheduled accesses after it. A copy with one
          pair's enable held high passes every bench run in the four-state
          simulator and fails that check.
-DR-43    Runs ``enable`` and ``apb`` pass on the patched sources (run r25). A
-         scratch copy of the RTL that gives the sample at ``k`` the start state
-         fails runs ``resets``, ``enable``, ``tags`` and ``apb``.
+DR-43    Revision 4: runs ``enable`` and ``apb`` passed on the patched sources (run
+         r25). Revision 5: runs ``enable`` and ``apb`` pass with an enable and a
+         RESTART at each of the eight phases of ``k`` and the first CTRL write
+         after an APB reset, every slot valid, each start checked against copies
+         of the model from the held survivors and from a second start. On
+         release 1.5's RTL the phase 0 cases fail. The model's own check passes
+         at M = 6, 8 and 12 (run r37).
 DR-44    Run ``apb`` passes: writes set up at ``f`` to ``f+3`` complete at ``f+8`` and
          the one at ``f+4`` at ``f+9``, and the copy takes each at the third clk edge
          after the launch (run r25).
-DR-45    Run ``resets`` passes: the writes held across pulses falling 12 and 17 ns
-         after the launch complete at ``f+4``, and those falling 2 and 7 ns after it
-         at ``f+8`` (run r25).
+DR-45    Revision 4: the writes held across pulses falling 12 and 17 ns after the
+         launch completed at ``f+4``, and those falling 2 and 7 ns after it at
+         ``f+8`` (run r25). Revision 5: run ``resets`` passes with CTRL and
+         RESTART held across 30 and 40 ns pulses falling from 25 ns before the
+         access edge to 35 ns after it, each taking effect once, with its
+         completion at ``f+4`` or ``f+8`` and CTRL read back. On release 1.5's
+         RTL the held RESTART completes at ``f+8`` where ``f+4`` is due (run r37).
 DR-46    Frozen passes 11 of 11 with ``base_layers`` and M8, M9, V7 and V8, and the
          goals hold 0 cells added, removed, moved and resized (run r25). The
          masks differ on M2 to M7 and V1 to V6 alone (run r24).
+DR-47    The scan shift check passes on release 1.5's layout with chains of 914
+         and 915 flops, the enable registers and the reorder buffer's holding
+         registers among them (run r30).
+DR-48    The reorder buffer loads its write data only in the cycles that write
+         a row, and the steady-state breakdown gives the registers by unit (runs
+         r29 and r30).
+DR-49    ``make check-bank-enables`` holds all ten gates in every bench run, and
+         its self-test fails on a pair's gates, the hi gates and a reorder gate
+         held open (run r30).
+DR-50    Run ``enable`` passes with the port's sample captured at ``k`` itself
+         extended from the start state at phase 0, and fails there on release
+         1.5's RTL (run r37).
 =======  ==========================================================================

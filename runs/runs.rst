@@ -398,6 +398,18 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r37
+     - ``8654a55`` to ``a1907fc``
+     - register revision 5: model test at M = 6, 8 and 12, twelve bench runs and
+       37 cases alone on the revision 5 and release 1.5 RTL, 17 mutants of the
+       changed lines, reset, bank enable, scan and constant flop checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - r40
      - ``5c90cfd``
      - drc windows drawn over seeds 1 to 40 on the layout of the revision 5
