@@ -13,40 +13,42 @@ east. The APB, scan, clock and reset pins are on the south edge.
 The ports and their function are specified in the interface specification, and the
 detector itself in the detector specification.
 
-Every figure names the run that made it. Release 1.5, which is handed off, is a full
-layout of the sources on new base layers. Its function is that of release 1.4, in
-which every port comes up disabled and the ID register reads 0xDF5E0804 (register
-revision 4, section 11). Each of the ten SRAMs is now clocked through a clock gate of
-its own, which passes only the edges at which the macro is read or written. Two
-changes to what the macros hold make use of the gates (detector specification,
-sections 8.2 and 8.3):
+Every figure names the run that made it. Release 1.6, which is handed off, is a full
+layout of the sources at register revision 5, in which the ID register reads
+0xDF5E0805 (section 11). A port enabled or restarted at the clk edge of its own
+sample takes the start state at that sample, and a CTRL or RESTART write held across
+an APB reset takes effect once (interface specification, sections 3.2 and 7.2). The
+rest of the function is that of release 1.5. Each of the ten SRAMs is clocked
+through a clock gate of its own, which passes only the edges at which the macro is
+read or written. Two changes to what the macros hold make use of the gates
+(detector specification, sections 8.2 and 8.3):
 
 - the history's lo macro holds every parent, so that a merge read clocks it alone,
 - the reorder buffer holds two decisions a row, so that each reorder macro is
   clocked in half of its cycles.
 
-The measures were judged on the routed layout in run r29. In one schedule period of
-steady state at the end of the bench's workload (detector specification, section
-8.5), release 1.5 draws 61.91 mW at TT against the goal of 65.0 mW, and over the
-whole workload it draws 57.36 mW (run r30). Release 1.4 drew 66.93 mW and 62.60 mW
-(runs r28 and r25). The static drop of release 1.5 is 1.11% on VDD and 1.05% on VSS
-(run r30). Power and drop rest on the SRAMs' typical-only views and are estimates.
+In one schedule period of steady state at the end of the bench's workload (detector
+specification, section 8.5), release 1.6 draws 62.15 mW at TT against the goal of
+65.0 mW, and over the whole workload it draws 57.60 mW (run r38). Release 1.5 drew
+61.91 mW and 57.36 mW (run r30). The static drop of release 1.6 is 1.10% on VDD and
+1.16% on VSS (run r38). Power and drop rest on the SRAMs' typical-only views and are
+estimates.
 
-The pins, outline, macro places and power grid are those of release 1.4, which kept
-those of release 1.1. Placement, clock tree and routing are new, so the figures of
-sections 2 to 8 are given for release 1.5. Run r30 is the sign-off run of the
-release 1.5 layout, with the record renewed, and its clock figures were measured on
-that layout with ``scripts/integration_figures.tcl``. Run r34 built the same
-sources from a clean checkout of release 1.5 (commit ade55e7), gave the same routed
-DEF, passed the release bars against the record of run r30 and wrote the views.
-Release 1.0 (runs r08 and
-r11) had the same outline, macros and grid, with the pins where the pin placer left
-them. Figures that rest on the SRAMs' typical-only views are estimates.
+The floorplan, pin plan, power grid and clock structure are those of release 1.5,
+whose pins, outline, macro places and grid are those of release 1.1. Placement, the
+clock tree as built and routing are new, so the figures of sections 2 to 8 are given
+for release 1.6. Run r38 is the sign-off run of the release 1.6 layout at commit
+a1907fc, with the record renewed. Its routed DEF has SHA-256
+85f5d2a250b36252cd74ab2961620c0181302db3b2170833661384508aa00196, and the clock
+figures were measured on that layout with ``scripts/integration_figures.tcl``.
+Release 1.0 (runs r08 and r11) had the same outline, macros and grid, with the pins
+where the pin placer left them. Figures that rest on the SRAMs' typical-only views
+are estimates.
 
-Release 1.4 was a metal-only ECO on the routed layout of release 1.3. Release 1.3
-was the last full layout before release 1.5, and it brought in the history bank
-clock gates, power recovery on the global routes and the spare cells. The release
-history gives every release with its commit and its runs.
+Release 1.5 was a full layout on new base layers, and it brought in the SRAM clock
+gates. Release 1.4 was a metal-only ECO on the routed layout of release 1.3, which
+brought in the history bank clock gates, power recovery on the global routes and the
+spare cells. The release history gives every release with its commit and its runs.
 
 2 Outline and pins
 ==================
@@ -84,9 +86,9 @@ The next table gives the plan. Coordinates are measured along the edge from the 
 south-west corner, y on the west and east edges and x on the south edge, so that pin
 ``i`` of a group lies at the first coordinate plus ``i`` times the pitch. The layout
 places every pin there, and the floorplan check and the views check hold the placed
-layout and the abstract to it (run r30). The abstract's 212 pins equal those of
-release 1.4 shape by shape (``scripts/lef_pins_compare.py`` against the views of
-release 1.4, run r30).
+layout and the abstract to it (run r38 and the views written from its layout). The
+abstract's 212 pins equal those of release 1.5 shape by shape
+(``scripts/lef_pins_compare.py`` against the views of release 1.5).
 
 .. include:: pin_plan.rst
 
@@ -94,26 +96,26 @@ The port registers of the samples, coefficients, tentative decisions, decisions 
 APB read data lie within the fences named in the table, which run from 1 um to 6 um
 into the core along their pins. The next table gives the Manhattan distance from each
 pin to its port registers on the routed layout, by interface, from ``make
-port-distances`` (run r30, against release 1.0's run r08). The registers are
-counted on the layout of run r30.
+port-distances`` (run r38, against release 1.5's run r30). The registers are
+counted on the layout of run r38.
 
 ===================  =========  =========  ========  =========  ========
-Interface            Registers  Worst r08  Mean r08  Worst r30  Mean r30
+Interface            Registers  Worst r30  Mean r30  Worst r38  Mean r38
 ===================  =========  =========  ========  =========  ========
-Samples              36         210.6      100.3     21.6       13.5
-Coefficients         38         186.6      176.5     20.8       15.6
-Tentative decisions  16         185.0      130.1     14.0       11.3
-Decisions            16         18.0       14.0      11.1       8.8
-APB read data        32         15.6       10.0      8.8        5.7
-APB write data       23         48.6       38.6      30.0       24.9
-APB controls         4          39.8       21.1      24.8       24.4
-Scan outputs         9          129.8      54.0      175.5      60.2
-All                  174        210.6      82.5      175.5      16.1
+Samples              36         21.6       13.5      21.6       12.6
+Coefficients         38         20.8       15.6      22.1       15.5
+Tentative decisions  16         14.0       11.3      13.4       10.3
+Decisions            16         11.1       8.8       14.1       9.6
+APB read data        32         8.8        5.7       7.8        5.6
+APB write data       23         30.0       24.9      28.8       24.4
+APB controls         3          24.8       24.4      25.4       24.7
+Scan outputs         9          175.5      60.2      179.6      46.9
+All                  173        175.5      16.1      179.6      15.0
 ===================  =========  =========  ========  =========  ========
 
-Distances are in um. Run r08 counted 175 registers in all. ``make port-distances``
-reports each pin group on its own, and the mean of an interface is that of its
-groups, weighted by their register counts. The APB
+Distances are in um. Run r30 counted 174 registers in all, four of them at the APB
+controls. ``make port-distances`` reports each pin group on its own, and the mean of
+an interface is that of its groups, weighted by their register counts. The APB
 write data, controls and scan outputs have no fence: the first two reach registers
 of the register block through its decoding, and the scan outputs leave from the
 last flop of each chain, wherever the stitch ends it.
@@ -123,7 +125,7 @@ last flop of each chain, wherever the stitch ends it.
 
 The ten SRAM macros stand in two rows, flush with the north and south core edges, in
 the east of the block. The next table gives their places on the routed layout of run
-r30, which are those of releases 1.0 to 1.4. The instances are those of the bank
+r38, which are those of releases 1.0 to 1.5. The instances are those of the bank
 map.
 
 ========================================  ======  ======================================
@@ -157,7 +159,7 @@ M9 straps.
 
 The layout contains 29 clusters of spare cells, so that a later ECO can be made in
 metal alone. They hold 464 spare cells and 29 tie cells, 493 cells in all, and every
-one of them is free in release 1.5 (run r30). Each cluster has 16 spares (inverters,
+one of them is free in release 1.6 (run r38). Each cluster has 16 spares (inverters,
 buffers, NAND, NOR, AOI and OAI gates, an AO22 as the mux, a scan flop and a clock
 gate) and a tie cell. The flow notes, section 3, list them by master. The clusters
 are placed anew with each full layout, after the first global placement, more of
@@ -167,11 +169,11 @@ Every input of a cluster, the clock pins of its flop and clock gate included, is
 tied low to the cluster's own tie cell, and every output is left open. The spare
 flops and clock gates are therefore on no scan chain and no clock tree, and the
 counts of sections 4 and 6 leave them out. Together the spares draw 0.002 mW (run
-r30). ``doc/spare_cells.csv`` gives the centre of each cluster in block coordinates
+r38). ``doc/spare_cells.csv`` gives the centre of each cluster in block coordinates
 and its cells by master, and ``doc/spare_cells_status.csv`` gives each spare with
-its place and use. Most clusters lie west of the macros. Of the twelve in the east,
-ten stand in the channel between the two macro rows, one between the two macros of
-bank 1 and one between the two macros of bank 2.
+its place and use. Most clusters lie west of the macros. Of the thirteen in the east,
+ten stand in the channel between the two macro rows, two between the two macros of
+bank 0 and one between the two macros of bank 2.
 
 Release 1.4 kept the clusters of release 1.3, and its metal-only ECO took 30 of
 their spares and one tie cell into use. The release history, section 4.2, gives
@@ -220,82 +222,83 @@ SRAMs' typical-only power views and are estimates.
 =====  ==================  ============  ===========================  ======
 Rail   Block drop          Limit         Left to the level above      Run
 =====  ==================  ============  ===========================  ======
-VDD    1.11% (7.74 mV)     3% (21 mV)    1.89 points (13.26 mV)       r30
-VSS    1.05% (7.38 mV)     3% (21 mV)    1.95 points (13.62 mV)       r30
+VDD    1.10% (7.67 mV)     3% (21 mV)    1.90 points (13.33 mV)       r38
+VSS    1.16% (8.12 mV)     3% (21 mV)    1.84 points (12.88 mV)       r38
 =====  ==================  ============  ===========================  ======
 
 The worst drop on VDD is at a hold buffer at (158.49, 100.17) um, and on VSS at
-another hold buffer at (158.52, 89.10) um. Release 1.4 had 1.06% on VDD and 1.31% on
-VSS at its whole-workload power of 62.60 mW (run r25). The share left to the level
-above has therefore grown by 0.26 points on VSS and shrunk by 0.05 points on VDD.
+another hold buffer at (158.46, 89.10) um. Release 1.5 had 1.11% on VDD and 1.05% on
+VSS at its steady-state power of 61.91 mW (run r30). The share left to the level
+above has therefore shrunk by 0.11 points on VSS and grown by 0.01 points on VDD.
 
 3.3 Power
 ---------
 
 Power is judged at TT with extracted parasitics in one schedule period of steady
 state at the end of the bench's workload, from 2,400 to 3,424 ns, as the detector
-specification, section 8.5, defines it. The block draws 61.91 mW there against the
-goal of 65.0 mW, and 57.36 mW over the whole workload, in which the macros idle for
-longer before every port is in service (run r30). Release 1.4 drew 66.93 mW in
-steady state (run r28) and 62.60 mW over its workload (run r25). Leakage is
+specification, section 8.5, defines it. The block draws 62.15 mW there against the
+goal of 65.0 mW, and 57.60 mW over the whole workload, in which the macros idle for
+longer before every port is in service (run r38). On the workload of seed 2 it draws
+62.12 mW in the same window (run r38). Release 1.5 drew 61.91 mW in steady state and
+57.36 mW over its workload (run r30). Leakage is
 1.37 mW, of which the macros hold 1.29 mW. Each 256x64 macro is counted with a fixed
 1.5 mW and each 256x32 macro with 1.0 mW, on top of its timing model's power. All of
 these figures rest on the SRAMs' typical-only power views and are estimates.
 
-The next table gives the steady-state power by kind of cell in mW, for release 1.4
-(run r28) and release 1.5 (run r30), as ``make power-breakdown`` groups the sign-off
+The next table gives the steady-state power by kind of cell in mW, for release 1.5
+(run r30) and release 1.6 (run r38), as ``make power-breakdown`` groups the sign-off
 power report. The split of the registers between clock pins and data is itself an
-estimate.
+estimate. One register of release 1.6, whose master has no register that is quiet
+in the window, is not split and is counted with the data.
 
 ======================================  ======  ======  ===========  ===========
-Kind                                    Cells   Cells   Release 1.4  Release 1.5
-                                        1.4     1.5
+Kind                                    Cells   Cells   Release 1.5  Release 1.6
+                                        1.5     1.6
 ======================================  ======  ======  ===========  ===========
-History lo macros                       4       4       8.62         8.61
-History hi macros                       4       4       8.61         5.91
-Reorder macros                          2       2       5.66         2.99
+History lo macros                       4       4       8.61         8.61
+History hi macros                       4       4       5.91         5.91
+Reorder macros                          2       2       2.99         2.99
 Fixed power per macro                   10      10      14.00        14.00
-Register clock pins                     7,264   7,398   8.21         8.40
-Register data                                           5.30         5.32
-Combinational logic                     34,062  34,381  10.96        11.22
-Clock-tree buffers                      215     247     2.94         2.98
-Clock gates                             12      18      0.01         0.02
-Hold buffers at SRAM inputs             691     586     0.75         0.60
-Other hold buffers                      1,576   1,685   0.35         0.37
-Repair buffers                          1,789   1,802   1.43         1.39
-Port buffers                            181     181     0.09         0.10
-Scan enable, spares, tie, fill and tap  69,004  68,756  0.00         0.00
-Total                                                   66.93        61.91
+Register clock pins                     7,398   7,398   8.40         8.36
+Register data                                           5.32         5.37
+Combinational logic                     34,381  34,269  11.22        10.94
+Clock-tree buffers                      247     219     2.98         3.15
+Clock gates                             18      18      0.02         0.02
+Hold buffers at SRAM inputs             586     541     0.60         0.68
+Other hold buffers                      1,685   1,763   0.37         0.41
+Repair buffers                          1,802   2,104   1.39         1.62
+Port buffers                            181     181     0.10         0.09
+Scan enable, spares, tie, fill and tap  68,756  69,356  0.00         0.00
+Total                                                   61.91        62.15
 ======================================  ======  ======  ===========  ===========
 
-The SRAM clock measures take 5.38 mW off the macros. Each hi macro is clocked at 512
-of the window's 1,024 edges instead of 768 and draws 1.48 mW against 2.15 mW, and
-each reorder macro is clocked at 512 edges instead of every edge and draws 1.49 mW
-against 2.83 mW. The lo macros are clocked at 768 edges, as before. The standard
-cells draw 30.40 mW against 30.04 mW, because the measures add 134 registers, 130
-of them in the reorder buffer, and the new placement and tree changed the
-combinational and buffer cells. Over the whole workload the SRAMs draw 14.55 mW
-besides their fixed 14.00 mW, and the standard cells 28.81 mW (run r30). The
-detector specification, section 8.5, gives both releases on the whole workload by
-group.
+The macros draw 17.50 mW against 17.51 mW, because the schedule and the SRAM clock
+gates are those of release 1.5. Each hi macro and each reorder macro is clocked at
+512 of the window's 1,024 edges and each lo macro at 768, and every clocked edge is
+an access. The standard cells draw 30.65 mW against 30.40 mW. The registers are the
+same, and the new placement and tree moved the rest: the hold, repair and port
+buffers draw 0.34 mW more and the clock-tree buffers 0.17 mW more, while the
+combinational logic draws 0.28 mW less. Over the whole workload the SRAMs draw
+14.55 mW besides their fixed 14.00 mW, and the standard cells 29.06 mW (run r38).
+The detector specification, section 8.5, gives releases 1.3 to 1.5 on the whole
+workload by group.
 
 The next table gives the steady-state power of the registers and combinational
 logic by unit, in mW. Each combinational cell is counted with the unit of the nearest
-register, macro or clock gate that it feeds. Release 1.4's figures are those of the
-detector specification, section 8.1 (run r28), and the registers are counted on the
-layout of run r30. Release 1.4 had 280 registers in ``u_history`` and 70 in
-``u_reorder``.
+register, macro or clock gate that it feeds. Release 1.5's figures are those of run
+r30, and the registers are counted on the layout of run r38. Release 1.5 had the
+same number of registers in every unit.
 
 ===============  =========  ===========  ===========
-Unit             Registers  Release 1.4  Release 1.5
+Unit             Registers  Release 1.5  Release 1.6
 ===============  =========  ===========  ===========
-u_extend         1,880      9.78         9.74
-u_path           2,285      6.49         6.47
-u_select         1,551      6.08         6.22
-u_history        284        0.92         1.10
-u_ingress        216        0.68         0.67
-u_reorder        200        0.19         0.39
-u_coef           806        0.18         0.18
+u_extend         1,880      9.74         9.63
+u_path           2,285      6.47         6.46
+u_select         1,551      6.22         6.15
+u_history        284        1.10         1.01
+u_ingress        216        0.67         0.67
+u_reorder        200        0.39         0.40
+u_coef           806        0.18         0.19
 u_traceback      53         0.10         0.10
 Others           123        0.07         0.07
 ===============  =========  ===========  ===========
@@ -319,28 +322,28 @@ driving cell of the constraints is left off, as it is for the timing models, so 
 arrivals count from an ideal edge at the clock pin. A slower edge from the level above
 adds to them.
 
-The next table gives the insertion delay of ``clk`` in ps (run r30). The SRAM
+The next table gives the insertion delay of ``clk`` in ps (run r38). The SRAM
 clocks are taken at the macros' pins, behind their clock gates.
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     7321   138.3  143.0  150.8
-SS      SRAM clocks   10     156.1  158.1  160.3
-TT      registers     7321   102.6  106.7  111.9
-TT      SRAM clocks   10     116.0  117.4  119.0
-FF      registers     7321   82.3   86.7   90.7
-FF      SRAM clocks   10     92.7   94.4   96.1
+SS      registers     7321   144.3  149.4  154.3
+SS      SRAM clocks   10     157.2  160.5  161.8
+TT      registers     7321   108.6  112.5  116.0
+TT      SRAM clocks   10     118.6  120.3  121.9
+FF      registers     7321   87.6   91.9   94.8
+FF      SRAM clocks   10     96.0   97.6   99.6
 ======  ============  =====  =====  =====  =====
 
-The next table gives the insertion delay of ``pclk`` in ps (run r30).
+The next table gives the insertion delay of ``pclk`` in ps (run r38).
 
 ======  ============  =====  =====  =====  =====
 Corner  Sinks         Count  Min    Mean   Max
 ======  ============  =====  =====  =====  =====
-SS      registers     77     42.0   42.2   42.5
-TT      registers     77     31.6   31.9   32.3
-FF      registers     77     25.7   26.1   26.5
+SS      registers     77     51.4   51.7   52.0
+TT      registers     77     39.3   39.6   39.9
+FF      registers     77     32.5   32.9   33.3
 ======  ============  =====  =====  =====  =====
 
 The port delays of the constraints refer to the clock at one register whose arrival
@@ -348,56 +351,57 @@ lies near the mean arrival of its clock's registers. The port budgets (400 ps on
 sample and coefficient inputs, 450 ps on the tentative decisions, 500 ps on the final
 decisions and 4 ns on the APB) therefore count from that arrival. The next table gives
 the skew of each tree and the arrival at the register chosen in each run, in ps
-(run r30).
+(run r38).
 
 =====  ======  ===============  ===============  =========
 Clock  Corner  Skew, registers  Skew, all sinks  Reference
 =====  ======  ===============  ===============  =========
-clk    SS      12.5             22.0             143.0
-clk    TT      9.3              16.4             106.7
-clk    FF      8.3              13.8             86.7
-pclk   SS      0.5              0.5              42.2
-pclk   TT      0.7              0.7              31.9
-pclk   FF      0.8              0.8              26.1
+clk    SS      9.9              17.5             149.4
+clk    TT      7.4              13.3             112.5
+clk    FF      7.3              12.1             91.9
+pclk   SS      0.5              0.5              51.7
+pclk   TT      0.6              0.6              39.6
+pclk   FF      0.7              0.7              32.9
 =====  ======  ===============  ===============  =========
 
 Sign-off's clock check bounds how far the arrival at each port register may lie
-from the clock's mean arrival. In run r30 the worst port register was 4.1 ps from
-it on ``clk`` (122 registers, limit 50 ps) and 0.6 ps on ``pclk`` (69 registers,
-limit 500 ps), both at FF. The clock slew was at most 41.8 ps at TT, against a
-limit of 60 ps.
+from the clock's mean arrival. In run r38 the worst port register was 4.4 ps from
+it on ``clk`` at SS (122 registers, limit 50 ps) and 0.5 ps on ``pclk`` at FF (69
+registers, limit 500 ps). The clock slew was at most 41.9 ps at TT, against a limit
+of 60 ps.
 
 The level above must deliver ``clk`` to the block's pin earlier than to its own
 registers at the equalizer and PCS interfaces, by the block's mean register arrival
-(143.0 ps at SS, 106.7 ps at TT and 86.7 ps at FF). Any difference between the two
+(149.4 ps at SS, 112.5 ps at TT and 91.9 ps at FF). Any difference between the two
 comes out of the port budgets, at every corner. The same holds for ``pclk`` against
-the APB master (42.2 ps at SS), where the 4 ns budgets leave far more room. The two
+the APB master (51.7 ps at SS), where the 4 ns budgets leave far more room. The two
 clocks need no balance between them. The timing models give each tree's insertion
 as a function of the slew at the pin (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``pclk``), which a tree builder of the level
 above can take as the pin's own delay.
 
 The next table gives the worst slack of each mode and corner over all timed paths,
-the ports included, in ps, for release 1.5 (run r30). Paths through the SRAMs rest
+the ports included, in ps, for release 1.6 (run r38). Paths through the SRAMs rest
 on their typical-only timing views, so their slack is an estimate.
 
 =====  ======  ======  =====
 Mode   Corner  Setup   Hold
 =====  ======  ======  =====
-func   SS      +37.1   +25.2
-func   TT      +298.2  +15.5
-func   FF      +349.5  +8.7
-shift  SS      +835.5  +25.2
-shift  TT      +887.0  +15.5
-shift  FF      +913.8  +8.7
+func   SS      +38.7   +23.7
+func   TT      +222.4  +14.7
+func   FF      +286.5  +8.6
+shift  SS      +837.6  +23.7
+shift  TT      +889.2  +14.7
+shift  FF      +915.8  +8.6
 =====  ======  ======  =====
 
-Release 1.4 had +36.6, +297.3 and +341.6 ps of setup and +26.6, +15.7 and +7.1 ps
-of hold at SS, TT and FF (runs r25 and r31). Earlier editions of these notes gave
-+433.8 ps for its setup at FF, the register-to-register paths of another timing
-report, whereas the slack check counts the output paths as well. The worst shift path of release 1.4 ran through a spare gate of its ECO into
-``u_cdc.port_enable[1]`` (+776.3 ps at SS), and that of release 1.5 runs from
-``u_cdc.held_events[2]`` to ``u_regs.status[2]``.
+Release 1.5 had +37.1, +298.2 and +349.5 ps of setup and +25.2, +15.5 and +8.7 ps
+of hold at SS, TT and FF (run r30). At TT and FF the worst setup path of release 1.6
+is the output path from ``u_reorder.macro_data[13]`` to ``scan_out[7]`` in mode
+func, and the worst register-to-register paths have +302.0 and +432.8 ps there. The
+worst shift path of release 1.5 ran from ``u_cdc.held_events[2]`` to
+``u_regs.status[2]`` (+835.5 ps at SS), and that of release 1.6 runs from
+``u_cdc.held_events[3]`` to ``u_regs.status[3]``.
 
 5 Resets
 ========
@@ -455,7 +459,7 @@ stitched by location into nine chains. ``scan_en`` high shifts every chain and o
 every clock gate, the ten SRAM gates included. The spare flops of section 2.4 are on
 no chain. Shift runs at 100 MHz on both clocks, with both resets released.
 
-The next table gives the chains of the routed netlist of run r30, as the project's
+The next table gives the chains of the routed netlist of run r38, as the project's
 scan shift check found them.
 
 =====  =====  =====  =================  ==================  =================
@@ -566,28 +570,28 @@ supply pins against the layout's M9 straps, no obstruction over a pin or its way
 out, and each model's clock-to-output falling from SS to TT to FF. It also requires
 eight damaged copies of the views to fail (a pin missing, two pins swapped, a
 supply pin missing, a strap moved, an obstruction over a pin, a model missing and
-two models out of corner order), and in run r30 all eight did. ``make
-compare-views`` times a few port arcs of each model against the routed block at the
-same corner. The next table gives some of them at SS in ps (run r30). The setup and
-hold figures agree within 0.1 ps, and the block's output delays differ from the
-model's by the 5% derate only.
+two models out of corner order), and on the views of release 1.6 all eight did.
+``make compare-views`` times a few port arcs of each model against the routed block
+at the same corner. The next table gives some of them at SS in ps, on the views
+written from the layout of run r38. The setup and hold figures agree within 0.2 ps,
+and the block's output delays differ from the model's by the 5% derate only.
 
 ============  ==============  =====  =====  ====================
 Port          Arc             Model  Block  Block without derate
 ============  ==============  =====  =====  ====================
-smp_data[0]   setup, hold     -24.0  -24.0  -35.6
-                              85.3   85.3   73.1
-paddr[2]      setup, hold     370.3  370.3  349.6
-                              -24.1  -24.1  -30.4
-dec_valid     latest output   284.6  298.7  284.4
-tdec_data[0]  latest output   288.4  302.5  288.1
-scan_out[0]   latest output   290.4  304.6  290.1
+smp_data[0]   setup, hold     -14.1  -14.1  -26.8
+                              73.7   73.7   60.6
+paddr[2]      setup, hold     295.3  295.1  277.4
+                              -11.4  -11.4  -17.9
+dec_valid     latest output   286.5  300.7  286.4
+tdec_data[0]  latest output   294.4  308.8  294.1
+scan_out[0]   latest output   322.9  338.7  322.5
               (mode shift)
 ============  ==============  =====  =====  ====================
 
-The abstract of release 1.5 has the pins of release 1.4, shape by shape (section
+The abstract of release 1.6 has the pins of release 1.5, shape by shape (section
 2.2). The timing models and parasitics were written from the new layout, so the
-level above must take those of release 1.5.
+level above must take those of release 1.6.
 
 9 Known limitations
 ===================
@@ -600,31 +604,37 @@ evidence, in sections 1 to 5.
   sizing rule would give 9, which the select network would also allow. The survivor
   count document, section 5, gives both readings.
 - The static drop of section 3.2 and the power of section 3.3 rest on the SRAMs'
-  typical-only power views and are estimates. The power comes from one seed of the
-  workload, simulated without cell delays, so glitch power is left out. Hold at the
+  typical-only power views and are estimates. The power comes from the workload of
+  seed 1, and seed 2 gives 62.12 mW in the same window (run r38). Both are
+  simulated without cell delays, so glitch power is left out. Hold at the
   SRAM data inputs rests on their typical-only timing views, so the flow repairs
   those inputs against 10 ps more hold uncertainty than the constraints hold.
-- The DRC check runs on 52 of the die's 260 windows a run. On the release 1.5
+- The DRC check runs on 52 of the die's 260 windows a run. On the release 1.6
   layout the deck at the default draw passed with no violation outside the rules
-  that stock blocks break too (run r30). Over seeds 1 to 40 the draws reach 204
-  windows on the release 1.5 layout, counted from their clips with no deck run, and
-  56 windows were never drawn, against 58 on release 1.3 (runs r32 and r21). They
-  lie over the macros, along the east column and at a few edges, and hold few or no
-  logic cells. ``runs/r32_drc_windows.txt`` lists them. ASAP7 has no LVS deck, so LVS traced the
-  metal to the cells' pins and extracted no device.
+  that stock blocks break too (run r38). Over seeds 1 to 40 the draws reach 201
+  windows on the release 1.6 layout, counted from their clips with no deck run, and
+  59 windows were never drawn, against 56 on release 1.5 (runs r40 and r32). Of
+  these, 54 were never drawn on release 1.5 either. They lie over the macros, along
+  the east column and at a few edges. ``runs/r40_drc_windows.txt`` lists them. ASAP7
+  has no LVS deck, so LVS traced the metal to the cells' pins and extracted no
+  device.
 - A few faults of the RTL change nothing at the ports, by reasoning and not by proof
   (run r09), so the bench cannot catch them: enables of the reorder and history
   macros that read or write where nothing uses the data, the reset values of a merge
   flag and of the history row valid, a removed duplicate's saturated metric, and a
   level compare for a level that never occurs. With the SRAM clock gates, a macro
   enable stuck high also holds that macro's gate open in cycles without an access,
-  which costs power only. The mutants that survived sign-off in run r30 (the gate
-  enable of a hi macro, a reorder write enable and a history bank enable stuck high,
-  and a merge flag's clear) change nothing at the ports by the same reasoning.
+  which costs power only. Four of the five mutants that survived sign-off in run r38
+  (the gate enable of a hi macro, a reorder write enable and a history bank enable
+  stuck high, and a merge flag's clear) change nothing at the ports by the same
+  reasoning, as in release 1.5. The fifth is new with revision 5. It holds at 1 the
+  term of the clk side's configuration acknowledge that waits for the end of the
+  configuration reset (``u_cdc.config_acknowledge``), and whether it changes an
+  output has not been settled.
 - The project's bank enable check holds each of the ten SRAM clock gates to the
   schedule in every cycle, through and after each reset, and fails on a gate whose
   enable is held high, which the bench cannot see. It passed in all 12 bench runs
-  of run r30.
+  of run r38.
 - A fault in the duplicate compare that removes a survivor differing from the one
   ahead only by 0 against +2 in one pair of its oldest decision is not seen at the
   ports in any case searched. The fault that keeps an exact duplicate is caught by a
