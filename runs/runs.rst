@@ -410,6 +410,27 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r38
+     - ``a1907fc``
+     - whole sign-off of the release 1.6 layout, record renewed, power window,
+       whole workload's power, second seed's steady state and own checks
+     - +38.7
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 6,696
+     - 47,253 placed
+   * - r39
+     - ``a06ef0b``, ``a1907fc``
+     - steady-state power on the workload with seed 2, releases 1.5 and 1.6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - r40
      - ``5c90cfd``
      - drc windows drawn over seeds 1 to 40 on the layout of the revision 5

@@ -3,19 +3,19 @@ dfse,bench_final_latency_max,896
 dfse,bench_final_latency_min,896
 dfse,bench_symbols_per_kcycle,1000
 dfse,bench_tentative_latency_max,10
-dfse,cell_area_um2,6701.1
+dfse,cell_area_um2,6696.19
 dfse,core_area_um2,23678.6
 dfse,die_area_um2,25041.4
 dfse,excepted_endpoints,136
 dfse,exceptions,8
-dfse,hold_slack_ns,0.008741
+dfse,hold_slack_ns,0.008598
 dfse,max_delays_ns,1
 dfse,period_ns,1
-dfse,power_mw,61.9117
-dfse,setup_slack_ns,0.037072
-dfse,synth_cells,42247
+dfse,power_mw,62.1511
+dfse,setup_slack_ns,0.038717
+dfse,synth_cells,42043
 dfse,timed_endpoints,31032
-dfse,wire_length_um,300361
+dfse,wire_length_um,298746
 dfse_eco,bench_final_latency_max,896
 dfse_eco,bench_final_latency_min,896
 dfse_eco,bench_symbols_per_kcycle,1000
