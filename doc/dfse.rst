@@ -743,7 +743,10 @@ Hold, repair and port buffers       2.52      2.61    2.36      2.62    2.21    
 
 In steady state the history's hi macros are clocked in half of the cycles and the
 lo macros in three of four, and each reorder macro in half. Release 1.5 draws
-5.02 mW less than release 1.4 there, and 3.09 mW below the goal.
+5.02 mW less than release 1.4 there, and 3.09 mW below the goal. Release 1.6, whose new
+layout keeps these measures, draws 62.15 mW in the window and 57.60 mW over the
+whole workload (run r38), and 62.12 mW in the same window of the workload with seed
+2 (run r39).
 
 9 Verification
 ==============

@@ -2,7 +2,7 @@
 Valparaiso-DFSE open items
 ===========================
 
-Release 1.5 is signed off by run r30, with its record renewed. The points below are
+Release 1.6 is signed off by run r38, with its record renewed. The points below are
 open, rest on estimates, or are known weaknesses of the block, its flow and its
 checks. Each gives, where they exist, the runs and the findings of the design review
 that hold its evidence.
@@ -15,10 +15,13 @@ that hold its evidence.
 
 Power is judged in one schedule period of steady state, 2,400 to 3,424 ns of the
 bench's workload, and over the whole workload, both against the goal of 65.0 mW.
-Release 1.5 draws 61.91 and 57.36 mW (run r30), against release 1.4's 66.93 and
-62.60 mW (runs r28 and r25). The window is one period of one seed's workload, since
-the bench enables the ports only after its bring-up, so two periods no longer fit
-after the first final decisions. Every figure is an estimate (section 1.2).
+Release 1.6 draws 62.15 and 57.60 mW (run r38), against release 1.5's 61.91 and
+57.36 mW (run r30). The same window of the workload with seed 2 gives 62.12 mW on
+release 1.6 and 61.89 mW on release 1.5 (run r39). Each window is one period of
+one seed's workload, since the bench enables the ports only after its bring-up, so
+two periods no longer fit after the first final decisions. Two seeds show the
+spread of the samples alone, not of other traffic. Every figure is an estimate
+(section 1.2).
 
 1.2 Typical-only SRAM views
 ---------------------------
@@ -50,19 +53,20 @@ leave such a gate among their survivors (section 5.2).
 2.1 Port enabled at its own sample
 ----------------------------------
 
-A port enabled, or restarted, at the clk edge that captures one of its samples
-processes that sample from the survivors that it held when disabled, and takes the
-start state only at its next sample (DR-43). The interface specification gives the
-outcome, and software keeps the port's slots idle during the write. The RTL is
-unchanged, since a fix is no metal-only change. Bench run ``enable`` takes CTRL and
-RESTART at the edge of the port's own sample, and run ``apb`` the first CTRL write
-after an APB reset with every slot valid. Both pass on the patched sources (run
-r25), and the model checks the rule at M = 6, 8 and 12.
+Register revision 5 (release 1.6) closes DR-43 and DR-45. A port enabled or
+restarted at the clk edge ``k`` of one of its own samples now processes that
+sample from the start state, at each of the eight phases of ``k`` against its slot,
+and a CTRL or RESTART write held across an APB reset takes effect once (interface
+specification, sections 3.2 and 7.2). Runs ``enable``, ``apb`` and ``resets`` and the
+model's own check cover both, and the new cases fail on release 1.5's RTL where
+revision 5 changes the outcome (run r37). Two limits stay:
 
-A RESTART write held across an APB reset can restart its port twice (DR-45). The
-interface specification gives both completions and both handshakes. Bench run
-``resets`` holds CTRL and RESTART writes across a 30 ns ``presetn`` pulse and
-passes (run r25).
+- Where ``k`` is the clk edge before ``c``, a request synchronizer that resolves a
+  cycle late gives the second outcome of a held write. The simulation never
+  resolves late, so the bench expects the first outcome there and accepts either
+  only at ``k`` equal to ``c``, where the RTL gave the second in every case.
+- The held writes are judged at one pclk phase against clk for each fall time, and
+  at pulses of 30 and 40 ns.
 
 2.2 Survivor count
 ------------------
@@ -87,6 +91,15 @@ The ports do not show which pclk cycle a STATUS read samples, so the bench check
 that a set wins over a clear in the same cycle only through the order of events.
 The rule itself comes from DR-4 of the design review.
 
+2.5 Reads set up in an APB reset
+--------------------------------
+
+A read whose setup phase is captured while ``presetn`` is low completes at ``f+4``
+with the data taken at its setup edge. A read of CTRL set up at ``g`` or ``g+1``
+can therefore return the value from before CTRL took its reset value at ``g+2``.
+The interface specification does not state this, and revision 5 does not change
+it. The bench reads CTRL only from ``f+4`` on after an APB reset.
+
 3 ECO stage
 ===========
 
@@ -102,7 +115,7 @@ by hand.
 
 The gates were bound to the nearest spares. That cost the patched ``port_enable``
 registers 146 ps of their 732 ps of setup slack, and the worst shift-mode path
-62.8 ps (release history, section 4.3).
+62.8 ps (release history, section 5.3).
 
 3.2 Registers and the cell-adding mode
 --------------------------------------
@@ -208,15 +221,15 @@ command.
 
 The project's equivalence check of the placed netlist runs two jobs. One judges the
 candidate from any power-up, and one from both resets held for eight rounds of
-both clocks. Both passed on release 1.5's netlist (run r35). The check's damaged
-copy turns the netlist's first AND2 into an OR2. In release 1.5's netlist that is
-the gate of ``pready``. The job from reset finds the difference (exit 1, at
-``tdec_data[0]``), but the job from any power-up ended undecided on it twice (exit
-2, run r35). So the job from any power-up is not shown to find a fault in this
-netlist. It was shown once, on release 1.4's netlist, whose first AND2 drives
-``pslverr`` (exit 1, run r35). The job from reset does not compare the eight
-rounds, so a netlist that needs a longer reset would pass it, and only the job from
-any power-up would catch such a netlist.
+both clocks. The check's damaged copy swaps the gate behind ``pslverr`` for its
+dual, found by query from the port, so it no longer moves with the netlist's order.
+On release 1.6's netlist both jobs find that difference (exit 1, run r36), and the
+job from any power-up finds it on release 1.5's netlist as well. It had left
+release 1.5's former damage, the first AND2 (the gate of ``pready``), undecided
+(run r35). The damage is one gate of the pclk domain, so it shows that each job
+reaches an output, not that every fault is found. The job from reset does not
+compare the eight rounds, so a netlist that needs a longer reset would pass it,
+and only the job from any power-up would catch such a netlist.
 
 5 Verification
 ==============
