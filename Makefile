@@ -315,16 +315,16 @@ power-steady:
 # (with any patches in eco/) change the RTL. The change set comes from
 # comparing the two synthesized netlists. Every step runs at ECO_CORES
 # threads, at which the result repeats byte for byte, and which must be the
-# count at which the start release was laid out: 8 for release 1.5, 4 for
-# releases 1.0 to 1.4. Another start is given on the command line, for example
+# count at which the start release was laid out: 8 for releases 1.5 and 1.6,
+# 4 for releases 1.0 to 1.4. Another start is given on the command line, for example
 #   make eco ECO_BASE_RELEASE=1.3 ECO_BASE_COMMIT=<commit> ECO_BASE_DEF_SHA=<SHA-256> ECO_CORES=4
 # ECO_MODE metal changes the layout in metal alone, on the start release's
 # spare cells; ECO_MODE cells adds cells in lifted fill, as release 1.2 was
 # made. Each mode has a build folder and a sign-off configuration of its own.
 ECO_MODE         ?= metal
-ECO_BASE_RELEASE ?= 1.5
-ECO_BASE_COMMIT  ?= ade55e761459b81e35b03dfa139bfc8394aa80a5
-ECO_BASE_DEF_SHA ?= a19f120a01a2772d41d52fb0c2878e7f4ec5afb52db1e4330ca8025fd557e63e
+ECO_BASE_RELEASE ?= 1.6
+ECO_BASE_COMMIT  ?= e18d5f681e267c209ee2216db5a6e8eefd38f228
+ECO_BASE_DEF_SHA ?= 85f5d2a250b36252cd74ab2961620c0181302db3b2170833661384508aa00196
 ECO_CORES        ?= 8
 
 # What differs between the modes: the change set and layout script, the
