@@ -63,8 +63,9 @@ revision 5 changes the outcome (run r37). Two limits stay:
 
 - Where ``k`` is the clk edge before ``c``, a request synchronizer that resolves a
   cycle late gives the second outcome of a held write. The simulation never
-  resolves late, so the bench expects the first outcome there and accepts either
-  only at ``k`` equal to ``c``, where the RTL gave the second in every case.
+  resolves late, so the bench expects the first outcome there, and that late case
+  is not simulated. At ``k`` equal to ``c`` the bench expects the second outcome
+  alone.
 - The held writes are judged at one pclk phase against clk for each fall time, and
   at pulses of 30 and 40 ns.
 

@@ -144,9 +144,13 @@ What failed or was not checked
 
 - Where ``k`` is the edge before ``c``, a request synchronizer that resolves a cycle
   late gives the second row of the held-write table. The simulation resolves in time
-  at every edge, so the bench expects the first row there and accepts either only
-  where ``k`` is ``c``. At ``k`` equal to ``c`` the RTL gave the second row in every
-  case, so the bench's first row has not been seen there.
+  at every edge, so the bench expects the first row there. At ``k`` equal to ``c``
+  the bench of this run accepted either row, and the sign-off draw of run r38 left
+  the acknowledge with its reset term stuck at 1 as a survivor, which completes such
+  a write at ``f+4`` with its value lost. The bench then expected the second row
+  alone at ``k`` equal to ``c``, as section 7.2 gives it (commit ``73f6487``). All
+  twelve runs pass on the RTL in 14.6 s, and that mutant fails run ``resets``
+  (``RESTART 80 held ... completes at f+4, expected at f+8``).
 - A read set up while ``presetn`` is low returns the data taken at its setup edge,
   which can be a value from before CTRL took its reset value. The interface
   specification does not state it, and revision 5 does not change it (open items,
