@@ -176,7 +176,7 @@ ten stand in the channel between the two macro rows, two between the two macros 
 bank 0 and one between the two macros of bank 2.
 
 Release 1.4 kept the clusters of release 1.3, and its metal-only ECO took 30 of
-their spares and one tie cell into use. The release history, section 4.2, gives
+their spares and one tie cell into use. The release history, section 5.2, gives
 those spares by master and cluster.
 
 3 Power
@@ -624,13 +624,13 @@ evidence, in sections 1 to 5.
   flag and of the history row valid, a removed duplicate's saturated metric, and a
   level compare for a level that never occurs. With the SRAM clock gates, a macro
   enable stuck high also holds that macro's gate open in cycles without an access,
-  which costs power only. Four of the five mutants that survived sign-off in run r38
-  (the gate enable of a hi macro, a reorder write enable and a history bank enable
-  stuck high, and a merge flag's clear) change nothing at the ports by the same
-  reasoning, as in release 1.5. The fifth is new with revision 5. It holds at 1 the
-  term of the clk side's configuration acknowledge that waits for the end of the
-  configuration reset (``u_cdc.config_acknowledge``), and whether it changes an
-  output has not been settled.
+  which costs power only. The four mutants that survived sign-off in the release
+  run r41 (the gate enable of a hi macro, a reorder write enable and a history bank
+  enable stuck high, and a merge flag's clear) change nothing at the ports by the
+  same reasoning, as in release 1.5. Run r38's draw also left the clk side's
+  configuration acknowledge with its reset term stuck at 1, which the bench has
+  caught since it expects the second outcome alone where a held write's edge
+  ``k`` equals ``c`` (interface specification, section 7.2).
 - The project's bank enable check holds each of the ten SRAM clock gates to the
   schedule in every cycle, through and after each reset, and fails on a gate whose
   enable is held high, which the bench cannot see. It passed in all 12 bench runs

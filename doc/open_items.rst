@@ -250,8 +250,8 @@ through the design. A scratch copy with the pulse cut to 5 and 8 ns passed, and 
 ---------------------
 
 Some mutants survive and change nothing at the ports, by reasoning and not by proof
-(run r09). The next table gives those of release 1.5 (run r30, seeds 2 and 3 in runs
-of their own at ``00aebe8``).
+(run r09). The next table gives those of release 1.6 (run r41, seeds 2 and 3 in runs
+of their own at ``e18d5f6``).
 
 =============  ============================================================
 Draw           Surviving mutants
@@ -260,14 +260,23 @@ default        the enable of pair 1's hi clock gate stuck at 1, a reorder write
                enable stuck high during reads, a history bank access enable
                stuck high in merge reads, and a merge flag's clear
 seeds 2 and 3  a merge flag's reset value, the history row valid's reset
-               value, a removed duplicate's metric at 2043, and a level compare
-               that ignores the sign of a level that never occurs
+               value, a removed duplicate's metric at 2043, a level compare
+               that ignores the sign of a level that never occurs, a bank's
+               decode access enable stuck high, and the configuration words
+               loaded in every pclk cycle rather than at the launch
 =============  ============================================================
 
-The survivors are of the kinds that release 1.4 left (run r25). The hi gate held
-open opens that macro's clock in merge reads, which costs power that the bench does
-not measure. The bank enable check catches it, and its self-test holds the hi gates
-open to keep that so.
+The survivors are of the kinds that release 1.5 left (run r30), but the last. The
+configuration words are read in clk only while a request is outstanding, and the
+APB master holds the address and write data of its access phase until the write
+completes, after the copy has taken them, while CTRL changes only at a completing
+edge. So loading them in every cycle changes nothing that a legal master can see.
+The hi gate held open opens that macro's clock in merge reads, which costs power
+that the bench does not measure. The bank enable check catches it, and its
+self-test holds the hi gates open to keep that so. The draw of run r38 left the
+configuration acknowledge with its reset term stuck at 1, which the bench then
+caught by expecting the second outcome alone where a held write's edge ``k`` equals
+``c`` (run r37).
 
 5.3 Duplicate compare
 ---------------------

@@ -5,7 +5,7 @@ Valparaiso-DFSE release history
 1 Releases
 ==========
 
-The block has been released six times, each time as a layout that rebuilds from
+The block has been released seven times, each time as a layout that rebuilds from
 its commit and that the sign-off command passed with the release bars in a clean
 checkout, against the record of an earlier run. Two releases are ECOs on the routed
 layout of the release before them. The next table gives each release, its
@@ -25,10 +25,12 @@ Release  Commit       Layout                           Sign-off  Record  Change
                                                                          revision 4
 1.5      ``ade55e7``  full layout                      r34       r30     SRAM clock gates per macro, two
                                                                          decisions a reorder row
+1.6      ``e18d5f6``  full layout                      r41       r38     start state at edge k, held writes
+                                                                         take effect once, register revision 5
 =======  ===========  ===============================  ========  ======  ======================================
 
-Release 1.5 is the current release. It holds release 1.4's function in its
-sources, since commit ``13efef5``, and is laid out again from them.
+Release 1.6 is the current release, a full layout of the sources at register
+revision 5.
 
 After the first sign-off (run r04) the RTL was changed for findings DR-20 to DR-23
 of the design review, and after the second (run r06) for DR-24. The power grid was
@@ -36,8 +38,9 @@ strengthened for DR-25. The design review read the pin plan before its script wa
 written (DR-26 to DR-33), the register change of release 1.2 before its RTL was
 written (DR-34 to DR-38), the bank clock gates of release 1.3 before theirs (DR-39
 to DR-42), and register revision 4 with the metal-only ECO plan before the patch was
-written (DR-43 to DR-46), and the SRAM clock measures of release 1.5 before their
-RTL was changed (DR-47 to DR-49). The outline stayed frozen, with a die of 198.969 x 125.856
+written (DR-43 to DR-46), the SRAM clock measures of release 1.5 before their
+RTL was changed (DR-47 to DR-49), and register revision 5 with its RTL fix before
+the RTL was changed (DR-50). The outline stayed frozen, with a die of 198.969 x 125.856
 um and a core of 194.886 x 121.500 um, as derived in the detector specification,
 section 6. The survivor count stays at M = 8.
 
@@ -85,14 +88,122 @@ folder, to the routed DEF whose SHA-256 the next table gives.
      - ``a19f120a01a2772d41d52fb0c2878e7f4ec5afb52db1e4330ca8025fd557e63e``
        (``build/layout/dfse_final.def``)
      - r30, r33 (ECO base), r34
+   * - 1.6
+     - ``git checkout e18d5f6 && make gds`` (8 threads, the default)
+     - ``85f5d2a250b36252cd74ab2961620c0181302db3b2170833661384508aa00196``
+       (``build/layout/dfse_final.def``)
+     - r38, r41
 
 ``make eco`` needs the clone's history, because it rebuilds its start release from
 that release's commit. It stops with a message in a shallow clone.
 
-3 Release 1.5
+3 Release 1.6
 =============
 
 3.1 Change
+----------
+
+Release 1.6 is a full layout of the sources at register revision 5 (ID
+0xDF5E0805). A port enabled or restarted at the clk edge ``k`` of one of its own
+samples now processes that sample from the start state, at each of the eight
+phases of ``k`` against its slot, and a CTRL or RESTART write held across an APB
+reset takes effect once (interface specification, sections 3.2 and 7.2; DR-43,
+DR-45). The software rule that kept a port's slots idle during its CTRL write is
+gone (integration notes, section 11.1). The change lies in the ingress, the
+configuration handshake and the register slave, and adds no register (run r37).
+The latency of 896 cycles, the schedule, the pins, the outline, the macro places,
+the power grid and the clock structure are those of release 1.5.
+
+3.2 Figures
+-----------
+
+The next table compares release 1.6 (run r38 at ``a1907fc``, the layout of the
+release commit) with release 1.5 (runs r30 and r34). Power and IR drop rest on the
+SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Power in steady state, whole workload (mW)
+     - 61.91, 57.36
+     - 62.15, 57.60
+   * - Power in steady state, workload of seed 2 (mW)
+     - 61.89 (run r39)
+     - 62.12 (run r39)
+   * - Setup slack at SS, TT, FF (ps)
+     - +37.1, +298.2, +349.5
+     - +38.7, +222.4, +286.5
+   * - Hold slack at SS, TT, FF (ps)
+     - +25.2, +15.5, +8.7
+     - +23.7, +14.7, +8.6
+   * - Shift setup at SS (ps)
+     - +835.5
+     - +837.6
+   * - Clock slew at TT, port register skew (ps)
+     - 41.8, 4.1
+     - 41.9, 4.4
+   * - clk skew and insertion at SS, own report (ps)
+     - 23.2, 200.6
+     - 18.4, 202.1
+   * - IR drop VDD, VSS
+     - 1.11%, 1.05%
+     - 1.10%, 1.16%
+   * - Synthesized, placed cells
+     - 42,247, 47,059
+     - 42,043, 47,253
+   * - SLVT share
+     - 6.5%
+     - 8.7%
+   * - Scan chains (flops)
+     - 914 and 915 (eight), 75
+     - 914 and 915 (eight), 75
+   * - Spare cells, free
+     - 493, 493
+     - 493, 493
+   * - Coverage (lines, branches)
+     - 619, 200 at 100%
+     - 620, 200 at 100%
+   * - Mutants at the default draw, seed 2, seed 3
+     - 28/30 18/20, 29/30 19/20, 27/30 20/20
+     - 28/30 18/20 (run r41), 29/30 19/20, 26/30 19/20
+   * - Gate simulation
+     - 24 of 24
+     - 24 of 24
+   * - Bank enable check (bench runs, gates held)
+     - 12 of 12, all ten SRAM gates
+     - 12 of 12, all ten SRAM gates
+   * - drc windows drawn over seeds 1 to 40
+     - 204 of 260 (run r32)
+     - 201 of 260 (run r40)
+
+The abstract's 212 pins equal release 1.5's shape by shape (``make views`` and
+``scripts/lef_pins_compare.py``). Setup at TT and FF fell by 76 and 63 ps, on paths
+through the SRAMs, whose typical-only views keep their delay at every corner, so
+the slow corner still binds. Steady-state power rose by 0.24 mW with the new
+placement.
+
+3.3 Sign-off
+------------
+
+Run r38 gave SIGNOFF PASS with 29 checks and renewed the record, and the window
+check, the whole workload's power, the second seed's steady state and the
+project's own checks passed. After it the testbench came to expect the second
+outcome alone where a held write's edge ``k`` equals ``c`` (commit ``73f6487``),
+which catches the acknowledge mutant that run r38's draw had left (run r37). Run r41
+built the release commit from a clean checkout, gave the same routed DEF and
+SIGNOFF PASS with 30 checks, record 19 of 19 against run r38, and passed the window
+check, the whole workload's power, the second seed's steady state, the project's
+own checks and the views' checks. The ECO stage starts from release 1.6, and
+``make eco-base`` rebuilt it from its commit with the same routed DEF.
+
+4 Release 1.5
+=============
+
+4.1 Change
 ----------
 
 Release 1.5 is a full layout of the sources, with the function of release 1.4 and
@@ -105,7 +216,7 @@ the macro places and the power grid are those of release 1.4. The power goal of
 65.0 mW now holds in one schedule period of steady state as well as over the whole
 workload.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The next table compares release 1.5 (run r30 at ``e67b96f``, the layout of the
@@ -172,7 +283,7 @@ The abstract's 212 pins equal release 1.4's shape by shape (``make views`` and
 ``scripts/lef_pins_compare.py``). The drc windows drawn over seeds 1 to 40 cover 204
 of the die's 260 (run r32).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Run r30 gave SIGNOFF PASS with 29 checks and renewed the record, and the window
@@ -187,10 +298,10 @@ copy. On release 1.5's netlist, the job from any power-up left that copy undecid
 the copy, and both jobs pass on the placed netlist (commits ``04228f7`` and
 ``b34eda0``). The release's sources, layout and sign-off are unchanged by this.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 brings the ports up disabled. CTRL.PORT_EN and the core's copy of the
@@ -217,7 +328,7 @@ Latencies, schedule, pins, outline and the clk-domain reset are those of release
      - resets to 0x00000000, every port disabled after power-up and from clk edge
        ``c`` of an APB reset
 
-4.2 Metal-only ECO
+5.2 Metal-only ECO
 ------------------
 
 The base masks of release 1.3 are kept. The change is made in metal alone on that
@@ -265,7 +376,7 @@ M9. The layers that differ between the GDS of release 1.3 and that of release 1.
 
 No layer below M1 differs, nor do M1, M8, M9, V7 or V8.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 Release 1.3's figures come from run r20 at ``3830abf``, except setup at FF and at
@@ -347,7 +458,7 @@ of a kept timing report. The sign-off command's slack check, which counts the
 output paths as well, gives +341.7 ps for release 1.3, as run r20's record does,
 and +341.6 ps for release 1.4 (run r31).
 
-4.4 Sign-off
+5.4 Sign-off
 ------------
 
 Run r27 ran the release bars on a clean checkout of ``6bbd2ba``, with the ECO stage
@@ -364,10 +475,10 @@ own checks passed. The release run ended as follows (``runs/r27_release.txt``)::
 of the eight damaged copies, compared the models with the block, and found the
 abstract's 212 pins equal to release 1.3's shape by shape (run r27).
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.3 brings the power at TT on the bench's workload from 72.37 mW (release
@@ -388,7 +499,7 @@ Taking the SRAM clocks higher in the tree, to save the SRAM inputs' hold buffers
 tried and taken out again. One buffer saved no power, and two broke the clock tree
 check's 60 ps skew bound (run r19, scratch clones of ``cfaef55`` to ``7ef45bf``).
 
-5.2 Power
+6.2 Power
 ---------
 
 Power rests on the SRAMs' typical-only views and is an estimate. The next table
@@ -412,7 +523,7 @@ Total                                            72.37                63.89
 of it leakage                                    1.40                 1.37
 ===============================================  ===================  ===================
 
-5.3 Other figures
+6.3 Other figures
 -----------------
 
 Setup at SS fell by 14.8 ps, which is slack spent for power and stays above 0. The
@@ -457,7 +568,7 @@ r20 at ``3830abf``).
      - 298,639
      - 292,040
 
-5.4 Sign-off
+6.4 Sign-off
 ------------
 
 Run r22 ran the release bars on a clean checkout of ``f5e1b67`` against the record
@@ -474,10 +585,10 @@ with the block, and the abstract's 212 pins equal those of release 1.2 shape by
 shape (run r22). Release 1.3 is the start of release 1.4's ECO, and its rebuild
 command and checksum are given in section 2.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is the ECO layout of commit ``73ddb37``, signed off by run r17 against
@@ -505,7 +616,7 @@ To restart a port with a clean tag error bit, software keeps the port's slots fr
 of wrong tags for 12 pclk cycles and writes RESTART. The clk-domain logic, the
 latencies, the pins, the outline and the locked limits are those of release 1.1.
 
-6.2 Cell-adding ECO
+7.2 Cell-adding ECO
 -------------------
 
 The ECO stage (``make eco``) rebuilds release 1.1 from its commit and checks its
@@ -558,7 +669,7 @@ runs r12 and r14 at ``31878cc`` for release 1.1).
 The shift loss is the new cone on the TAG_ERR flops' data inputs, on a path that
 only mode shift times (run r16).
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 The record run ended as follows (``runs/r16_record.txt``)::
@@ -572,10 +683,10 @@ The record run ended as follows (``runs/r16_record.txt``)::
 ``build/eco/views``, checks them as ``make check-views`` does and holds the
 abstract's pins to those of release 1.1.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Changes
+8.1 Changes
 -----------
 
 Release 1.1 is the layout and figures of commit ``31878cc``, signed off by run r14
@@ -601,7 +712,7 @@ Setup at SS rose from +34.3 to +51.4 ps, hold at FF from +8.3 to +8.6 ps, and th
 wire length fell by 1.3%. Run r12 gives the before-and-after table and explains
 each loss.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release run ended as follows (``runs/r14_release.txt``)::
@@ -613,7 +724,7 @@ The release run ended as follows (``runs/r14_release.txt``)::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS dfse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-7.3 Views
+8.3 Views
 ---------
 
 ``make views`` builds the hand-off views in ``build/views`` (run r14). ``make
@@ -637,7 +748,7 @@ Release set-up and bank map  ``scripts/release_setup.tcl`` (``make release``), t
                              bank map document
 ===========================  =====================================================
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``75967e8``, signed off by run r11 against the record of run

@@ -442,3 +442,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r41
+     - ``e18d5f6``
+     - clean checkout, release bars, record 19 of 19 against r38, own checks and
+       views of release 1.6
+     - +38.7
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 6,696
+     - 47,253 placed

@@ -9,9 +9,9 @@ decision back to the equalizer after 10 cycles. It is closed flat in ASAP7 at
 1.0 GHz with ten SRAM macros of the new release: eight 256x64 history macros in four
 bank pairs and two 256x32 reorder macros.
 
-<img src="runs/routed.png" alt="Routed layout of release 1.5" width="480">
+<img src="runs/routed.png" alt="Routed layout of release 1.6" width="480">
 
-The picture shows the routed block of release 1.5 (run r30). The recursion sits in
+The picture shows the routed block of release 1.6 (run r38). The recursion sits in
 the west and center, and the two macro rows lie on the north and south edges in the
 east, each bank's two macros facing each other across their channel. The pins stand
 where the pin plan puts them: samples, coefficients and tentative decisions in the
@@ -20,22 +20,22 @@ the south edge.
 
 ## Status
 
-The block is **signed off** as **release 1.5**, commit `ade55e7`, a new full layout
-of the sources with release 1.4's function (every port disabled at reset, register
-revision 4) and each SRAM behind a clock gate of its own: merge reads clock a
-history pair's lo macro alone, and the reorder buffer holds two decisions a row, so
-that the macros draw 5.0 mW less in steady state (detector specification, section
-8). Its whole sign-off run with the release bars gave SIGNOFF PASS in a clean
-checkout of that commit (run r34), against the record of run r30 on the same routed
-DEF (`a19f120a...e63e`), with the power goal held in the steady-state window and
-over the whole workload, and the project's own checks and the views' checks passed.
-The pending list (`tb/pending`) holds no item.
+The block is **signed off** as **release 1.6**, commit `e18d5f6`, a new full
+layout of the sources at register revision 5 (ID 0xDF5E0805): a port enabled or
+restarted at the clk edge of one of its own samples processes that sample from the
+start state, and a CTRL or RESTART write held across an APB reset takes effect
+once (interface specification, sections 3.2 and 7.2). Its whole sign-off run with
+the release bars gave SIGNOFF PASS in a clean checkout of that commit (run r41),
+against the record of run r38 on the same routed DEF (`85f5d2a2...0196`), with the
+power goal held in the steady-state window of two seeds and over the whole
+workload, and the project's own checks and the views' checks passed. The pending
+list (`tb/pending`) holds no item.
 
-Release 1.4 (commit `6bbd2ba`, runs r25 and r27) is the release before it, a
-metal-only ECO on release 1.3. The ECO stage now starts from release 1.5 (run r33).
-The release history, [doc/releases.rst](doc/releases.rst), gives the releases with
-their changes, figures, sign-off runs, and the commands and routed DEF checksums
-that rebuild each of them.
+Release 1.5 (commit `ade55e7`, runs r30 and r34) is the release before it. The ECO
+stage now starts from release 1.6. The release history,
+[doc/releases.rst](doc/releases.rst), gives the releases with their changes,
+figures, sign-off runs, and the commands and routed DEF checksums that rebuild each
+of them.
 
 ## Targets and measured results
 
@@ -43,54 +43,55 @@ Each figure names the run that made it (records in `runs/`) and its commit. Figu
 that rest on the SRAMs' typical-only views (timing through the macros, power and IR
 drop) are estimates.
 
-| Target (specification) | Measured (release 1.5) | Run, commit | State |
+| Target (specification) | Measured (release 1.6) | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +37.1 ps at SS, +298.2 at TT, +349.5 at FF (SRAM paths estimates) | r30 `e67b96f`, r34 `ade55e7` | met |
-| Hold at SS and FF, 8 ps uncertainty | +25.2 ps at SS, +8.7 ps at FF | r30 `e67b96f`, r34 `ade55e7` | met |
-| Mode shift at 10 ns | setup +835.5 ps, hold +8.7 ps | r30 `e67b96f`, r34 `ade55e7` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.1 ps from the mean clock | r30 `e67b96f`, r34 `ade55e7` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r30 `e67b96f`, r34 `ade55e7` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r30 `e67b96f`, r34 `ade55e7` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r30 `e67b96f`, r34 `ade55e7` | met |
-| Power at most 65.0 mW at TT in steady state, and on the whole workload | 61.91 mW in one schedule period of steady state, 57.36 mW on the whole workload, estimates (release 1.4: 66.93 and 62.60) | r30 `e67b96f`, r34 `ade55e7`; r28 `c64a38e` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r30 `e67b96f`, r34 `ade55e7` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.4's shape by shape | r30 `e67b96f`, r34 `ade55e7` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r30 `e67b96f`, r34 `ade55e7` | met |
-| SLVT at most 32% of cells | 6.5% | r30 `e67b96f`, r34 `ade55e7` | met |
-| Clock slew at most 60 ps at TT | 41.8 ps; own clock tree report: clk skew 23.2 ps, insertion 200.6 ps at SS | r30 `e67b96f`, r34 `ade55e7` | met |
-| Static IR drop at most 3% per rail | 1.11% VDD (7.7 mV), 1.05% VSS (7.4 mV), an estimate | r30 `e67b96f`, r34 `ade55e7` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 204 of 260 windows drawn over seeds 1 to 40 (r32, clips only); lvs clean | r30 `e67b96f`, r32 `e67b96f`, r34 `ade55e7` | met where drawn; 56 windows never drawn and lvs without devices open (4.1) |
-| About 48,000 placed cells | 42,247 synthesized (ceiling 96,000; release 1.4 41,914), 47,059 placed | r30 `e67b96f`, r34 `ade55e7` | met; M = 8 rather than 9 open (2.2) |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r30 `e67b96f`, r34 `ade55e7` | met |
-| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free, 0.002 mW | r30 `e67b96f`, r34 `ade55e7` | met |
-| Coverage 90% of lines and branches | 100% lines (619), 100% branches (200) | r30 `e67b96f`, r34 `ade55e7` | met |
-| Mutants caught 85% (control 70%) | default draw 28 of 30, 18 of 20; seed 2 29 of 30, 19 of 20; seed 3 27 of 30, 20 of 20 (runs of their own at `00aebe8`, given in run r30's record) | r30 `e67b96f`, r34 `ade55e7` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +38.7 ps at SS, +222.4 at TT, +286.5 at FF (SRAM paths estimates) | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Hold at SS and FF, 8 ps uncertainty | +23.7 ps at SS, +8.6 ps at FF | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Mode shift at 10 ns | setup +837.6 ps, hold +8.6 ps | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.4 ps from the mean clock | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r38 `a1907fc`, r41 `e18d5f6` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Power at most 65.0 mW at TT in steady state, and on the whole workload | 62.15 mW in one schedule period of steady state (62.12 with seed 2), 57.60 mW on the whole workload, estimates (release 1.5: 61.91, 61.89 and 57.36) | r38 `a1907fc`, r39, r41 `e18d5f6` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.5's shape by shape | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r38 `a1907fc`, r41 `e18d5f6` | met |
+| SLVT at most 32% of cells | 8.7% | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Clock slew at most 60 ps at TT | 41.9 ps; own clock tree report: clk skew 18.4 ps, insertion 202.1 ps at SS | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Static IR drop at most 3% per rail | 1.10% VDD (7.7 mV), 1.16% VSS (8.1 mV), an estimate | r38 `a1907fc`, r41 `e18d5f6` | met |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 201 of 260 windows drawn over seeds 1 to 40 (r40, clips only); lvs clean | r38 `a1907fc`, r40 `5c90cfd`, r41 `e18d5f6` | met where drawn; 59 windows never drawn and lvs without devices open (4.1) |
+| About 48,000 placed cells | 42,043 synthesized (ceiling 96,000; release 1.5 42,247), 47,253 placed | r38 `a1907fc`, r41 `e18d5f6` | met; M = 8 rather than 9 open (2.2) |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Coverage 90% of lines and branches | 100% lines (620), 100% branches (200) | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Mutants caught 85% (control 70%) | default draw 28 of 30, 18 of 20 (r41); seed 2 29 of 30, 19 of 20; seed 3 26 of 30, 19 of 20 (runs of their own at `e18d5f6`) | r41 `e18d5f6` | met |
 
 ## Open items
 
 Each item is given in full, with its reason and evidence, in the section of
 [doc/open_items.rst](doc/open_items.rst) whose number ends its line.
 
-- Steady-state power is judged in one schedule period of one seed's workload, 61.91 mW against 65.0 (r30, 1.1).
+- Steady-state power is judged in one schedule period of two seeds' workloads, 62.15 and 62.12 mW against 65.0 (r38, r39, 1.1).
 - Power, IR drop and hold at the SRAM inputs rest on typical-only SRAM views (1.2).
 - Only the bank enable check sees an SRAM clock gate held open, not the bench (DR-49, 1.3).
-- A port enabled or restarted at its own sample starts from its held survivors (DR-43, DR-45, 2.1).
+- DR-43 and DR-45 are closed by revision 5; a held write where the request's synchronizer resolves late is not simulated (r37, 2.1).
 - M = 8 rests on a reading of the sizing rule, which read literally gives M = 9 (DR-15, 2.2).
 - Some select network flops hold equal, not constant, values, and stay (2.3).
 - The ports do not show which pclk cycle a STATUS read samples (2.4).
+- A read set up in an APB reset returns the data of its setup edge, which the specification does not state (2.5).
 - Metal-only patches take at most two spare gates a register, over 20 leaves, with no repair (3.1).
 - The ECO stage cannot add or remove a register, and the cell-adding frozen table is that of an unreleased run (3.2).
 - The region check stands in for the drc windows of an ECO (r15, r16, r24, r25, 3.3).
 - Spare flops are not dont_touch, and the spare tables must be rewritten if the clusters move (3.4).
-- drc draws 52 of 260 windows a run, 56 never drawn over seeds 1 to 40 (r32), and lvs extracts no device (4.1).
+- drc draws 52 of 260 windows a run, 59 never drawn over seeds 1 to 40 (r40), and lvs extracts no device (4.1).
 - The SLVT share moves between 5% and 18% from one repair run to the next (r19, 4.2).
 - The layout flow repairs the scan inputs for hold against an input 25 ps early (r12, 4.3).
 - A third of the west pins leave with a short jog (DR-27, 4.4).
 - The GDS holds the SRAMs as empty cells, and the timing models leave output OCV to the level above (4.5).
 - equiv and rtl compare the netlist with scan_en at 0 (4.6).
-- The equivalence check's damaged copy is caught from reset, but the job from any power-up leaves it undecided (r35, 4.7).
+- The equivalence check's damage is one gate behind `pslverr`, found by both jobs; the job from reset skips its eight reset rounds (r36, 4.7).
 - At most 12 bench runs, and a short `rst_n` pulse is not shown to fail (DR-37, r20, 5.1).
-- Surviving mutants change nothing at the ports, by reasoning (r09, r30, 5.2).
+- Surviving mutants change nothing at the ports, by reasoning (r09, r30, r41, 5.2).
 - A near-duplicate fault in the duplicate compare is not seen at the ports (5.3).
 - The internal reset assertion runs in the bench's own build, not at sign-off (5.4).
 - Two damage scripts of the spare table check repeat each other (5.5).
@@ -103,7 +104,7 @@ Each item is given in full, with its reason and evidence, in the section of
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `eco/` | the ECO stage's layout scripts (metal-only and cell-adding) and the patches of an ECO, none at present |
 | `model/` | the bit-exact reference model and its own test |
-| `tb/` | the self-checking testbench (held to the locked copies of release 1.4) and the pending list |
+| `tb/` | the self-checking testbench (at register revision 5, locked again with release 1.6) and the pending list |
 | `sim/` | behavioural models of the two SRAM macros for simulation, and the bank enable check bound into the history |
 | `constraints/` | the SDC by clock and interface, for modes func and shift |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare cell, placement, clock-tree and routing scripts |
@@ -125,7 +126,7 @@ block off.
     make gds                   # clock tree, routing, power recovery, fill and the merged GDS of the sources
     make eco                   # the ECO of the patches in eco/ on the start release, metal-only (ECO_MODE=metal, the default)
     make eco ECO_MODE=cells    # the same change with new cells, as release 1.2 was made, in build/eco_cells
-    make signoff               # the release: make gds, the sign-off run, the power window check, the whole workload's power and the own checks
+    make signoff               # the release: make gds, the sign-off run, the power window check, the whole workload's power, the second seed's steady state and the own checks
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
     make signoff-eco           # the sign-off run of the ECO layout and the ECO's own checks
