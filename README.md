@@ -27,8 +27,10 @@ start state, and a CTRL or RESTART write held across an APB reset takes effect
 once (interface specification, sections 3.2 and 7.2). Its whole sign-off run with
 the release bars gave SIGNOFF PASS in a clean checkout of that commit (run r41),
 against the record of run r38 on the same routed DEF (`85f5d2a2...0196`), with the
-power goal held in the steady-state window of two seeds and over the whole
-workload, and the project's own checks and the views' checks passed. The pending
+power goal held in the steady-state window and over the whole workload, and the
+project's own checks and the views' checks passed. The same window of the
+workload with seed 2 draws 62.12 mW, which the power check measures and no goal
+judges (run r39). The pending
 list (`tb/pending`) holds no item.
 
 Release 1.5 (commit `ade55e7`, runs r30 and r34) is the release before it. The ECO
