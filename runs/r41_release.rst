@@ -56,6 +56,15 @@ of run r38.
 The test command (``bash .ci/run``) ran on a fresh clone of ``e18d5f6`` with an
 empty HOME beside this run: 29 passed, 0 failed, in 61 minutes.
 
+The spare cells of the layout were renewed by the same scripts: 493 in 29
+clusters, every one free, with ``doc/spare_cells.csv`` and
+``doc/spare_cells_status.csv`` regenerated (commit ``5c90cfd``) and ``make
+check-spares`` passing in this run. After the release the ECO stage took release
+1.6 as its start (commit ``839ac90``), and ``make eco-base`` rebuilt it from its
+commit in the stage's own folder with the routed DEF above. The metal-only
+configuration's frozen table names the start's DEF, so it follows by itself. No
+ECO was run on release 1.6.
+
 What failed or was not checked
 ==============================
 
