@@ -54,7 +54,7 @@ drop) are estimates.
 | Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r38 `a1907fc`, r41 `e18d5f6` | met |
 | Sample to tentative decision at most 12 cycles | 10 | r38 `a1907fc`, r41 `e18d5f6` | met |
 | One 4D symbol a cycle | 1000 symbols per kcycle | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Power at most 65.0 mW at TT in steady state, and on the whole workload | 62.15 mW in one schedule period of steady state (62.12 with seed 2), 57.60 mW on the whole workload, estimates (release 1.5: 61.91, 61.89 and 57.36) | r38 `a1907fc`, r39, r41 `e18d5f6` | met |
+| Power at most 65.0 mW at TT in steady state, and on the whole workload | 62.15 mW in one schedule period of steady state (62.12 with seed 2), 57.60 mW on the whole workload, estimates (release 1.5: 61.91 and 57.36 in r30 `e67b96f`, 61.89 with seed 2 in r39 `ff81a4a`) | r38 `a1907fc`, r39 `a1907fc`, r41 `e18d5f6` | met |
 | Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r38 `a1907fc`, r41 `e18d5f6` | met |
 | Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.5's shape by shape | r38 `a1907fc`, r41 `e18d5f6` | met |
 | Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r38 `a1907fc`, r41 `e18d5f6` | met |
@@ -62,7 +62,7 @@ drop) are estimates.
 | Clock slew at most 60 ps at TT | 41.9 ps; own clock tree report: clk skew 18.4 ps, insertion 202.1 ps at SS | r38 `a1907fc`, r41 `e18d5f6` | met |
 | Static IR drop at most 3% per rail | 1.10% VDD (7.7 mV), 1.16% VSS (8.1 mV), an estimate | r38 `a1907fc`, r41 `e18d5f6` | met |
 | DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 201 of 260 windows drawn over seeds 1 to 40 (r40, clips only); lvs clean | r38 `a1907fc`, r40 `5c90cfd`, r41 `e18d5f6` | met where drawn; 59 windows never drawn and lvs without devices open (4.1) |
-| About 48,000 placed cells | 42,043 synthesized (ceiling 96,000; release 1.5 42,247), 47,253 placed | r38 `a1907fc`, r41 `e18d5f6` | met; M = 8 rather than 9 open (2.2) |
+| About 48,000 placed cells | 42,043 synthesized (ceiling 96,000; release 1.5 42,247 in r30 `e67b96f`), 47,253 placed | r38 `a1907fc`, r41 `e18d5f6` | met; M = 8 rather than 9 open (2.2) |
 | Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r38 `a1907fc`, r41 `e18d5f6` | met |
 | Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free | r38 `a1907fc`, r41 `e18d5f6` | met |
 | Coverage 90% of lines and branches | 100% lines (620), 100% branches (200) | r38 `a1907fc`, r41 `e18d5f6` | met |
