@@ -461,10 +461,9 @@ and are fed over the area of each 16 um bump. Signals route on M2 to M7. Each
 256x64 macro draws 1.5 mW and each 256x32 macro 1.0 mW, and the static drop is at
 most 3% per rail.
 
-The clock tree root is the south-edge ``clk`` pin. The SRAM clock pins are taken off
-before the tree is built and hung afterwards on leaf buffers of their own, because
-each pin loads 25 fF against the 60 ps clock slew limit. LVT is the main flavour, and
-SLVT is at most 32% of cells.
+The clock tree root is the south-edge ``clk`` pin. Each SRAM is clocked through a
+clock gate of its own with a tree buffer behind it (section 8.3). LVT is the main
+flavour, and SLVT is at most 32% of cells.
 
 Flops are swapped to scan flops after the floorplan and stitched by location after
 the first global placement. Chains 0 to 7 cover clk and chain 8 covers pclk. No chain

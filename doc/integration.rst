@@ -442,7 +442,9 @@ Reset alone        Outcome
 A tag error event that has not reached the pclk domain when ``rst_n`` falls can be
 lost. One raised while ``presetn`` is low sets its STATUS bit after the release. A
 write to CTRL or RESTART holds ``pready`` low until the clk domain has taken it, so
-such a write completes only while ``clk`` runs.
+such a write completes only while ``clk`` runs. Either clock may stop in mode func,
+and the interface specification, section 7.4, gives the edges of a reset asserted
+while its clock is stopped.
 
 The clock gates of the ten SRAMs take their enables from registers without reset,
 which are loaded at every clk edge. After power-up with ``rst_n`` low, the gated
@@ -457,7 +459,9 @@ Every flop is a scan flop except the first two stages of each reset synchronizer
 which have an asynchronous clear and are on no chain. The 7,392 scan flops are
 stitched by location into nine chains. ``scan_en`` high shifts every chain and opens
 every clock gate, the ten SRAM gates included. The spare flops of section 2.4 are on
-no chain. Shift runs at 100 MHz on both clocks, with both resets released.
+no chain. Shift runs at 100 MHz on both clocks, with both resets released. Function
+resumes after mode shift once both resets have been asserted as at power-up
+(section 5).
 
 The next table gives the chains of the routed netlist of run r38, as the project's
 scan shift check found them.

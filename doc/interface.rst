@@ -183,7 +183,8 @@ The APB3 slave decodes ``paddr[11:2]``. Reads and writes complete without wait
 states, except writes to CTRL and RESTART, which hold ``pready`` low until the clk
 domain has taken the value (at most 12 pclk cycles while clk runs). An address
 outside the map reads zero and completes with ``pslverr`` high, and so does a write
-to ID.
+to ID. A read returns the register as it stood before the pclk edge that captures
+its setup phase, also where an APB reset holds it until ``f+4`` (section 7.2).
 
 The next table gives the register map.
 
@@ -273,8 +274,8 @@ reaches the clk domain.
 7.2 APB reset
 -------------
 
-Let ``g`` be the first pclk edge after ``presetn`` falls. ``pready`` is low from
-edge ``g+1``, and the APB registers take their reset values at edge ``g+2``. Let
+Let ``g`` be the first pclk edge after ``presetn`` falls. ``pready`` is driven low
+from edge ``g+1``, and the APB registers take their reset values at edge ``g+2``. Let
 ``c`` be the second clk edge after the first clk edge that follows the fall. The
 core's copy of the configuration takes its reset value at edge ``c``, so every port
 is disabled from there on. Both copies hold their reset values, and ``pready`` stays
@@ -331,12 +332,11 @@ applies.
 
 STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
 setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
-during the APB reset cross in two handshakes. Those raised before the first
-handshake was launched set their STATUS bits at edge ``f+4``, and the rest set theirs
-at edge ``f+10``. A RESTART write set up at the edge at which a handshake sets its
-bits meets it, and those bits stay set. A RESTART write set up at ``f+5`` to ``f+10``
-clears the first handshake's bits only, and one set up at ``f+11`` or later clears
-both. An event raised shortly before ``presetn`` falls can be lost, or can set its bit
+during the APB reset cross in two handshakes. Each held event sets its bit at ``f+4`` or at
+``f+10``, and which of the two is free. A RESTART write set up at the edge at which
+a handshake sets its bits meets it, and those bits stay set. A RESTART write set up
+at ``f+5`` to ``f+10`` clears the bits set at ``f+4`` only, and one set up at
+``f+11`` or later clears both. An event raised shortly before ``presetn`` falls can be lost, or can set its bit
 at ``f+4`` or ``f+10``, and the order is free. These edges hold at the clock periods of
 section 1.
 
@@ -346,6 +346,21 @@ section 1.
 Each reset is held low for at least three pclk periods (30 ns). A shorter pulse can
 lose a tag error event raised after the core reset ends, or let the core's copy of
 the configuration take a value that is being written back after the APB reset.
+
+7.4 Stopped clocks
+------------------
+
+Either clock may stop in mode func. A reset asserted while its clock is stopped
+takes effect at that clock's first edges once it runs again, so ``d`` equals ``e``
+in section 7.1, and edge ``c`` of section 7.2 follows the first clk edge after clk
+runs again. Where clk is stopped through an APB reset, a CTRL or RESTART write
+launched from ``f+4`` on can reach its edge ``k`` while the core's copy is still
+held, and it then takes effect at the copy's first clk edge after that reset.
+
+Bounds given in pclk cycles from a clk edge count only the pclk cycles in which clk
+runs. These are the 12 cycles of a tag error event, the wait states of a CTRL or
+RESTART write and the rows of the RESTART clear table in section 6. While pclk is
+stopped, bounds in pclk cycles count pclk edges.
 
 8 Requests that meet
 ====================
@@ -402,5 +417,7 @@ reorder write and read                                           different macro
 
 Nine chains are stitched after placement: chains 0 to 7 over the clk flops and chain
 8 over the pclk flops, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high
-shifts every chain and opens the coefficient file's clock gates. The reset
-synchronizers are not on any chain. In the RTL ``scan_out`` is tied low.
+shifts every chain and opens every clock gate, the ten SRAM gates included. The
+first two stages of each reset synchronizer are on no chain. The two plain flops
+after them are on the chains, so a capture cycle takes the internal resets from the
+shifted data. In the RTL ``scan_out`` is tied low.

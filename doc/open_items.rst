@@ -92,15 +92,6 @@ The ports do not show which pclk cycle a STATUS read samples, so the bench check
 that a set wins over a clear in the same cycle only through the order of events.
 The rule itself comes from DR-4 of the design review.
 
-2.5 Reads set up in an APB reset
---------------------------------
-
-A read whose setup phase is captured while ``presetn`` is low completes at ``f+4``
-with the data taken at its setup edge. A read of CTRL set up at ``g`` or ``g+1``
-can therefore return the value from before CTRL took its reset value at ``g+2``.
-The interface specification does not state this, and revision 5 does not change
-it. The bench reads CTRL only from ``f+4`` on after an APB reset.
-
 3 ECO stage
 ===========
 

@@ -80,7 +80,6 @@ Each item is given in full, with its reason and evidence, in the section of
 - M = 8 rests on a reading of the sizing rule, which read literally gives M = 9 (DR-15, 2.2).
 - Some select network flops hold equal, not constant, values, and stay (2.3).
 - The ports do not show which pclk cycle a STATUS read samples (2.4).
-- A read set up in an APB reset returns the data of its setup edge, which the specification does not state (2.5).
 - Metal-only patches take at most two spare gates a register, over 20 leaves, with no repair (3.1).
 - The ECO stage cannot add or remove a register, and the cell-adding frozen table is that of an unreleased run (3.2).
 - The region check stands in for the drc windows of an ECO (r15, r16, r24, r25, 3.3).
