@@ -125,23 +125,15 @@ block off.
 
     make synth place           # synthesis and the flow through detailed placement
     make gds                   # clock tree, routing, power recovery, fill and the merged GDS of the sources
-    make eco                   # the ECO of the patches in eco/ on the start release, metal-only (ECO_MODE=metal, the default)
-    make eco ECO_MODE=cells    # the same change with new cells, as release 1.2 was made, in build/eco_cells
     make signoff               # the release: make gds, the sign-off run, the power window check, the whole workload's power, the second seed's steady state and the own checks
     make signoff SIGNOFF_ARGS=--record   # the same, renewing runs/signoff.csv
     make signoff-release       # the release bars, against that record
-    make signoff-eco           # the sign-off run of the ECO layout and the ECO's own checks
-    make power-steady          # the power check alone in the workload's steady-state window (STEADY_CONFIG=signoff/dfse_eco.toml for an ECO layout)
+    make power-steady          # the power check alone in the workload's steady-state window
     make power-breakdown       # power of the last sign-off run by kind of cell and by unit, SRAM clock edges against accesses, and leakage by Vt
     make power-breakdown-self-test POWER_RUN=build/signoff/steady_dfse   # damaged copies of that run failing
     make checks                # the own checks alone, on the full layout
-    make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
-    make eco-masks             # the layers that differ between the start's GDS and the ECO's, the masks to cut again
     make spare-table           # the spare cell tables of doc/ from the full layout
-    make eco-spare-table       # the spare tables of the ECO layout, each spare used or free, and the free inventory
     make check-bank-enables    # every bench run with each SRAM clock gate held to the schedule
-    make eco-views             # the ECO layout's views, checked, compared and held to the start release's pins
-    make eco-picture           # the ECO layout's picture with the spares that it used marked
     make check-pin-plan        # the pin plan against a copy with two bits swapped, and its table
     make port-distances        # distance from each pin to its port registers
     make integration-figures   # clock insertion, skew and reference arrival of the routed block
@@ -150,15 +142,28 @@ block off.
     make compare-views         # port arcs of each model against the routed block
     make picture               # the layout picture
 
+The ECO stage stands outside the build and CI, because the layout of release 1.6 is
+built from the sources and needs no ECO. Its scripts, with the patches of release
+1.4's ECO in `eco/`, run at commit `6bbd2ba`, where `make eco` and
+`make signoff-eco` rebuild release 1.4 as a metal-only change on release 1.3
+(runs r25 and r27). Its commands are the following.
+
+    make eco                   # the ECO of the patches in eco/ on the start release, metal-only (ECO_MODE=metal, the default)
+    make eco ECO_MODE=cells    # the same change with new cells, as release 1.2 was made, in build/eco_cells
+    make signoff-eco           # the sign-off run of the ECO layout and the ECO's own checks
+    make eco-checks eco-drc    # the own checks and the region DRC on the ECO layout
+    make eco-masks             # the layers that differ between the start's GDS and the ECO's, the masks to cut again
+    make eco-spare-table       # the spare tables of the ECO layout, each spare used or free, and the free inventory
+    make eco-views             # the ECO layout's views, checked, compared and held to the start release's pins
+    make eco-picture           # the ECO layout's picture with the spares that it used marked
+
 The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It installs its Debian packages, runs the lock, design check and bench with
-coverage on the sources, the patched copy's lint, model test and bench with
-coverage and mutants, the bench's own build with the assertion on the internal
+It installs its Debian packages, runs the lock, design check and bench with coverage
+and mutants on the sources, the bench's own build with the assertion on the internal
 resets, the flow through placement with its gate, the own checks (the spare table
-and the bank enable check on the sources and on the patched copy among them) and
-their self-tests, the pin plan's check, the equivalence check of the placed netlist
-against the RTL and the early sign-off run, and ends with a line
-`ci: N passed, N failed`.
+and the bank enable check among them) and their self-tests, the pin plan's check,
+the equivalence check of the placed netlist against the RTL and the early sign-off
+run, and ends with a line `ci: N passed, N failed`.
