@@ -351,18 +351,16 @@ Input             Expected failure
 4 Power in the flow
 ===================
 
-The history macros are clocked through the clock gates of their bank pairs
-(specification, section 8.3). ``flow/tree_prepare.tcl`` leaves a macro whose clock
-net is driven by a clock gate on that gate, which the tree builder then treats as a
-sink and drives through a buffer of its own, and takes off only the two reorder
-macros' clock pins, which ``flow/tree_finish.tcl`` hangs on leaf copies after the
-tree. Every macro clock pin is repaired for hold with 18 ps of uncertainty, 10 ps
-more than sign-off's, because the macros' timing views are typical only.
+Each of the ten macros is clocked through a clock gate of its own (specification,
+section 8.3). ``flow/tree_prepare.tcl`` leaves each macro on its gate, which the
+tree builder then treats as a sink and drives through a buffer of its own, and stops
+the flow on a macro clock pin that no clock gate drives. Every macro clock pin is
+repaired for hold with 18 ps of uncertainty, 10 ps more than sign-off's, because the
+macros' timing views are typical only.
 
-``SRAM_CLOCK_LEAD`` takes each macro's clock driver (the clock gate or the leaf copy)
-that many buffers higher in the tree after it is built, so that the macros are
-clocked ahead of the registers that feed them. It is 0. The next table gives the
-trials at the routed layout (run r19).
+``SRAM_CLOCK_LEAD`` takes each macro's clock gate that many buffers higher in the
+tree after it is built, so that the macros are clocked ahead of the registers that
+feed them. It is 0. The next table gives the trials at the routed layout (run r19).
 
 =====  =================  ===========  ======================  ===========
 Lead   Hold buffers       Power (mW)   clk skew, SS (ps)       Verdict

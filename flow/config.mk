@@ -91,15 +91,15 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The reorder SRAM clock pins are taken off before the tree and hung afterwards
-# on leaf buffers of their own, and the history SRAMs stay on their clock
-# gates. SRAM_CLOCK_LEAD takes each SRAM clock that many buffers higher in the
-# tree. Two buffers saved 627 hold buffers at the SRAM inputs but broke the
-# 60 ps skew bound, and one saved 114 and no power, so none is taken. Skew
-# is bounded so that the tree spends none on data paths, and the register
-# clock slew is held under the typical limit at the slow corner. The port
-# budgets are read again once the tree stands, so the flow's repair after the
-# tree is done in the hook.
+# Each of the ten SRAM clock pins hangs on a clock gate of its own, whose clock
+# pin is a sink of the tree, and the tree preparation stops on any pin that
+# does not. SRAM_CLOCK_LEAD takes each SRAM's gate that many buffers higher in
+# the tree. Two buffers saved 627 hold buffers at the SRAM inputs but broke the
+# 60 ps skew bound, and one saved 114 and no power, so none is taken. Skew is
+# bounded so that the tree spends none on data paths, and the register clock
+# slew is held under the typical limit at the slow corner. The port budgets are
+# read again once the tree stands, so the flow's repair after the tree is done
+# in the hook.
 export PRE_CTS_TCL            = $(FLOW_DIR)/tree_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/tree_finish.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60

@@ -1,6 +1,6 @@
 # =============================================================================
 # tree_prepare.tcl
-# SRAM clock pins off and clock wire values before the tree
+# SRAM clock gates and clock wire values before the tree
 # =============================================================================
 
 set block [ord::get_db_block]

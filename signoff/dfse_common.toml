@@ -64,7 +64,7 @@ reason = "asynchronous resets, asserted at once and released through the reset s
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
-reason = "shift mode runs with both resets released, and the reset synchronizers stay out of the chains"
+reason = "shift mode runs with both resets released, and the first two stages of each reset synchronizer stay out of the chains"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -7,7 +7,7 @@
 
 module dfse_bank_enable_check (
   input logic        clk,
-  input logic        rst_n,
+  input logic        rst_core_n,
   input logic        scan_en,
 
   // Schedule counters of the row on row_*
@@ -86,13 +86,12 @@ module dfse_bank_enable_check (
   // Reorder windows
   // ---------------------------------------------------------------------------
 
-  // The core takes its reset at edge d+2, so the window count is cleared two
-  // edges after every edge that samples rst_n low.
-  logic [1:0] reset_seen = '0;
+  // The count follows the synchronized core reset rather than rst_n, because
+  // a pulse while clk is stopped is never sampled at a clk edge, and the core
+  // still takes it from the synchronizer once clk runs again.
+  logic core_reset;
 
-  always_ff @(posedge clk) begin
-    reset_seen <= {reset_seen[0], !rst_n};
-  end
+  assign core_reset = rst_core_n === 1'b0;
 
   // Decode writes run without a gap once the first of them after the core
   // reset opens window 0 (block 0, port 0, position 31), so cycle n after that
@@ -115,7 +114,7 @@ module dfse_bank_enable_check (
   assign read_position  = slot / 8;
 
   always_ff @(posedge clk) begin
-    if (reset_seen[1]) begin
+    if (core_reset) begin
       order_cycles <= -1;
     end else begin
       order_cycles <= order_now >= 0 ? order_now + 1 : -1;
@@ -157,21 +156,21 @@ module dfse_bank_enable_check (
   // Reset allowance
   // ---------------------------------------------------------------------------
 
-  // Edge d is the first at which rst_n is sampled low. The gate may still pass
-  // accesses requested before the core reset, up to edge d+3, and must be
-  // closed from edge d+4 for as long as rst_n stays low. At power-up the
-  // enable is unknown until then, so the schedule is held from that edge of
-  // the first reset on.
-  localparam int CLOSED_AFTER = 4;
+  // The core takes its reset at the edges that sample the synchronized reset
+  // low, from d+2. The gate may still pass accesses requested before that, up
+  // to edge d+3, and must be closed from the third such edge for as long as
+  // the core is held. At power-up the enable is unknown until then, so the
+  // schedule is held from that edge of the first reset on.
+  localparam int CLOSED_AFTER = 2;
 
   int   low_edges = 0;
   logic settled   = 1'b0;
   logic closing;
 
-  assign closing = !rst_n && low_edges >= CLOSED_AFTER;
+  assign closing = core_reset && low_edges >= CLOSED_AFTER;
 
   always_ff @(posedge clk) begin
-    low_edges <= rst_n ? 0 : low_edges + 1;
+    low_edges <= core_reset ? low_edges + 1 : 0;
     settled   <= settled || closing;
   end
 
@@ -225,8 +224,8 @@ module dfse_bank_enable_check (
         closing |-> enable[gate] === 1'b0)
       else begin
         failures++;
-        $error("enable_closed_in_reset: %s clock gate enable %b at edge d+%0d, rst_n sampled low from edge d",
-               gate_name(gate), $sampled(enable[gate]), $sampled(low_edges));
+        $error("enable_closed_in_reset: %s clock gate enable %b at edge d+%0d, the core held from edge d+2",
+               gate_name(gate), $sampled(enable[gate]), $sampled(low_edges) + 2);
       end
 
     // The clocks are sampled in their high phase, which holds the enable
@@ -253,7 +252,7 @@ endmodule
 // only by the project's own simulation and never by the sign-off bench.
 bind dfse dfse_bank_enable_check bank_enable_check (
   .clk         (clk),
-  .rst_n       (rst_n),
+  .rst_core_n  (rst_core_n),
   .scan_en     (scan_en),
   .row_valid   (u_history.row_valid),
   .period      (u_history.period_now),
