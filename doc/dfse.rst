@@ -649,8 +649,9 @@ They hold each history gate's enable in every cycle to the accesses that the
 schedule of section 4 gives for the history's period and cycle counters, each
 reorder gate's enable to the even positions of its windows, counted from the first
 decode write after the core reset, require every enable low from edge ``d+4`` for as
-long as ``rst_n`` stays low, and hold each gated clock, at the gate and at the
-macro's clock pin, to its enable.
+long as the core is held in reset, and hold each gated clock, at the gate and at the
+macro's clock pin, to its enable. The check takes the core reset from the
+synchronized reset, as the core does, so that a pulse while clk is stopped counts.
 
 A clock gate cannot drive a 25 fF macro clock pin within the 60 ps clock slew limit
 with margin, so the tree builder puts a buffer of its own behind each gate. The
