@@ -237,6 +237,13 @@ A ``rst_n`` pulse shorter than the specified 30 ns is not shown to fail the benc
 through the design. A scratch copy with the pulse cut to 5 and 8 ns passed, and at
 3 ns it failed only on its own APB scheduling (DR-37, run r20).
 
+Of the stopped clocks of the interface specification, section 7.4, only a
+``rst_n`` pulse while clk is stopped is simulated, twice at the end of the run
+``resets`` (run r42). The case must end its run, because some of the bench's edge
+helpers count clk edges from time zero, and the run now ends at about 23,000 ns of
+the watchdog's 24,000 ns. A tag error event still crossing when clk stops, an APB
+reset or a CTRL write while clk is stopped, and a stopped pclk are not simulated.
+
 5.2 Surviving mutants
 ---------------------
 

@@ -453,3 +453,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      - 0
      - 6,696
      - 47,253 placed
+   * - r42
+     - ``f529f74``, ``2499b2e``
+     - bank enable check, 12 bench runs with a core reset while clk is stopped:
+       fails before the check takes the synchronized core reset, passes after
+     -
+     -
+     -
+     -
+     -
+     -
+     -

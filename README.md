@@ -92,6 +92,7 @@ Each item is given in full, with its reason and evidence, in the section of
 - equiv and rtl compare the netlist with scan_en at 0 (4.6).
 - The equivalence check's damage is one gate behind `pslverr`, found by both jobs; the job from reset skips its eight reset rounds (r36, 4.7).
 - At most 12 bench runs, and a short `rst_n` pulse is not shown to fail (DR-37, r20, 5.1).
+- Of the stopped clocks, only a `rst_n` pulse while clk is stopped is simulated (r42, 5.1).
 - Surviving mutants change nothing at the ports, by reasoning (r09, r30, r41, 5.2).
 - A near-duplicate fault in the duplicate compare is not seen at the ports (5.3).
 - The internal reset assertion runs in the bench's own build, not at sign-off (5.4).
