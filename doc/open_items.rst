@@ -264,17 +264,19 @@ seeds 2 and 3  a merge flag's reset value, the history row valid's reset
                loaded in every pclk cycle rather than at the launch
 =============  ============================================================
 
-The survivors are of the kinds that release 1.5 left (run r30), but the last. The
-configuration words are read in clk only while a request is outstanding, and the
+Run r43 at ``bd63a43`` left the same survivors, but the hi gate held open at the
+default draw, which the command set aside by its rule for macro pins that change
+only while idle, without proof, and redrew. Seeds 2 and 3 left the same survivors
+there. The survivors are of the kinds that release 1.5 left (run r30), but the last.
+The configuration words are read in clk only while a request is outstanding, and the
 APB master holds the address and write data of its access phase until the write
 completes, after the copy has taken them, while CTRL changes only at a completing
 edge. So loading them in every cycle changes nothing that a legal master can see.
 The hi gate held open opens that macro's clock in merge reads, which costs power
-that the bench does not measure. The bank enable check catches it, and its
-self-test holds the hi gates open to keep that so. The draw of run r38 left the
-configuration acknowledge with its reset term stuck at 1, which the bench then
-caught by expecting the second outcome alone where a held write's edge ``k`` equals
-``c`` (run r37).
+that the bench does not measure. The bank enable check catches it, and its self-test
+holds the hi gates open to keep that so. The draw of run r38 left the configuration
+acknowledge with its reset term stuck at 1, which the bench then caught by expecting
+the second outcome alone where a held write's edge ``k`` equals ``c`` (run r37).
 
 5.3 Duplicate compare
 ---------------------

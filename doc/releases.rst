@@ -89,10 +89,11 @@ folder, to the routed DEF whose SHA-256 the next table gives.
        (``build/layout/dfse_final.def``)
      - r30, r33 (ECO base), r34
    * - 1.6
-     - ``git checkout e18d5f6 && make gds`` (8 threads, the default)
+     - ``git checkout e18d5f6 && make gds`` (8 threads, the default), or the same
+       at ``bd63a43``
      - ``85f5d2a250b36252cd74ab2961620c0181302db3b2170833661384508aa00196``
        (``build/layout/dfse_final.def``)
-     - r38, r41
+     - r38, r41, r43
 
 ``make eco`` needs the clone's history, because it rebuilds its start release from
 that release's commit. It stops with a message in a shallow clone.
@@ -199,6 +200,12 @@ SIGNOFF PASS with 30 checks, record 19 of 19 against run r38, and passed the win
 check, the whole workload's power, the second seed's steady state, the project's
 own checks and the views' checks. The ECO stage starts from release 1.6, and
 ``make eco-base`` rebuilt it from its commit with the same routed DEF.
+
+Run r43 repeated the release run in a clean checkout of ``bd63a43``, which adds the
+testbench's core reset while clk is stopped, the bank enable check that takes the
+synchronized core reset (run r42) and comment fixes in the flow settings and the
+sign-off configuration. It gave the same routed DEF, SIGNOFF PASS with 30 checks,
+record 19 of 19 against run r38, and passed the same checks.
 
 4 Release 1.5
 =============

@@ -464,3 +464,14 @@ areas in um2, and an empty cell means that the stage did not give the figure.
      -
      -
      -
+   * - r43
+     - ``bd63a43``
+     - clean checkout, release bars, record 19 of 19 against r38, own checks and
+       views of release 1.6 with the stopped-clock case and the check's mend
+     - +38.7
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 6,696
+     - 47,253 placed

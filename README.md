@@ -33,6 +33,14 @@ workload with seed 2 draws 62.12 mW, which the power check measures and no goal
 judges (run r39). The pending
 list (`tb/pending`) holds no item.
 
+The release's sign-off was run again with the release bars in a clean checkout of
+commit `bd63a43` (run r43), which adds to the sources of release 1.6 a testbench
+case with a core reset while clk is stopped, the bank enable check that takes the
+synchronized core reset (run r42) and comment fixes in the flow settings and the
+sign-off configuration. It gave SIGNOFF PASS, record 19 of 19 against run r38, the
+same routed DEF, and every own check and the views' checks passed. The figures
+below hold at both commits.
+
 Release 1.5 (commit `ade55e7`, runs r30 and r34) is the release before it. The ECO
 stage now starts from release 1.6. The release history,
 [doc/releases.rst](doc/releases.rst), gives the releases with their changes,
@@ -47,26 +55,26 @@ drop) are estimates.
 
 | Target (specification) | Measured (release 1.6) | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +38.7 ps at SS, +222.4 at TT, +286.5 at FF (SRAM paths estimates) | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Hold at SS and FF, 8 ps uncertainty | +23.7 ps at SS, +8.6 ps at FF | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Mode shift at 10 ns | setup +837.6 ps, hold +8.6 ps | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.4 ps from the mean clock | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Sample to tentative decision at most 12 cycles | 10 | r38 `a1907fc`, r41 `e18d5f6` | met |
-| One 4D symbol a cycle | 1000 symbols per kcycle | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Power at most 65.0 mW at TT in steady state, and on the whole workload | 62.15 mW in one schedule period of steady state (62.12 with seed 2), 57.60 mW on the whole workload, estimates (release 1.5: 61.91 and 57.36 in r30 `e67b96f`, 61.89 with seed 2 in r39 `ff81a4a`) | r38 `a1907fc`, r39 `a1907fc`, r41 `e18d5f6` | met |
-| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.5's shape by shape | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r38 `a1907fc`, r41 `e18d5f6` | met |
-| SLVT at most 32% of cells | 8.7% | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Clock slew at most 60 ps at TT | 41.9 ps; own clock tree report: clk skew 18.4 ps, insertion 202.1 ps at SS | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Static IR drop at most 3% per rail | 1.10% VDD (7.7 mV), 1.16% VSS (8.1 mV), an estimate | r38 `a1907fc`, r41 `e18d5f6` | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV (10% on SRAMs) | setup slack +38.7 ps at SS, +222.4 at TT, +286.5 at FF (SRAM paths estimates) | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Hold at SS and FF, 8 ps uncertainty | +23.7 ps at SS, +8.6 ps at FF | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Mode shift at 10 ns | setup +837.6 ps, hold +8.6 ps | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Port budgets (400, 450, 500 ps; APB 4 ns) | sdc and slack checks pass; port registers 4.4 ps from the mean clock | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Sample to final decision exactly 896 cycles, every port | 896 min, 896 max | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Sample to tentative decision at most 12 cycles | 10 | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| One 4D symbol a cycle | 1000 symbols per kcycle | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Power at most 65.0 mW at TT in steady state, and on the whole workload | 62.15 mW in one schedule period of steady state (62.12 with seed 2), 57.60 mW on the whole workload, estimates (release 1.5: 61.91 and 57.36 in r30 `e67b96f`, 61.89 with seed 2 in r39 `ff81a4a`) | r38 `a1907fc`, r39 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Rectangle 1.6:1, 50% starting utilization | die 198.969 x 125.856 um (25,041 um2, the outline goal), core 194.886 x 121.500 um (1.604:1), frozen | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Pin sides, macro rows and orientation | every pin at its place in the pin plan; floorplan and scan check passed; the abstract's 212 pins equal release 1.5's shape by shape | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Signals on M1 to M7, M8 and M9 for power | wires on M2 to M7 only, none on M8 or M9 | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| SLVT at most 32% of cells | 8.7% | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Clock slew at most 60 ps at TT | 41.9 ps; own clock tree report: clk skew 18.4 ps, insertion 202.1 ps at SS | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Static IR drop at most 3% per rail | 1.10% VDD (7.7 mV), 1.16% VSS (8.1 mV), an estimate | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
 | DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 201 of 260 windows drawn over seeds 1 to 40 (r40, clips only); lvs clean | r38 `a1907fc`, r40 `5c90cfd`, r41 `e18d5f6` | met where drawn; 59 windows never drawn and lvs without devices open (4.1) |
-| About 48,000 placed cells | 42,043 synthesized (ceiling 96,000; release 1.5 42,247 in r30 `e67b96f`), 47,253 placed | r38 `a1907fc`, r41 `e18d5f6` | met; M = 8 rather than 9 open (2.2) |
-| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Coverage 90% of lines and branches | 100% lines (620), 100% branches (200) | r38 `a1907fc`, r41 `e18d5f6` | met |
-| Mutants caught 85% (control 70%) | default draw 28 of 30, 18 of 20 (r41); seed 2 29 of 30, 19 of 20; seed 3 26 of 30, 19 of 20 (runs of their own at `e18d5f6`) | r41 `e18d5f6` | met |
+| About 48,000 placed cells | 42,043 synthesized (ceiling 96,000; release 1.5 42,247 in r30 `e67b96f`), 47,253 placed | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met; M = 8 rather than 9 open (2.2) |
+| Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Coverage 90% of lines and branches | 100% lines (620), 100% branches (200) | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
+| Mutants caught 85% (control 70%) | default draw 29 of 30, 18 of 20 (r43; 28 of 30 in r41, where the hi gate mutant was not set aside); seed 2 29 of 30, 19 of 20; seed 3 26 of 30, 19 of 20 (runs of their own at `e18d5f6` and at `bd63a43`) | r41 `e18d5f6`, r43 `bd63a43` | met |
 
 ## Open items
 
