@@ -114,7 +114,7 @@ Each item is given in full, with its reason and evidence, in the section of
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `eco/` | the ECO stage's layout scripts (metal-only and cell-adding) and the patches of an ECO, none at present |
 | `model/` | the bit-exact reference model and its own test |
-| `tb/` | the self-checking testbench (at register revision 5, locked again with release 1.6) and the pending list |
+| `tb/` | the self-checking testbench (at register revision 5, with a core reset while clk is stopped at the end of run `resets`) and the pending list |
 | `sim/` | behavioural models of the two SRAM macros for simulation, and the bank enable check bound into the history |
 | `constraints/` | the SDC by clock and interface, for modes func and shift |
 | `flow/` | flow settings and the floorplan, pin, power-grid, scan, spare cell, placement, clock-tree and routing scripts |
