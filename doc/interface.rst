@@ -275,8 +275,8 @@ reaches the clk domain.
 -------------
 
 Let ``g`` be the first pclk edge after ``presetn`` falls. ``pready`` is driven low
-from edge ``g+1``, and the APB registers take their reset values at edge ``g+2``. Let
-``c`` be the second clk edge after the first clk edge that follows the fall. The
+from edge ``g+1``, and the APB registers take their reset values at edge ``g+2``.
+Let ``c`` be the second clk edge after the first clk edge that follows the fall. The
 core's copy of the configuration takes its reset value at edge ``c``, so every port
 is disabled from there on. Both copies hold their reset values, and ``pready`` stays
 low, until the synchronized release.
@@ -332,13 +332,13 @@ applies.
 
 STATUS is held at zero up to and including edge ``f+3``, so a RESTART write whose
 setup phase is captured at edge ``f+3`` or earlier clears nothing. The events held
-during the APB reset cross in two handshakes. Each held event sets its bit at ``f+4`` or at
-``f+10``, and which of the two is free. A RESTART write set up at the edge at which
-a handshake sets its bits meets it, and those bits stay set. A RESTART write set up
-at ``f+5`` to ``f+10`` clears the bits set at ``f+4`` only, and one set up at
-``f+11`` or later clears both. An event raised shortly before ``presetn`` falls can be lost, or can set its bit
-at ``f+4`` or ``f+10``, and the order is free. These edges hold at the clock periods of
-section 1.
+during the APB reset cross in two handshakes. Each held event sets its bit at
+``f+4`` or at ``f+10``, and which of the two is free. A RESTART write set up at the
+edge at which a handshake sets its bits meets it, and those bits stay set. A RESTART
+write set up at ``f+5`` to ``f+10`` clears the bits set at ``f+4`` only, and one set
+up at ``f+11`` or later clears both. An event raised shortly before ``presetn``
+falls can be lost, or can set its bit at ``f+4`` or ``f+10``, and the order is free.
+These edges hold at the clock periods of section 1.
 
 7.3 Reset pulse width
 ---------------------
