@@ -61,9 +61,10 @@ finish. Mutants at seeds 2 and 3 ran in runs of their own on this commit at 4
 threads each. Their survivors are those of open items, section 5.2.
 
 The same ``make signoff``, before the testbench's new case, gave SIGNOFF PASS with
-30 checks and record 19 of 19, and every own check passed, in 41 minutes. It also
-showed that the text changes leave the layout as it was: the flow stage after the
-tree preparation ran again and wrote the same routed DEF.
+30 checks and record 19 of 19, and every own check passed, in 41 minutes. Before
+it, ``make gds`` on the working tree with the text changes ran the flow again from
+the clock tree, since the flow settings' content had changed, and wrote the same
+routed DEF.
 
 What failed or was not checked
 ==============================
