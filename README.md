@@ -69,7 +69,7 @@ drop) are estimates.
 | SLVT at most 32% of cells | 8.7% | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
 | Clock slew at most 60 ps at TT | 41.9 ps; own clock tree report: clk skew 18.4 ps, insertion 202.1 ps at SS | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
 | Static IR drop at most 3% per rail | 1.10% VDD (7.7 mV), 1.16% VSS (8.1 mV), an estimate | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
-| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 201 of 260 windows drawn over seeds 1 to 40 (r40, clips only); lvs clean | r38 `a1907fc`, r40 `5c90cfd`, r41 `e18d5f6` | met where drawn; 59 windows never drawn and lvs without devices open (4.1) |
+| DRC, LVS, routing | 0 violations; drc on the 52 windows of seed 0, and 201 of 260 windows drawn over seeds 1 to 40 (r40, clips only); lvs clean | r38 `a1907fc`, r40 `5c90cfd`, r41 `e18d5f6`, r43 `bd63a43` | met where drawn; 59 windows never drawn and lvs without devices open (4.1) |
 | About 48,000 placed cells | 42,043 synthesized (ceiling 96,000; release 1.5 42,247 in r30 `e67b96f`), 47,253 placed | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met; M = 8 rather than 9 open (2.2) |
 | Every cell serves the function | no flop with a constant or held next state, but the three reset synchronizer first stages and the 29 spare flops | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
 | Spare cells about 1% of cells | 29 clusters, 464 spares and 29 tie cells, every one free | r38 `a1907fc`, r41 `e18d5f6`, r43 `bd63a43` | met |
@@ -101,7 +101,7 @@ Each item is given in full, with its reason and evidence, in the section of
 - The equivalence check's damage is one gate behind `pslverr`, found by both jobs; the job from reset skips its eight reset rounds (r36, 4.7).
 - At most 12 bench runs, and a short `rst_n` pulse is not shown to fail (DR-37, r20, 5.1).
 - Of the stopped clocks, only a `rst_n` pulse while clk is stopped is simulated (r42, 5.1).
-- Surviving mutants change nothing at the ports, by reasoning (r09, r30, r41, 5.2).
+- Surviving mutants change nothing at the ports, by reasoning (r09, r30, r41, r43, 5.2).
 - A near-duplicate fault in the duplicate compare is not seen at the ports (5.3).
 - The internal reset assertion runs in the bench's own build, not at sign-off (5.4).
 - Two damage scripts of the spare table check repeat each other (5.5).
